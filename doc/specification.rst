@@ -120,15 +120,15 @@ Ghost images and flags
 
 For each of the 16 strongest targets at ``(r, d)`` the images are:
 
-=================== ============================================ =========================
-Image               Position                                     Present when
-=================== ============================================ =========================
-double bounce       ``(2r, 2d % 64)``                            ``2r <= 127``
-range sidelobe      ``(r + SR, d)`` and ``(r - SR, d)``          ``SR != 0``, row in 0..127
+=================== ============================================== =========================
+Image               Position                                       Present when
+=================== ============================================== =========================
+double bounce       ``(2r, 2d % 64)``                              ``2r <= 127``
+range sidelobe      ``(r + SR, d)`` and ``(r - SR, d)``            ``SR != 0``, row in 0..127
 Doppler sidelobe    ``(r, (d + SD) % 64)``, ``(r, (d - SD) % 64)`` ``SD != 0``
-TDM ambiguity       ``(r, (d + q * 64 / NTX) % 64)``, ``q`` from  ``NTX`` is 2 or 4
+TDM ambiguity       ``(r, (d + q * 64 / NTX) % 64)``, ``q`` from   ``NTX`` is 2 or 4
                     1 to ``NTX - 1``
-=================== ============================================ =========================
+=================== ============================================== =========================
 
 A detection at ``(rd, dd)`` lies within one bin of an image at ``(ri, di)``
 when ``|rd - ri| <= 1`` and the circular Doppler distance
@@ -136,3 +136,618 @@ when ``|rd - ri| <= 1`` and the circular Doppler distance
 sidelobe and TDM flags are set when it lies within one bin of any image of that
 kind of any of the 16 strongest targets. A malformed tile has no targets, so
 its detections carry no flags.
+
+Units and data flow
+-------------------
+
+The top level ``gse`` holds four units. The engine (``gse_engine``) owns the
+cube buffer and the kernel memory and runs the CLEAN loop. The stream unit
+(``gse_stream``) owns the four streams, the target list and the detection
+store. The core link (``gse_core_link``) and the ring node (``gse_ring_node``)
+are the two halves of the crossing between the core and the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 50 20
+
+   * - Function
+     - Unit
+     - Job
+     - Storage
+   * - Tile loader
+     - stream
+     - Accepts ``tile_in`` beats and writes each one as a word into the cube
+     - none
+   * - Cube buffer
+     - engine
+     - Eight banks with the address, write-data and read registers beside
+       each bank
+     - 8 x fakeram_256x128
+   * - Peak search
+     - engine
+     - Reads all eight banks at one address a cycle (32 samples), takes the
+       magnitudes and reduces them through a comparator tree into the running
+       best and its four neighbours
+     - none
+   * - Sequencer
+     - engine
+     - Runs the iterations, compares the winning magnitude with the threshold
+       in one stage, picks the offset codes and stops at 64 iterations or at
+       the threshold
+     - none
+   * - Subtract engine
+     - engine
+     - Scales the kernels by the peak sample and subtracts the window,
+       ``LANES`` complex samples a cycle
+     - kernel memory, fakeram7_128x64
+   * - Target list
+     - stream
+     - Records each extracted target and keeps the 16 strongest
+     - fakeram7_128x64
+   * - Ghost checker
+     - stream
+     - Stores up to 256 detections from ``det_in``, flags them against the
+       images and sends ``res_out``
+     - detection store, fakeram_256x64
+   * - Drain
+     - stream
+     - Reads the cleaned tile word by word and sends it on ``tile_out``
+     - none
+   * - Core link
+     - core link
+     - Core half of the three crossings. Holds the configuration copy, the
+       kernel write in flight and the status copy
+     - flops
+   * - Ring node
+     - ring node
+     - Ring stop and registers in the ring domain, ring half of the crossings
+     - flops
+
+A tile passes through three phases, one after the other. The loader writes it
+into the cube at one beat a cycle, the engine cleans it in place with up to 64
+iterations, and the drain reads it out at one beat a cycle. The ghost check of
+the tile and its results packet run during the drain. The stream unit reaches
+the banks only through the cube stream port of the engine, and only while
+``cube_stream_owner`` is high. The engine's bank multiplexers are thus the one
+path into the banks.
+
+Bank mapping
+~~~~~~~~~~~~
+
+The storage rule is given in "Tile storage" above. Since a beat carries four
+samples of one range bin, beat ``b`` of a tile is one whole word, written to
+bank ``(b / 16) % 8`` at address ``16 * (b / 128) + b % 16``. A search cycle at
+address ``a`` reads ranges ``8 * (a / 16)`` to ``8 * (a / 16) + 7`` at Doppler
+bins ``4 * (a % 16)`` to ``4 * (a % 16) + 3``, a patch of 8 by 4 samples.
+
+For example, the sample at range 21 and Doppler 38 lies in bank 5 at address
+``16 * 2 + 9 = 41``, lane 2, with I in bits 79:64 and Q in bits 95:80. It
+arrives in beat ``21 * 16 + 9 = 345`` and is searched in cycle 41, together
+with ranges 16 to 23 and Doppler bins 36 to 39.
+
+The up and down neighbours of a sample are in the adjacent bank at the same
+address, except across a range octet (``r % 8`` of 7 and 0), where they are 16
+addresses apart. The left and right neighbours are in the same word or one
+address away, except across the wrap from bin 63 to bin 0, which is 15 addresses
+within one octet. Each neighbour is therefore read within 16 cycles of its
+sample and none after the last search read. The search keeps short delay lines
+of the edge magnitudes and captures the running best's neighbours as they
+pass, and no neighbour is read a second time. Because ties go to the sample
+read first, the tree and the running best need no index compare.
+
+Pipeline and turnaround
+-----------------------
+
+Each iteration searches the tile as the one before left it. The time from the
+last search read to the first subtracted write is therefore paid 64 times a
+tile. We call it the turnaround, and it is bounded at 20 cycles. Edges of
+``core_clk`` are counted from the edge at which the banks capture the last
+search read (edge 0). The bound is met when a bank captures the first
+subtracted write at edge 20 or earlier. The table is the pipeline we planned at
+4 lanes, without register slices.
+
+======== ==================================================================
+Edge     Step
+======== ==================================================================
+1        read register beside the bank
+2        magnitudes
+3        compare within each word and between the two banks that face each
+         other across a channel
+4        channel to centre, root compare
+5        running best and its neighbours captured
+6        threshold compare and offset ladder, first window address registered
+7        bank captures the first window read
+7 to 9   first kernel words
+10, 11   amplitude times range tap
+12, 13   lane products (the window word waits for them)
+14       subtract and saturate
+15       write data and address registered
+16       bank captures the first subtracted write
+======== ==================================================================
+
+The threshold compare on the winning magnitude is one stage. The first window
+address does not wait for it, because a stop only has to cancel the walk before
+its first write. We call the latency from a window read to the write of the same
+word ``P``. It is 9 in the table (read at edge 7, write at edge 16).
+
+Crossings between the channels and the centre
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks and their registers sit at the channels, and the root compare,
+sequencer and subtract lanes sit in the centre (see "Floorplan"). The
+turnaround crosses between them three times:
+
+1. the candidates of the four channel halves into the root compare (edge 3 to 4)
+2. the window address back to the address registers beside the banks (edge 6 to 7)
+3. the subtracted word back to the write registers beside the banks (edge 14 to 15)
+
+A crossing runs about 50 um across and up to 90 um along a channel, and placed
+timing can call for a register slice on it. Each crossing may take one slice at
+most. A slice on the first crossing delays the read and the write. One on the
+second delays the read, and the write is then held one more cycle so that
+``P`` does not become 8. One on the third delays the write, which makes ``P``
+10. Each slice therefore moves the first write by one edge, to edge 19 at 4
+lanes with all three. At 2 lanes the first word takes one more cycle in the
+lanes, which gives edge 20. Anything deeper must be taken out of the search
+tail, or the window-address logic must be copied into each channel. An RTL
+assertion checks the bound on every iteration.
+
+Window walk
+~~~~~~~~~~~
+
+The window of a target at ``(r0, d0)`` is walked column by column. A column is
+one word column of four Doppler bins in all 16 rows, and then the walk moves to
+the next word column. A window with ``d0 % 4 = 0`` spans four word columns, any
+other five. Doppler wraps within the octet, and the column after word 15 is
+word 0 in the same bank. Lanes outside the window are written back unchanged,
+since a bank write always covers the whole word.
+
+Each column starts at its first in-range row, and the slots of out-of-range
+rows come at the end of the column as bubbles. With ``k`` leading
+out-of-range rows (``k = 8 - r0`` for ``r0 < 8``, else 0), slot ``s`` of a
+column holds row ``r0 - 8 + ((k + s) % 16)``. Rows past 127 fall at the end by
+themselves. A bubble takes its slot's time but reads and writes nothing. Slot
+``s`` thus reads bank ``(r0 - 8 + k + s) % 8``, and since a column has 16
+slots, the bank sequence stays consecutive modulo 8 over the whole walk.
+
+``P`` must not be a multiple of 8. The walk reads bank ``(b + t) % 8`` in walk
+cycle ``t``, and the word read in cycle ``t`` is written in cycle ``t + P``,
+when the walk reads bank ``(b + t + P) % 8``. The two banks differ unless ``P``
+is a multiple of 8. At 2 lanes a slot takes two cycles (bubbles too), the read
+comes in its first cycle, and only a multiple of 16 would collide. The rule for
+4 lanes thus covers both. An RTL assertion checks that no bank is read and
+written in one cycle.
+
+Dropping the bubbles instead of moving them is not safe. A window with nine
+valid rows would then take nine cycles a column, and with ``P = 9`` each write
+would meet the read of the same row in the next column, in the same bank.
+
+*Peak at range 0* (``d0 = 10``). The window covers rows -8 to 7 and Doppler
+bins 2 to 17, which lie in word columns 0 to 4. Rows -8 to -1 are out of range,
+so ``k = 8``. Slots 0 to 7 of each column hold rows 0 to 7 in banks 0 to 7 at
+address ``c`` (word column ``c``), and slots 8 to 15 are bubbles. The first read
+is the first slot of the walk, captured at edge 7, and the first write comes at
+edge 16. With ``P = 9`` the word of slot ``s`` is written in walk cycle
+``s + 9``, which is a bubble or, for slot 7, the read of bank 0 in the next
+column. Bins 0, 1, 18 and 19 are written back unchanged. Had the out-of-range
+rows led each column, the first read would come in slot 8 and the first write
+at edge 24, beyond the bound. Any peak at range 3 or less would break it.
+
+*Peak at range 127* (``d0 = 37``). The window covers rows 119 to 134 and
+Doppler bins 29 to 44 in word columns 7 to 11. No row leads out of range, so
+``k = 0``, and rows 128 to 134 fall in slots 9 to 15 as bubbles. Slot 0 holds
+row 119 (bank 7, address ``16 * 14 + c``) and slots 1 to 8 hold rows 120 to
+127 (banks 0 to 7, address ``16 * 15 + c``). The next column starts with bank 7
+in walk cycle 16, and the sequence runs on modulo 8. This window has nine valid
+rows. With the bubbles dropped, row 119 of the second column would be read in
+cycle 9, the cycle in which the word of row 119 of the first column is written
+back to bank 7.
+
+More lanes
+~~~~~~~~~~
+
+``LANES`` is 2, 4 or 6 and changes only the tile time. At 4 lanes a word is
+done each cycle and at 2 lanes in two. At 6 lanes the engine would take a word
+and a half a cycle from two banks. That walk needs ``P % 16`` to avoid 0, 5, 6,
+10 and 11, the 16 range taps held in registers (one kernel port cannot deliver
+them), and two write paths for the cycles that finish two words. It is built
+only if the first synthesis calls for it.
+
+Cycle budget
+------------
+
+Load, loop and drain run one after the other, and the ghost check runs inside
+the drain. A worst-case tile makes 64 searches and 64 subtractions of windows
+that are not word-aligned (five columns). The streams run at full rate.
+
+============================================= ============ ============
+Step                                          4 lanes      2 lanes
+============================================= ============ ============
+load, one beat a cycle                        2,048        2,048
+search, 256 addresses                         256          256
+turnaround bound                              20           20
+window walk, 5 columns of 16 slots            80           160
+write-back of the last word (``P``)           9            9
+one iteration                                 365          445
+64 iterations                                 23,360       28,480
+drain, one beat a cycle                       2,048        2,048
+worst-case tile                               27,456       32,576
+limit (1,024 tiles in 50 ms at 800 MHz)       39,062       39,062
+margin                                        11,606 (30%) 6,486 (17%)
+============================================= ============ ============
+
+Because the turnaround already holds one ``P``, the sum is high by about one
+``P`` an iteration. We keep that for the hand-overs between iterations and
+between the phases. A tile whose windows are all word-aligned takes four
+columns, which gives 349 and 413 cycles an iteration, and 26,432 and 30,528
+cycles a tile.
+These figures are estimates until the workload run of the testbench measures
+the tile time, which must stay within 39,062 cycles.
+
+Clocks, resets and crossings
+----------------------------
+
+============ ========= ============== ===========================================
+Clock        Frequency Reset          Units
+============ ========= ============== ===========================================
+``core_clk`` 800 MHz   ``core_rst_n`` engine, stream unit, core link
+``ring_clk`` 100 MHz   ``ring_rst_n`` ring node
+============ ========= ============== ===========================================
+
+The two clocks are asynchronous to each other. Each reset enters a reset
+synchronizer (``gse_reset_sync``) of its own domain. Its two flops are the only
+ones with an asynchronous reset, and its output ``reset`` is a clocked copy that
+asserts on the first edge after the pin falls and releases on the third edge
+after it rises. That clocked copy drives every other flop of the domain, the
+SRAM enables and the handshakes of the ports. All other flops can then be scan
+flops, since ASAP7 has no scan flop with an asynchronous reset, and no SRAM
+enable or port handshake sees a reset edge at an arbitrary phase. The edge
+between the pin falling and the clocked copy rising is ordinary operation. The
+effects of each reset at the ports are given in the interface document, under
+"Resets".
+
+Clock gates
+~~~~~~~~~~~
+
+Each unit has its own clock gate (``gse_clock_gate``), open while the unit is
+busy or its domain is in reset, with the test enable on ``scan_en``. The units
+behind closed gates therefore still see their synchronous reset. The gate
+latches its enable while the clock is low and pulses from the first edge after
+the clocked copy rises, which is the edge on which the flops behind it reset.
+The flops of the stream and ring handshakes sit on ungated clocks. Synthesis
+may infer further gates from register enables.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain's clocked reset is synchronized into the other domain by a two-flop
+synchronizer (``gse_sync``) and returns that side's half of every handshake to
+idle. A reset must last until the other side's half is idle, because the
+resetting side must not take a stale request or acknowledge when it leaves
+reset. The release through the reset synchronizer (three edges) covers the two
+edges in which the resetting side's own synchronizer sees the idle level. The
+table counts each step in cycles of the clock that takes it.
+
+=================================================== ======== ==================
+Step after the pin falls                            Cycles   Bound, ring cycles
+=================================================== ======== ==================
+clocked copy asserts (reset synchronizer)           1        1
+flops take it, through their clock gate             1        1
+first clean sample in the other domain              1        1
+second flop of its synchronizer                     1        1
+handshake flops of the other side back to idle      1        1
+total                                               5        5
+=================================================== ======== ==================
+
+Counting each step at the ring period gives 5 ring cycles (50 ns), which is
+the minimum length of both resets. For a core reset the first two steps take
+core cycles, and the worst case is 3.25 ring cycles. For a ring reset the last
+three take core cycles, and the worst case is 2.4 ring cycles. Both clocks must
+run while either reset is asserted.
+
+Crossings
+~~~~~~~~~
+
+Configuration, kernel writes and status cross in three bundles, each with a
+four-phase level handshake. The sender raises its request, the receiver raises
+its acknowledge, the sender drops the request, and the receiver drops the
+acknowledge. Each request and acknowledge passes a ``gse_sync`` in the
+receiving domain.
+
+========== ============= ===== ==================================================
+Bundle     Direction     Bits  Fields
+========== ============= ===== ==================================================
+config     ring to core  32    threshold 15:0, SR 22:16, SD 28:23, NTX 31:29
+kernel     ring to core  71    data 63:0, address 70:64
+status     core to ring  103   tiles 31:0, iterations 38:32, flagged 70:39,
+                               errors 102:71
+========== ============= ===== ==================================================
+
+The sender loads its bundle register only while its handshake is idle, and
+holds it while a request is outstanding. The receiver captures when its
+synchronized request is high and its acknowledge low. The bundle register has
+no reset, so a reset of the sender cannot change a bundle while the receiver
+captures it. After a reset of either domain both halves are idle, and no
+transfer is torn or repeated.
+
+=============================================== ============== ================================
+Signal                                          Crossing       Scheme
+=============================================== ============== ================================
+``config_request``, ``kernel_request``          ring to core   two-flop synchronizer
+``config_acknowledge``, ``kernel_acknowledge``  core to ring   two-flop synchronizer
+``status_request``                              core to ring   two-flop synchronizer
+``status_acknowledge``                          ring to core   two-flop synchronizer
+``config_bundle``, ``kernel_bundle``            ring to core   held under the handshake
+``status_bundle``                               core to ring   held under the handshake
+``core_reset`` (as ``core_in_reset``)           core to ring   two-flop synchronizer
+``ring_reset`` (as ``ring_in_reset``)           ring to core   two-flop synchronizer
+``core_rst_n``, ``ring_rst_n``                  pin to domain  reset synchronizer
+=============================================== ============== ================================
+
+Configuration and status are copied continuously. The ring node sends a new
+copy of ``THRESHOLD``, ``SIDELOBE`` and ``TDM`` each time the config handshake
+is idle, and the core link sends the status counters back the same way. The
+core link raises ``config_valid`` when the first copy after a core reset has
+arrived, and ``tile_in_tready`` stays low until then. No tile is cleaned with
+the reset values. The stream unit takes its copy of the configuration for
+each tile when the tile's first beat is accepted. Copy time and the resulting
+write-to-tile rule are in the interface document, under "Configuration
+transfer".
+
+Kernel writes cross one at a time. The ring node holds one in flight and
+shows it in the pending bit. The core link holds ``kernel_write_valid`` with
+the address and data until the engine answers with ``kernel_write_done``. The
+engine grants the write only outside the CLEAN loop (not between
+``loop_start`` and ``loop_done``). A window walk cannot mix old and new taps,
+and all iterations of a tile use one kernel set. Across a core reset the
+ring node keeps the write pending and sends it again once the reset has ended.
+A write that the core had made already is then made twice, which leaves the
+same word. The register-level behaviour is in the interface document, under
+"Kernel memory".
+
+Modes and test
+--------------
+
+========= ======================= ======================= ===========
+Mode      ``core_clk``            ``ring_clk``            ``scan_en``
+========= ======================= ======================= ===========
+func      800 MHz                 100 MHz                 low
+shift     100 MHz, from tester    100 MHz, from tester    high
+========= ======================= ======================= ===========
+
+The design is full scan, with the 17 chains of the interface document split by
+clock domain so that no shift path crosses between the clocks. At 10,000 to
+12,000 flops a core chain holds about 700. After the floorplan the flops are
+swapped to SDFH scan flops, and after the first global placement the chains are
+stitched by location. Because SDFH has only a QN output, each chain inverts at
+every stage, and the tester and the scan shift simulation expect the pattern
+inverted once for each flop passed.
+
+The two flops of each reset synchronizer stay off the chains because they have
+an asynchronous reset. No chain ends on the first stage of a synchronizer,
+because that flop can go metastable in functional mode and would drive
+``scan_out``. The clock gates are transparent while ``scan_en`` is high. A scan
+shift simulation pushes a pattern through all 17 chains.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 times as wide as it is tall, sized for a
+starting utilization of 52%. Our estimate is 7,500 um2 of scan-inserted cells
+(10,000 to 12,000 scan flops at 0.36 um2 take about half of it) and 12,660 um2
+of macros.
+
+================= ================================ ===== ============ =========
+Macro             Use                              Count Size, um     Area, um2
+================= ================================ ===== ============ =========
+fakeram_256x128   cube banks                       8     16.72 x 84   11,235.8
+fakeram7_128x64   kernel memory, target list       2     16.72 x 21.6 722.3
+fakeram_256x64    detection store                  1     16.72 x 42   702.2
+total                                              11                 12,660.4
+================= ================================ ===== ============ =========
+
+The core area is ``(7,500 + 12,660) / 0.52 = 38,770 um2``. With a width of 1.2
+times the height, the height is ``sqrt(38,770 / 1.2) = 179.7 um``, so we take a
+core of 216 by 180 um (51.9%). Two bank rows take ``2 * 84 = 168 um``, and we
+keep at least 7 um for the gap between the rows and the clearance at the north
+and south edges. The core must therefore be at least 175 um tall. If the cells come in
+below about 6,450 um2, the outline stays at its smallest, 210 by 175 um, and the
+utilization falls below 52%. The first synthesis replaces the estimate.
+
+The banks are 16.72 by 84 um with all signal pins on one long edge on M4, and
+obstructions on M1 to M4 only. Signals cross them on M5 to M7. Two rows of
+four banks fill the height in four columns, and each pair of columns faces a
+channel with its pins. The widths below are for a 216 um core. The floorplan
+script derives them from the outline and keeps the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Region, west to east
+     - Width, um
+     - Contents
+   * - west strip
+     - 10
+     - tile stream register slices, hold buffers of the inputs
+   * - bank column 0
+     - 16.72
+     - pins facing east
+   * - channel A
+     - 24
+     - read registers, magnitudes, first compare levels, write multiplexers
+       and hold buffers of columns 0 and 1
+   * - bank column 1
+     - 16.72
+     - pins facing west
+   * - centre
+     - 40
+     - comparator root, running best, sequencer, subtract lanes, kernel memory
+       at mid-height
+   * - bank column 2
+     - 16.72
+     - pins facing east
+   * - channel B
+     - 24
+     - as channel A, for columns 2 and 3
+   * - bank column 3
+     - 16.72
+     - pins facing west
+   * - east region
+     - about 51
+     - ghost checker, detection store and target list near the south edge,
+       ring node near the north edge west of the keep-out
+
+The east region takes the rest,
+``216 - 10 - 4 * 16.72 - 24 - 40 - 24 = 51.1 um``.
+
+Bank orientations
+~~~~~~~~~~~~~~~~~
+
+In R0 a bank has its pins on the west edge and its clock pin at the top. The
+bottom row is placed R0 or MY and the top row MX or R180, so every bank's clock
+pin lies at the gap between the rows. Macros are never turned by 90 degrees,
+since their pins are on horizontal M4. The gap is too narrow for rows with
+taps and is kept free of cells.
+
+Banks 0 to 3 face channel A and banks 4 to 7 channel B, so each pair that the
+search compares at edge 3 shares a channel.
+
+============= ============== ============== ==============
+Column        Pins facing    Bottom row     Top row
+============= ============== ============== ==============
+0             east           bank 0, MY     bank 2, R180
+1             west           bank 1, R0     bank 3, MX
+2             east           bank 4, MY     bank 6, R180
+3             west           bank 5, R0     bank 7, MX
+============= ============== ============== ==============
+
+Keep-out and pins
+~~~~~~~~~~~~~~~~~
+
+A 25 um square at the die's northeast corner is kept out for the chip's process
+and aging monitor, with no cells and no routing on M1 to M7. Pins are placed by
+side from their prefixes, and none lies in the span of the keep-out. The port
+budgets of each side are listed under "Grade 1 setup and timing".
+
+======================================== ======= ======= ==================================
+Ports                                    Side    Pins    Note
+======================================== ======= ======= ==================================
+``tile_in_*``, ``tile_out_*``            west    294     beside the cube
+``det_in_*``, ``res_out_*``              south   136     toward the tracker
+``ring_*``, ``core_*``, ``scan_*``       north   131     ``core_clk`` above the centre
+======================================== ======= ======= ==================================
+
+On the west edge 294 pins share 180 um of M4 tracks at a 0.048 um pitch, about
+one pin in 13 tracks.
+
+Hold room at the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every fakeram input needs 50 ps of hold, 55 ps with the macro derate, and the
+8 ps hold uncertainty on top. A register beside the bank gives about 27 to 37
+ps of clock-to-output at FF, which misses by 26 to 36 ps, and each input needs
+delay cells. The macros have ``8 * 138 + 2 * 73 + 74 = 1,324`` input
+pins besides their clocks. At up to three delay cells of about 0.07 um2 a pin,
+a bank needs about 30 um2 beside its pins, an eighth of a 3 um strip along its
+84 um edge. The channels keep that room. The delay cells, scan flops and
+clock gates that the platform's dont-use list bars are freed for the flow.
+
+Clock tree and power
+--------------------
+
+The clock enters from the north above the centre. A trunk on M7 runs down the
+centre to the gap between the bank rows, and M6 branches run east and west
+along the gap to a tap for each channel, the centre, the west strip and the east
+region. The bank clock pins lie at the gap, next to the branches. Leaf trees
+below the last buffer level use M2 to M5. Clock nets above the last buffer
+level are routed on M6 and M7 only. The trunk report, written from the routed
+database, shows the trunk wire by layer and must show no trunk segment below M6
+longer than 3 um outside pin access. Clock nets keep transitions under 40 ps at
+every corner.
+
+The grid has M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps. M7
+straps are kept sparse so that the clock trunk has tracks. The macros' supply
+pins are M4 strips, which the M5 straps over them reach. The block's supply pins
+are its M9 straps.
+
+The static drop must stay within 3% on each rail, which is 21 mV of the 0.7 V
+typical supply. Each bank is assumed at 3 mW and each other macro at 1.5 mW,
+``8 * 3 + 3 * 1.5 = 28.5 mW`` for the macros (about 41 mA), and the standard
+cells add the power of the workload run. In the chip, the drop of the chip's
+grid up to the block's straps adds to the block's own.
+
+Grade 1 setup and timing
+------------------------
+
+A build script derives the Grade 1 setup from the installed kit and only
+tightens it. The kit's decks apply unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Setting
+   * - Corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C), TT
+       (0.7 V, 25 C) for power and drop
+   * - Cell derate at SS
+     - late 1.12 (5% OCV and 7% for ten-year aging), early 0.95, so hold
+       gets no credit from aging
+   * - Cell derate at TT and FF
+     - late 1.05, early 0.95
+   * - Net derate
+     - 5% early and late at every corner
+   * - Macro derate
+     - 10% early and late at every corner, since the fakeram macros have only
+       a typical view, with the 7% aging added at SS (late 1.17)
+   * - Uncertainty
+     - setup 40 ps, hold 8 ps
+   * - Transition
+     - at most 75 ps on data nets and 40 ps on clock nets
+   * - Layers
+     - signals on M1 to M7, M8 and M9 power only, clock nets above the last
+       buffer level on M6 and M7
+   * - Vt mix
+     - LVT as the base, RVT where timing allows, SLVT at most 25% of the
+       standard-cell instances (taps, fill and decap aside)
+
+At SS a cycle leaves ``1,250 - 40 = 1,210 ps``, which the late derate turns into
+about 1,080 ps of library delay. We plan with about 30 gate levels a cycle, and
+a 16 by 16 multiply takes two stages. The bank's clock-to-output is 218 ps,
+255 ps with the macro derate and aging at SS, a fifth of the cycle. Each bank
+output is therefore registered beside its bank, and the magnitudes start in
+the next cycle.
+Figures that rest on the macros' typical view are estimates.
+
+==================================== ======= ============== ==============
+Interface                            Clock   Input delay    Output delay
+==================================== ======= ============== ==============
+``tile_in_*``, ``tile_out_*``        core    500 ps         500 ps
+``det_in_*``, ``res_out_*``          core    625 ps         625 ps
+``ring_in_*``, ``ring_out_*``        ring    4 ns           4 ns
+clocks, resets and scan ports        either  40% of period  40% of period
+==================================== ======= ============== ==============
+
+Each input is driven by a BUFx4 cell and each output drives 10 fF. In shift
+mode all ports take 40% of the 10 ns shift period.
+
+Sizes
+-----
+
+These are estimates, to be replaced by the first synthesis.
+
+=================================================== ==========================================
+Item                                                Estimate
+=================================================== ==========================================
+synthesized cells at 4 lanes                        45,000
+placed instances after tree and repair              50,000 to 55,000
+hold cells at the macro inputs (within the above)   1,300 to 4,000
+flops                                               10,000 to 12,000
+standard-cell area with scan                        7,500 um2
+macros                                              11, 12,660 um2
+core                                                216 by 180 um, 52%
+scan chains                                         16 in the core domain, 1 in the ring domain
+worst-case tile                                     27,456 cycles at 4 lanes, 32,576 at 2
+=================================================== ==========================================

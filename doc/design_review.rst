@@ -1,0 +1,199 @@
+Flesherton-GSE design review
+============================
+
+The plan of the block, which the specification now holds, was reviewed against
+the customer's requirements alone. The reviewers had no part in the plan. They
+went through it in passes (ordinary operation, then limits, errors, resets and
+mode changes, then a recomputation of the budgets), worked concrete cases step
+by step, and kept only the faults they could show with a failing case. The plan
+was then fixed. A second review, by reading only, went over resets, stream
+framing, tile matching and kernel writes, and found six more cases (a to f).
+Each of them held for the plan, and each is fixed in the interface document.
+
+The table gives each finding with its failing case, its severity, the fix now
+in the specification or the interface document, and the run or check that
+covers it. Bench runs are named by their case or test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the out-of-range rows at the start of each column, a peak at range
+       0 walks eight bubbles before its first read, and the first write lands
+       at edge 24. Every peak at range 3 or less breaks the 20-cycle bound.
+       Found in two passes.
+     - serious
+     - Each column starts at its first in-range row, and the bubbles go to the
+       end of the column. The bank sequence stays consecutive modulo 8.
+       Dropping the bubbles is not allowed, because nine valid rows with
+       ``P = 9`` collide on every cycle.
+     - RTL assertion on the turnaround, bench run edges (peaks at range 0, 1,
+       3, 126 and 127)
+   * - 2
+     - At 6 lanes the engine takes a word and a half a cycle from two banks.
+       With ``P = 10`` cycle 10 reads banks 7 and 0 while word 0 is written
+       to bank 0, and ``P`` of 5 and 11 collide as well. One kernel port
+       cannot deliver the range taps, and odd cycles finish two words.
+     - serious if 6 lanes is chosen
+     - The specification states the conditions for each ``LANES`` value. At
+       6 lanes ``P % 16`` avoids 0, 5, 6, 10 and 11, the range taps are held
+       in registers, and there are two write paths. The 6-lane walk is built
+       only if the first synthesis calls for it.
+     - RTL assertion on bank access (no bank read and written in one cycle),
+       first synthesis
+   * - 3
+     - The turnaround crosses between the channels and the centre three
+       times (candidates in, window address out, subtracted word out). The
+       four spare cycles of the plan buy one slice on each crossing, not
+       two. Two slices on each put the first write at edge 22.
+     - moderate
+     - At most one slice on each crossing, which gives edge 19 at 4 lanes and
+       edge 20 at 2 lanes. Deeper paths come out of the search tail, or the
+       window-address logic is copied into each channel.
+     - RTL assertion on the turnaround, placed timing at SS on the three
+       crossings
+   * - 4
+     - Detections were matched to tiles by counting packets. A core reset in
+       mid-packet, or a missing ``tlast`` on either stream, moves every later
+       tile onto the detections of the tile before. The flags then look
+       plausible but are wrong, and nothing is counted.
+     - serious
+     - Tile numbers on ``tile_in_tuser`` and ``tile_out_tuser``, and a header
+       with the tile number at the start of each ``det_in`` packet.
+       Detections of an earlier tile are dropped and counted, and those of a
+       later tile wait. Each ``tile_in`` packet takes one tile slot, and a
+       malformed one passes through uncleaned and marked.
+     - bench run matching, bench run malformed, bench run reset (core reset
+       in mid-packet on each stream)
+   * - 5
+     - With a toggle handshake, a ring reset just before the core captures
+       clears the bundle under it, which gives a torn or a default transfer.
+       A core reset after an odd number of transfers repeats the last one.
+     - serious
+     - Four-phase handshake. Each reset is synchronized into the other domain
+       and returns that half to idle. The bundle is frozen while a request is
+       outstanding and has no reset.
+     - bench run reset (each reset alone and both together, at the minimum
+       length, in each cycle of a transfer)
+   * - 6
+     - The ring cannot stall. Two kernel writes a few ring cycles apart during
+       a tile overwrite or tear the word held for the core, and the host
+       cannot see it.
+     - serious
+     - Ring registers are kept apart from the crossing bundle. One kernel
+       write is in flight at a time, with a pending bit and a counter of
+       dropped writes. The specification states from which tile a write
+       takes effect.
+     - bench run kernel (back-to-back writes during a tile, pending bit and
+       dropped count against the model)
+   * - 7
+     - Units whose clock gates stay closed during reset never see their
+       synchronous reset. ``tile_out_tvalid`` or ``res_out_tvalid`` can then
+       come up unknown, and ring registers can keep old values after a ring
+       reset.
+     - serious
+     - Every gate's enable includes its domain's reset. The minimum reset
+       length counts the gate latency, and the handshake flops of the ports
+       are on ungated clocks.
+     - four-state simulation (no control output unknown after reset), bench
+       run reset at the minimum length
+   * - 8
+     - An asynchronously asserted reset that feeds synchronous-reset flops
+       leaves one edge of activity. A ``tile_in`` beat can be accepted in
+       reset, and a kernel write can land at a half-cleared address.
+     - serious
+     - First fixed with a second, asynchronously asserted reset copy for the
+       port handshakes and SRAM enables. Case (c) showed that copy to be
+       unsafe as well. Every flop, SRAM enable and port handshake now takes
+       the clocked copy, so the reset begins on a clock edge.
+     - bench run reset (resets at random phases in mid-transfer), crossings
+       check of the sign-off run
+   * - 9
+     - At 10,000 to 12,000 scan flops of 0.36 um2 the cell estimate of
+       6,500 um2 leaves 0.06 um2 for each other cell. A realistic 7,500 um2
+       puts the outline of 210 by 175 um at 55%.
+     - moderate
+     - Estimate of 7,500 um2 and a core of about 216 by 180 um. Column widths
+       are derived from the outline, and the core is at least 175 um tall for
+       two bank rows.
+     - first synthesis (cells and area by unit), floorplan check script
+       (utilization, outline ratio)
+   * - 10
+     - Every fakeram input needs 50 ps of hold (55 ps derated) against a
+       clock-to-output of 27 to 37 ps at FF. The 1,324 macro input pins fail
+       hold by 26 to 36 ps. The stock platform bars the delay cells, scan
+       flops and clock gates that the plan needs.
+     - moderate
+     - Budget of 50,000 to 55,000 placed instances with 1,300 to 4,000 hold
+       cells, room beside the macro pins in the channels, and those cells
+       freed from the dont-use list.
+     - routed hold at FF, instance counts in the run table
+   * - 11
+     - Ties broken by the lowest ``r * 64 + d`` need an index compare,
+       because the search reads (r = 1, d = 0) before (r = 0, d = 4).
+     - minor
+     - Ties go to the sample read first (lower address, then bank, then
+       lane).
+     - bench run ties
+   * - a
+     - A core reset in mid-packet left ``det_in`` and ``res_out`` without
+       framing. ``det_in`` could then take a detection for a header and block
+       for good.
+     - serious
+     - Header marker on ``det_in_tuser`` and ``res_out_tuser``. After a core
+       reset ``det_in`` drops beats until a marked header.
+     - bench run reset (core reset in mid-packet), bench run matching
+       (detection beat before any header)
+   * - b
+     - The first tile after a core reset was cleaned with the reset values of
+       the configuration.
+     - serious
+     - ``tile_in_tready`` stays low until a configuration copy has arrived.
+     - bench run reset (first tile after a core reset, with a threshold other
+       than the reset value)
+   * - c
+     - The asynchronously asserted reset copy drove SRAM enables and port
+       handshakes at an arbitrary phase. That broke hold at the kernel memory
+       and could leave a beat half transferred.
+     - serious
+     - Everything is driven from the clocked reset copy.
+     - bench run reset (random phases), four-state simulation, crossings
+       check of the sign-off run
+   * - d
+     - Nothing said when a tile stops waiting for its detection packet, so a
+       lost packet could hang the engine.
+     - serious
+     - Deadline of 1,024 cycles after the CLEAN loop ends. The packet is then
+       reported missing and dropped.
+     - bench run matching (packet held past the deadline)
+   * - e
+     - Earlier and later tile numbers were undefined at the wrap from 65,535
+       to 0.
+     - moderate
+     - Free-running 16-bit tile number, compared by the signed modulo-65,536
+       difference.
+     - bench run matching (tile numbers across the wrap)
+   * - f
+     - A kernel write could land inside a window walk and mix old and new
+       taps in one subtraction.
+     - serious
+     - Kernel writes are granted only outside the CLEAN loop.
+     - bench run kernel (writes while a loop runs)
+
+The review checked these figures and found them consistent: 39,062 cycles a
+tile for the frame, 12,660 um2 of macros, the bank size, pins and obstructions
+against the LEF, the bank clock pins at the gap between rows in the stated
+orientations, 128 kernel words filling the 128 by 64 macro, 27,456 cycles for a
+worst-case tile at 4 lanes and 32,576 at 2, no read and write in one bank at 2
+and 4 lanes with ``P = 9``, every neighbour read within 16 cycles and none after
+the last search read, and pin counts far below the capacity of each edge.
+
+The review did not check the power grid's strap pitches against the 3% static
+drop, which the grid script sets, nor the buffer levels of the clock tree
+against the 40 ps transition limit at SS.
