@@ -1,0 +1,721 @@
+#!/usr/bin/env python3
+"""Generator of the testbench cases: python3 model/cases.py tests/cases"""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+import gse_model as gse
+from gse_model import (DetBeat, RingFrame, TileBeat, THRESHOLD, SIDELOBE, TDM, KERNEL_ADDR,
+                       KERNEL_LOW, KERNEL_HIGH, KERNEL_STATUS, TILES, ITERATIONS, FLAGGED,
+                       ERRORS, ID, ROWS, BINS, TILE_BEATS)
+
+RANGE_POINTS = 256
+DOPPLER_POINTS = 64
+STATUS_SETTLE = 64
+LATE_BEATS = 1100
+CONSISTENT_CODES = (2, 3, 4, 5, 6)
+
+
+# Kernels
+
+def hamming_spectrum(points, u):
+    # Periodic Hamming window, so integer bin offsets beyond one give exact zeros.
+    total = 0j
+    for m in range(points):
+        weight = 0.54 - 0.46 * math.cos(2 * math.pi * m / points)
+        total += weight * cmath.exp(-2j * math.pi * u * m / points)
+    return total
+
+
+def to_fixed(value):
+    return max(-32768, min(32767, math.floor(value * 16384 + 0.5)))
+
+
+def point_kernels(points):
+    kernels = []
+    for code in range(8):
+        offset = (code - 4) / 8
+        peak = hamming_spectrum(points, -offset)
+        taps = []
+        for i in range(gse.TAPS):
+            value = hamming_spectrum(points, i - 8 - offset) / peak
+            taps.append((to_fixed(value.real), to_fixed(value.imag)))
+        kernels.append(taps)
+    return kernels
+
+
+KERNELS = gse.kernel_memory(point_kernels(RANGE_POINTS), point_kernels(DOPPLER_POINTS))
+
+
+# Tiles and detections
+
+def empty_tile(value=(0, 0)):
+    return [[value] * BINS for _ in range(ROWS)]
+
+
+def render(points, rng=None, noise=0.0, words=KERNELS):
+    """Point targets (r, d, (I, Q), kr, kd) drawn with the kernels, plus noise."""
+    sums = [[[0, 0] for _ in range(BINS)] for _ in range(ROWS)]
+    for r0, d0, a, kr, kd in points:
+        range_taps = gse.kernel_taps(words, 0, kr)
+        doppler_taps = gse.kernel_taps(words, 1, kd)
+        for i, j, row, d in gse.window(r0, d0):
+            ci, cq = gse.response(a, range_taps[i], doppler_taps[j])
+            sums[row][d][0] += ci
+            sums[row][d][1] += cq
+    tile = empty_tile()
+    for r in range(ROWS):
+        for d in range(BINS):
+            i, q = sums[r][d]
+            if noise:
+                i += round(rng.gauss(0, noise))
+                q += round(rng.gauss(0, noise))
+            tile[r][d] = (gse.saturate(i, 16), gse.saturate(q, 16))
+    return tile
+
+
+def amplitude(rng, size):
+    angle = rng.uniform(0, 2 * math.pi)
+    return (round(size * math.cos(angle)), round(size * math.sin(angle)))
+
+
+def detection(rng, r, d):
+    return (r % ROWS | rng.getrandbits(1) << 7 | (d % BINS) << 8 | rng.getrandbits(2) << 14
+            | rng.getrandbits(32) << 16 | rng.getrandbits(16) << 48)
+
+
+def images(r, d, sr, sd, ntx):
+    spots = {"double": [], "sidelobe": [], "tdm": []}
+    if 2 * r < ROWS:
+        spots["double"].append((2 * r, 2 * d % BINS))
+    if sr:
+        spots["sidelobe"] += [(r + sr, d), (r - sr, d)]
+    if sd:
+        spots["sidelobe"] += [(r, (d + sd) % BINS), (r, (d - sd) % BINS)]
+    count = gse.transmitters(ntx)
+    spots["tdm"] += [(r, (d + q * BINS // count) % BINS) for q in range(1, count)]
+    for kind in spots:
+        spots[kind] = [(row, d) for row, d in spots[kind] if 0 <= row < ROWS]
+    return spots
+
+
+def flags_at(report, r, d):
+    for data, flags in zip(report.detections, report.flags):
+        if gse.detection_position(data) == (r, d):
+            return flags
+    raise KeyError((r, d))
+
+
+# Case assembly
+
+class Case:
+    def __init__(self, name, summary, seed):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.ring = []
+        self.tile_in = []
+        self.det_in = []
+        self.setup_lines = 0
+        self.tile_count = 0
+        self.expected = None
+
+    def setup(self, threshold, sr, sd, ntx, words=KERNELS):
+        self.config(threshold, sr, sd, ntx)
+        for address, word in enumerate(words):
+            self.write(KERNEL_ADDR, address, wait=5 if address else 0)
+            self.write(KERNEL_LOW, word & 0xFFFFFFFF)
+            self.write(KERNEL_HIGH, word >> 32)
+        self.read(KERNEL_STATUS, wait=5)
+        self.setup_lines = len(self.ring)
+
+    def config(self, threshold, sr, sd, ntx, wait=0, argument=0):
+        self.write(THRESHOLD, threshold, wait, argument)
+        self.write(SIDELOBE, sr | sd << 8)
+        self.write(TDM, ntx)
+
+    def write(self, address, data, wait=0, argument=0):
+        self.ring.append(RingFrame(True, address, data, wait, argument))
+
+    def read(self, address, wait=0, argument=0):
+        self.ring.append(RingFrame(False, address, 0, wait, argument))
+
+    def finish(self):
+        self.read(TILES, wait=4, argument=STATUS_SETTLE)
+        for address in (ITERATIONS, FLAGGED, ERRORS, KERNEL_STATUS, ID, THRESHOLD, SIDELOBE,
+                        TDM, KERNEL_ADDR, KERNEL_LOW, KERNEL_HIGH, 0x0C, 0xFF):
+            self.read(address)
+
+    def tile(self, number, tile=None, beats=None, length=TILE_BEATS, last=None):
+        if beats is None:
+            beats = gse.tile_to_beats(tile)
+        beats = list(beats)
+        while len(beats) < length:
+            beats.append(self.rng.getrandbits(128))
+        beats = beats[:length]
+        last = length - 1 if last is None else last
+        for b, data in enumerate(beats):
+            first = not self.tile_in
+            self.tile_in.append(TileBeat(data, number, b == last, 6 if first else 0,
+                                         self.setup_lines if first else 0))
+        self.tile_count += 1
+
+    def packet(self, number, spots=(), last=True, wait=0, argument=0):
+        header = number & 0xFFFF | self.rng.getrandbits(48) << 16
+        self.det_in.append(DetBeat(header, True, last and not spots, wait, argument))
+        for n, (r, d) in enumerate(spots):
+            self.det_in.append(DetBeat(detection(self.rng, r, d), False,
+                                       last and n == len(spots) - 1))
+
+    def stray(self, r, d):
+        self.det_in.append(DetBeat(detection(self.rng, r, d), False, False))
+
+    def expect(self):
+        if self.expected is None:
+            self.expected = gse.Block(self.ring, self.tile_in, self.det_in).run()
+        return self.expected
+
+
+# Scenes
+
+def separated(position, taken, spacing):
+    r, d = position
+    for row, column in taken:
+        gap = min((d - column) % BINS, (column - d) % BINS)
+        if abs(r - row) < spacing and gap < spacing:
+            return False
+    return True
+
+
+def scene(rng, count, low, high, spacing=3):
+    points, taken = [], []
+    while len(points) < count:
+        position = (rng.randrange(ROWS), rng.randrange(BINS))
+        if not separated(position, taken, spacing):
+            continue
+        taken.append(position)
+        size = math.exp(rng.uniform(math.log(low), math.log(high)))
+        points.append((*position, amplitude(rng, size), rng.choice(CONSISTENT_CODES),
+                       rng.choice(CONSISTENT_CODES)))
+    return points
+
+
+def scale(a, factor):
+    return (round(a[0] * factor), round(a[1] * factor))
+
+
+def strength(point):
+    return gse.magnitude(*point[2])
+
+
+def workload():
+    case = Case("workload", "Two worst-case tiles back to back at full rate: about 40 point "
+                "targets each plus ghost echoes and noise, threshold 0 so that both run 64 "
+                "iterations, and detection packets with double-bounce, sidelobe and TDM "
+                "images of the strong targets (SR 5, SD 3, NTX 4).", seed=101)
+    sr, sd, ntx = 5, 3, 4
+    case.setup(0, sr, sd, ntx)
+    for number in (0x2A10, 0x2A11):
+        rng = case.rng
+        points = scene(rng, 40, 300, 12000)
+        strong = sorted(points, key=strength, reverse=True)[:10]
+        ghosts, spots = [], []
+        for kind in ("double", "sidelobe", "tdm"):
+            sources = [point for point in strong if images(*point[:2], sr, sd, ntx)[kind]]
+            for r, d, a, kr, kd in rng.sample(sources, min(3, len(sources))):
+                row, column = rng.choice(images(r, d, sr, sd, ntx)[kind])
+                ghosts.append((row, column, scale(a, rng.uniform(0.05, 0.12)), 4, 4))
+                spots.append((row + rng.choice((-1, 0, 0, 1)), column + rng.choice((-1, 0, 0, 1))))
+        tile = render(points + ghosts, rng, noise=24)
+        spots += [(r, d) for r, d, a, kr, kd in points if gse.magnitude(*a) > 600]
+        spots += [(rng.randrange(ROWS), rng.randrange(BINS)) for _ in range(4)]
+        spots = sorted({(r % ROWS, d % BINS) for r, d in spots})
+        case.tile(number, tile)
+        case.packet(number, spots)
+    case.finish()
+
+    for report in case.expect().tiles:
+        assert len(report.targets) == gse.MAX_TARGETS and report.errors == 0
+        for kind in range(3):
+            assert any(flags[kind] for flags in report.flags)
+    return case
+
+
+def edges():
+    case = Case("edges", "Targets at range 0, 1, 3, 126 and 127 and at Doppler 0 and 63, so that "
+                "the windows are cut by the range edges and wrap in Doppler, over three tiles "
+                "that stop after a few iterations, with detections where an image row would "
+                "fall outside 0 to 127 (threshold 1500, SR 2, SD 4, NTX 2).", seed=202)
+    sr, sd, ntx = 2, 4, 2
+    case.setup(1500, sr, sd, ntx)
+    layouts = [
+        (0x0100, [(0, 0, 9000, 4, 4), (127, 63, 8000, 5, 3), (1, 40, 7000, 3, 6)],
+         [(0, 0), (1, 63), (0, 4), (1, 60), (2, 0), (0, 32), (127, 63), (125, 62), (127, 3),
+          (126, 31), (0, 40), (127, 40), (2, 16), (3, 40), (1, 36), (1, 8)]),
+        (0x0101, [(3, 63, 8500, 4, 2), (126, 0, 6500, 6, 5), (64, 1, 9500, 2, 4),
+                  (100, 31, 5000, 4, 4)],
+         [(3, 63), (6, 62), (1, 63), (5, 0), (3, 31), (126, 0), (127, 0), (124, 1), (126, 32),
+          (64, 1), (127, 2), (0, 2), (1, 2), (62, 1), (66, 1), (64, 33), (100, 31), (127, 62),
+          (98, 30), (100, 63)]),
+        (0x0102, [(127, 0, 9000, 3, 3), (0, 63, 7500, 6, 6), (63, 31, 8000, 4, 5),
+                  (3, 32, 6000, 5, 4)],
+         [(127, 0), (125, 1), (0, 1), (127, 32), (0, 63), (1, 62), (0, 31), (2, 63), (63, 31),
+          (126, 62), (127, 63), (124, 62), (65, 31), (63, 63), (6, 0), (3, 32), (1, 32),
+          (3, 0), (4, 28), (127, 36)]),
+    ]
+    for number, layout, spots in layouts:
+        rng = case.rng
+        points = [(r, d, amplitude(rng, size), kr, kd) for r, d, size, kr, kd in layout]
+        case.tile(number, render(points, rng, noise=16))
+        case.packet(number, spots)
+    case.finish()
+
+    # Images that would fall on row -1 or 128 must not flag row 0 or 127.
+    reports = case.expect().tiles
+    for r, d in ((0, 40), (127, 40)):
+        assert not any(flags_at(reports[0], r, d))
+    for r, d in ((127, 2), (0, 2), (1, 2), (127, 0)):
+        assert not any(flags_at(reports[1], r, d))
+    assert flags_at(reports[2], 127, 63)[0] and flags_at(reports[2], 126, 62)[0]
+    assert not any(flags_at(reports[2], 124, 62))
+    return case
+
+
+EQUAL_PEAKS = [(20000, 0), (19000, -2000), (0, -20000), (-2000, 19000), (-20000, 0),
+               (2000, 19000), (18000, 4000), (-4000, -18000), (17000, -6000), (6000, 17000),
+               (-16000, 8000), (8000, -16000), (15000, 10000), (-10000, -15000),
+               (14000, -12000), (-12000, 14000), (0, 20000), (-19000, -2000), (4000, -18000),
+               (-17000, 6000)]
+
+
+def ties_tile():
+    tile = empty_tile()
+    places = [(3, 9), (5, 8), (1, 0), (0, 4), (10, 16), (10, 18), (24, 40), (24, 44),
+              (30, 12), (31, 52), (40, 30), (41, 30), (48, 2), (50, 20), (57, 62), (62, 36),
+              (20, 60), (44, 48), (16, 26), (36, 22)]
+    for (r, d), value in zip(places, EQUAL_PEAKS):
+        tile[r][d] = value
+    # Symmetric neighbours (code 4 both ways) and a peak exactly at the threshold
+    part = render([(90, 40, (16000, 0), 4, 4)])
+    for r in range(82, 98):
+        for d in range(BINS):
+            if part[r][d] != (0, 0):
+                tile[r][d] = part[r][d]
+    tile[110][10] = (12800, 0)
+    # Neighbours that put 8s exactly on a step of the ladder: s = +p/8 and -p/8
+    tile[66][20], tile[67][20] = (17067, 0), (2134, 0)
+    tile[100][50], tile[99][50] = (-17067, 0), (0, 2134)
+    return tile
+
+
+def ties():
+    case = Case("ties", "Equal magnitudes from different (I, Q) values in one search cycle "
+                "(other bank, other lane), in different cycles and in the winner's "
+                "neighbours, more than 16 targets of one magnitude, a peak exactly at the "
+                "threshold, neighbours that put 8s exactly on a step of the ladder, an "
+                "all-zero tile and a tile of -32768 samples that saturates (threshold "
+                "12000, no sidelobe or TDM images).", seed=303)
+    threshold = 12000
+    case.setup(threshold, 0, 0, 1)
+    tile = ties_tile()
+    _, targets = gse.clean_tile(tile, threshold, KERNELS)
+    ranked = sorted(targets, key=lambda target: (-target.magnitude, target.iteration))
+    chosen, left_out = ranked[:gse.STRONGEST], ranked[gse.STRONGEST:]
+    assert chosen[-1].magnitude == left_out[0].magnitude
+    boundary = [(2 * target.range, 2 * target.doppler % BINS)
+                for target in (chosen[-1], left_out[0], left_out[1])]
+    spots = list(boundary)
+    spots += [(target.range, target.doppler) for target in targets[:6]]
+    case.tile(0x7FFE, tile)
+    case.packet(0x7FFE, sorted(set(spots)))
+
+    case.tile(0x7FFF, empty_tile())
+    case.packet(0x7FFF, [(0, 0), (10, 20), (20, 40)])
+
+    case.tile(0x8000, empty_tile((-32768, -32768)))
+    case.packet(0x8000, [(0, 0), (0, 2), (1, 32), (2, 6), (5, 5), (63, 63)])
+    case.finish()
+
+    # Only the first of the equal targets left out of the 16 strongest is cut.
+    report = case.expect().tiles[0]
+    assert flags_at(report, *boundary[0]) == (True, False, False)
+    assert not any(flags_at(report, *boundary[1]))
+    assert not any(flags_at(report, *boundary[2]))
+    return case
+
+
+def small_scene(rng, count, sizes=(6000, 12000)):
+    return scene(rng, count, *sizes, spacing=12)
+
+
+def spots_for(points, sr, sd, ntx, rng):
+    spots = []
+    for r, d, a, kr, kd in points:
+        spots.append((r, d))
+        for places in images(r, d, sr, sd, ntx).values():
+            if places:
+                spots.append(rng.choice(places))
+    return sorted({(r % ROWS, d % BINS) for r, d in spots})
+
+
+def matching():
+    case = Case("matching", "Detection packets matched by tile number across the 65535 to 0 "
+                "wrap: a detection beat before any header, a packet ended by the next header, "
+                "stale packets, a packet of 300 detections, a later tile's packet first, a "
+                "header-only packet, a packet held past the deadline, and tile_in tuser that "
+                "changes after the first beat.", seed=404)
+    sr, sd, ntx = 3, 2, 4
+    case.setup(2500, sr, sd, ntx)
+    rng = case.rng
+    numbers = [65533, 65534, 65535, 0, 1, 2, 3]
+    scenes = {number: small_scene(rng, 2) for number in numbers}
+    for number in numbers:
+        case.tile(number, render(scenes[number], rng, noise=12))
+
+    case.stray(5, 5)
+    case.packet(65533, spots_for(scenes[65533], sr, sd, ntx, rng), last=False)
+    case.packet(65532, [(1, 1), (2, 2), (3, 3)])
+    many = spots_for(scenes[65534], sr, sd, ntx, rng)
+    many += [(rng.randrange(ROWS), rng.randrange(BINS)) for _ in range(300 - len(many))]
+    case.packet(65534, many)
+    case.packet(0, spots_for(scenes[0], sr, sd, ntx, rng))
+    case.packet(65535, [(9, 9), (10, 10)])
+    case.packet(1, [])
+    late = TILE_BEATS * numbers.index(2) + LATE_BEATS
+    case.packet(2, spots_for(scenes[2], sr, sd, ntx, rng), wait=1, argument=late)
+    case.stray(6, 6)
+    case.packet(3, spots_for(scenes[3], sr, sd, ntx, rng))
+
+    # Tile 1 carries other tuser values after its first beat.
+    first = TILE_BEATS * numbers.index(1)
+    for beat in case.tile_in[first + 1:first + TILE_BEATS]:
+        beat.user = 0xA5A5
+    case.finish()
+
+    expected = case.expect()
+    errors = [report.errors for report in expected.tiles]
+    assert errors == [gse.ERROR_UNTERMINATED, gse.ERROR_OVERFLOW, gse.ERROR_MISSING, 0, 0,
+                      gse.ERROR_MISSING, 0]
+    assert expected.counters["ERRORS"] == 2 << 24 | 44 << 16 | 3 << 8
+    return case
+
+
+def malformed():
+    case = Case("malformed", "Tile packets of 1000, 2100, 2047 and 2049 beats, then a "
+                "well-formed tile, each with its detection packet (threshold 2000, SR 4, SD 4, "
+                "NTX 2).", seed=505)
+    sr, sd, ntx = 4, 4, 2
+    case.setup(2000, sr, sd, ntx)
+    rng = case.rng
+    for number, length in ((100, 1000), (101, 2100), (102, 2047), (103, 2049), (104, 2048)):
+        points = small_scene(rng, 3)
+        case.tile(number, render(points, rng, noise=12), length=length)
+        case.packet(number, spots_for(points, sr, sd, ntx, rng))
+    case.finish()
+
+    reports = case.expect().tiles
+    assert [report.errors for report in reports] == [gse.ERROR_SHORT, gse.ERROR_LONG,
+                                                     gse.ERROR_SHORT, gse.ERROR_LONG, 0]
+    assert not any(any(flags) for report in reports[:4] for flags in report.flags)
+    assert any(any(flags) for flags in reports[4].flags)
+    return case
+
+
+def changed_word(address, factor=None, taps=None):
+    dim, code, w = address // 64, (address // 8) % 8, address % 8
+    old = gse.kernel_taps(KERNELS, dim, code)[2 * w:2 * w + 2]
+    if taps is None:
+        taps = [(to_fixed(i * factor / 16384), to_fixed(q * factor / 16384)) for i, q in old]
+    return gse.kernel_word(*taps)
+
+
+def kernel():
+    case = Case("kernel", "Kernel writes back to back while a loop runs (the second is "
+                "dropped and counted, the first is used from the next tile), a third write "
+                "during the next loop, KERNEL_STATUS read back, writes to read-only "
+                "registers, and configuration changes between tiles (threshold, SR, SD, NTX "
+                "4, 2 and 3).", seed=606)
+    case.setup(3000, 4, 2, 4)
+    rng = case.rng
+    first = 64 * 0 + 8 * 5 + 3
+    dropped = 64 * 1 + 8 * 4 + 4
+    third = 64 * 1 + 8 * 3 + 5
+    first_word = changed_word(first, 1.25)
+    dropped_word = changed_word(dropped, taps=[(8192, 0), (-8192, 4096)])
+    third_word = changed_word(third, -0.75)
+
+    layouts = [
+        (7, [(20, 10, 9000, 5, 4), (70, 40, 8000, 3, 3), (110, 55, 7000, 4, 6)]),
+        (8, [(30, 20, 9000, 5, 4), (80, 50, 8500, 5, 3), (115, 5, 6000, 2, 4)]),
+        (9, [(40, 30, 9000, 5, 3), (90, 60, 8000, 3, 4), (10, 45, 7000, 4, 3)]),
+    ]
+    configs = [(3000, 4, 2, 4), (2500, 6, 5, 2), (2000, 0, 63, 3)]
+    for k, (number, layout) in enumerate(layouts):
+        points = [(r, d, amplitude(rng, size), kr, kd) for r, d, size, kr, kd in layout]
+        case.tile(number, render(points, rng, noise=12))
+        sr, sd, ntx = configs[k][1:]
+        spots = spots_for(points, sr, sd, ntx, rng)
+        if ntx == 3:
+            spots += [(r, (d + shift) % BINS) for r, d, *_ in points for shift in (3, 16, 21, 32)]
+        case.packet(number, sorted(set(spots)))
+
+    loaded = TILE_BEATS
+    case.write(KERNEL_ADDR, first, wait=3, argument=loaded)
+    case.write(KERNEL_LOW, first_word & 0xFFFFFFFF)
+    case.write(KERNEL_HIGH, first_word >> 32)
+    case.write(KERNEL_ADDR, dropped)
+    case.write(KERNEL_LOW, dropped_word & 0xFFFFFFFF)
+    case.write(KERNEL_HIGH, dropped_word >> 32)
+    case.read(KERNEL_STATUS)
+    case.read(KERNEL_HIGH)
+    case.config(*configs[1])
+    case.read(THRESHOLD)
+    case.read(SIDELOBE)
+    case.read(TDM)
+
+    case.read(KERNEL_STATUS, wait=3, argument=2 * TILE_BEATS)
+    case.write(KERNEL_ADDR, third, wait=0)
+    case.write(KERNEL_LOW, third_word & 0xFFFFFFFF)
+    case.write(KERNEL_HIGH, third_word >> 32)
+    case.read(KERNEL_STATUS)
+    case.read(KERNEL_ADDR)
+    case.read(KERNEL_LOW)
+    case.read(KERNEL_HIGH)
+    case.config(*configs[2])
+    case.write(ID, 0x12345678)
+    case.write(TILES, 0xFFFFFFFF)
+    case.write(KERNEL_STATUS, 0xFFFFFFFF)
+    case.read(ID)
+    case.finish()
+
+    # Every kernel write must show in the tile it is meant for, and only there.
+    expected = case.expect().tiles
+    tiles = [gse.beats_to_tile([beat.data for beat in case.tile_in[TILE_BEATS * k:
+                                                                     TILE_BEATS * (k + 1)]])
+             for k in range(3)]
+
+    def cleaned(k, changes):
+        words = list(KERNELS)
+        for address, word in changes:
+            words[address] = word
+        return gse.clean_tile(tiles[k], configs[k][0], words)[0]
+
+    assert expected[0].cleaned == cleaned(0, [])
+    assert expected[0].cleaned != cleaned(0, [(first, first_word)])
+    assert expected[1].cleaned == cleaned(1, [(first, first_word)])
+    assert expected[1].cleaned != cleaned(1, [])
+    assert expected[1].cleaned != cleaned(1, [(first, first_word), (dropped, dropped_word)])
+    assert expected[2].cleaned != cleaned(2, [(first, first_word)])
+    assert expected[2].cleaned != cleaned(2, [(first, first_word), (third, third_word),
+                                              (dropped, dropped_word)])
+    return case
+
+
+CASES = (workload, edges, ties, matching, malformed, kernel)
+
+
+# Output files
+
+def ring_word(frame):
+    return ((frame.data & 0xFFFFFFFF) | (frame.address & 0xFF) << 32 | int(frame.write) << 40
+            | frame.wait << 44 | frame.argument << 48)
+
+
+def tile_in_word(beat):
+    return (beat.data | (beat.user & 0xFFFF) << 128 | int(beat.last) << 144 | beat.wait << 148
+            | beat.argument << 152)
+
+
+def det_in_word(beat):
+    return (beat.data | int(beat.header) << 64 | int(beat.last) << 65 | beat.wait << 68
+            | beat.argument << 72)
+
+
+def tile_out_word(beat):
+    return beat.data | (beat.user & 0xFFFF) << 128 | int(beat.last) << 144
+
+
+def res_out_word(beat):
+    return beat.data | int(beat.user) << 64 | int(beat.last) << 65
+
+
+def ring_expect_word(read):
+    return read.data | int(read.compare) << 32
+
+
+def hex_lines(words, digits):
+    lines = []
+    for word in words:
+        if word >> (4 * digits):
+            raise ValueError(f"{word:x} does not fit in {digits} hex digits")
+        lines.append(f"{word:0{digits}x}\n")
+    return "".join(lines)
+
+
+def estimated_cycles(case):
+    """Rough core-cycle count of a case, for keeping the runs short."""
+    polls = 6
+    setup = (case.setup_lines + polls * (gse.KERNEL_WORDS - 1)) * gse.RING_CYCLE
+    tiles = sum(min(len(packet.beats), TILE_BEATS) + max(len(packet.beats) - TILE_BEATS, 0)
+                + report.searches * 430 + TILE_BEATS
+                for packet, report in zip(gse.Block(case.ring, case.tile_in, case.det_in)
+                                          .packets, case.expect().tiles))
+    return setup + tiles
+
+
+def write_case(case, folder):
+    expected = case.expect()
+    if expected.unused_detection_beats:
+        raise gse.ModelError(f"{case.name}: {expected.unused_detection_beats} det_in beats "
+                             "are never taken")
+    files = {
+        "ring.hex": hex_lines(map(ring_word, case.ring), 18),
+        "tile_in.hex": hex_lines(map(tile_in_word, case.tile_in), 44),
+        "det_in.hex": hex_lines(map(det_in_word, case.det_in), 24),
+        "tile_out.hex": hex_lines(map(tile_out_word, expected.tile_out), 37),
+        "res_out.hex": hex_lines(map(res_out_word, expected.res_out), 17),
+        "ring_expect.hex": hex_lines(map(ring_expect_word, expected.ring_out), 9),
+    }
+    reads = sum(1 for frame in case.ring if not frame.write)
+    assert reads == len(expected.ring_out)
+    counts = [len(case.ring), len(case.tile_in), len(case.det_in), len(expected.tile_out),
+              len(expected.res_out), len(expected.ring_out), case.tile_count]
+    assert case.tile_count == len(expected.tiles)
+    files["counts.hex"] = hex_lines(counts, 8)
+    os.makedirs(folder, exist_ok=True)
+    for name, text in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(text)
+    return counts
+
+
+README = """\
+Testbench cases
+===============
+
+Every file in the folders below is generated by ``model/cases.py`` from the
+reference model, so no file here is edited by hand. To change a case, change
+the generator and run it again from the top of the repository::
+
+    python3 model/cases.py tests/cases
+
+The generator uses fixed seeds and writes the same files on every run. It
+refuses a case whose expected output would depend on the block's exact timing,
+such as a detection packet that ends close to its deadline or a kernel write
+during a tile load.
+
+Cases
+-----
+
+{cases}
+
+Every case starts right after the testbench's initial reset. Its ``ring.hex``
+begins with the set-up: ``THRESHOLD``, ``SIDELOBE`` and ``TDM``, then the 128
+kernel words, each written as ``KERNEL_ADDR``, ``KERNEL_LOW`` and
+``KERNEL_HIGH``, with every ``KERNEL_ADDR`` line after the first waiting for
+the pending bit to clear. The set-up ends with a read of ``KERNEL_STATUS`` that
+waits in the same way, so the last kernel word has been written before the
+first tile. The first ``tile_in`` beat waits for the whole set-up. Every case
+ends with a read of every register, 64 ring cycles after the last expected
+output beat, when the status copy has settled.
+
+Kernels
+-------
+
+The kernels are the point response of a 256-point range FFT and a 64-point
+Doppler FFT with a periodic Hamming window. Kernel ``k`` is the response
+sampled at an offset of ``(k - 4) / 8`` bin and divided by its own sample at
+tap 8, then rounded to the nearest LSB. Tap 8 of every kernel is therefore
+16,384 + 0j, and ``Kr[8] * Kd[8]`` is exactly 1.0 for every pair of codes.
+Because of the window, taps 6 and 10 of code 4 are exactly zero.
+
+The offset ladder reads codes 2 to 6 of this response back as the same code,
+so a target drawn with those codes is removed exactly (up to noise and its
+neighbours). Codes 0, 1 and 7 are read as 1, 2 and 6, and leave a residue that
+later iterations pick up. The cases draw their targets with codes 2 to 6.
+
+File format
+-----------
+
+Each file holds one hex word per line, most significant digit first, with a
+fixed number of digits and no comments or blank lines. Bits not listed are
+zero. All ring frames go to node 2.
+
+=================== ====== ================================================================
+File                Digits Fields
+=================== ====== ================================================================
+``counts.hex``      8      line counts of ``ring.hex``, ``tile_in.hex``, ``det_in.hex``,
+                           ``tile_out.hex``, ``res_out.hex`` and ``ring_expect.hex``, then
+                           the number of tiles
+``ring.hex``        18     [31:0] data, [39:32] address, [40] write, [47:44] wait kind,
+                           [71:48] wait argument
+``tile_in.hex``     44     [127:0] tdata, [143:128] tuser, [144] tlast, [151:148] wait kind,
+                           [175:152] wait argument
+``det_in.hex``      24     [63:0] tdata, [64] tuser, [65] tlast, [71:68] wait kind,
+                           [95:72] wait argument
+``tile_out.hex``    37     [127:0] tdata, [143:128] tuser, [144] tlast
+``res_out.hex``     17     [63:0] tdata, [64] tuser, [65] tlast
+``ring_expect.hex`` 9      [31:0] expected ``ring_out_data`` of each read frame in
+                           ``ring.hex``, [32] compare (0 for don't care)
+=================== ====== ================================================================
+
+The driver of each input stream waits before it offers a line, as the line's
+wait kind says, with ARG the line's wait argument. The streams run
+independently of each other.
+
+==== ===================================================================================
+Kind Wait
+==== ===================================================================================
+0    none
+1    until at least ARG ``tile_out`` beats have been accepted since the start of the run
+2    ARG more cycles of the stream's own clock
+3    until at least ARG ``tile_in`` beats have been accepted since the start of the run
+4    until every expected ``tile_out`` and ``res_out`` beat has arrived, then ARG more
+     cycles of the stream's own clock
+5    until ``KERNEL_STATUS`` bit 0 reads 0 (the ring driver polls address 0x07 and does
+     not check those reads), then send the line
+6    until the ring driver has sent at least ARG lines of ``ring.hex``, polls included,
+     then 50 more ring cycles
+==== ===================================================================================
+"""
+
+
+def case_list(cases):
+    lines = []
+    for case in cases:
+        lines.append(f"``{case.name}`` ({case.tile_count} tiles)")
+        words, line = case.summary.split(), "   "
+        for word in words:
+            if len(line) + len(word) > 78:
+                lines.append(line)
+                line = "   "
+            line += " " + word
+        lines.append(line)
+        lines.append("")
+    return "\n".join(lines).rstrip()
+
+
+def main(argv):
+    if len(argv) != 2:
+        print("usage: python3 model/cases.py OUTPUT_FOLDER", file=sys.stderr)
+        return 2
+    root = argv[1]
+    cases = []
+    for make in CASES:
+        case = make()
+        counts = write_case(case, os.path.join(root, case.name))
+        print(f"{case.name:10s} ring {counts[0]:4d}  tile_in {counts[1]:6d}  "
+              f"det_in {counts[2]:4d}  tile_out {counts[3]:6d}  res_out {counts[4]:4d}  "
+              f"reads {counts[5]:3d}  tiles {counts[6]}  "
+              f"about {estimated_cycles(case):,} core cycles")
+        cases.append(case)
+    with open(os.path.join(root, "README.rst"), "w") as handle:
+        handle.write(README.format(cases=case_list(cases)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
