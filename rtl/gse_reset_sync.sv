@@ -1,4 +1,4 @@
-// Reset synchronizer: asserted at once, released on the third edge
+// Reset synchronizer and its clocked copy
 module gse_reset_sync (
   input  logic clk,
   input  logic reset_n_async,
