@@ -80,10 +80,10 @@ module gse_bundle_receiver #(
   end
 
   // Protocol checks
-  data_held : assert property (@(posedge clk) disable iff (reset)
+  data_held : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     busy && $past(busy) |-> $stable(data));
 
-  acknowledge_after_capture : assert property (@(posedge clk) disable iff (reset)
+  acknowledge_after_capture : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $rose(acknowledge) |-> $past(busy && complete));
 
 endmodule

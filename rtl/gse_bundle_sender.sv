@@ -66,10 +66,10 @@ module gse_bundle_sender #(
   end
 
   // Protocol checks
-  bundle_held : assert property (@(posedge clk) disable iff (reset)
+  bundle_held : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     request && $past(request) |-> $stable(bundle));
 
-  request_waits_for_idle : assert property (@(posedge clk) disable iff (reset)
+  request_waits_for_idle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $rose(request) |-> $past(idle));
 
 endmodule

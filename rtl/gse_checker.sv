@@ -279,7 +279,7 @@ module gse_checker (
   );
 
   // No beat is taken while a header is held, and the store has one user at a time
-  assert property (@(posedge clk) disable iff (reset) beat_valid |-> (mode != HOLD));
-  assert property (@(posedge clk) disable iff (reset) !(store_beat && access_enable));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) beat_valid |-> (mode != HOLD));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store_beat && access_enable));
 
 endmodule

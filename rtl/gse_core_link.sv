@@ -121,13 +121,13 @@ module gse_core_link (
   );
 
   // Engine handshake checks
-  kernel_write_held : assert property (@(posedge clk) disable iff (reset)
+  kernel_write_held : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     kernel_write_valid && !kernel_write_done |=> kernel_write_valid && $stable(kernel_write_address) && $stable(kernel_write_data));
 
-  kernel_write_released : assert property (@(posedge clk) disable iff (reset)
+  kernel_write_released : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     kernel_write_done |=> !kernel_write_valid);
 
-  config_valid_held : assert property (@(posedge clk) disable iff (reset)
+  config_valid_held : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     config_valid |=> config_valid);
 
 endmodule

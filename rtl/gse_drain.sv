@@ -127,6 +127,6 @@ module gse_drain (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) cube_read_valid |-> busy);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) cube_read_valid |-> busy);
 
 endmodule

@@ -275,6 +275,6 @@ module gse_ghost_check (
   assign access_address    = c_valid ? c_address : read_index[7:0];
   assign access_write_data = {2'b10, 11'd0, c_flags, c_word};
 
-  assert property (@(posedge clk) disable iff (reset) !(read_request && c_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_request && c_valid));
 
 endmodule

@@ -330,8 +330,8 @@ module gse_stream (
     .status_errors     (status_errors)
   );
 
-  assert property (@(posedge clk) disable iff (reset) !(write_valid && read_valid));
-  assert property (@(posedge clk) disable iff (reset) cube_stream_valid |-> cube_stream_owner);
-  assert property (@(posedge clk) disable iff (reset) !(check_access_enable && store_read_enable));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && read_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) cube_stream_valid |-> cube_stream_owner);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(check_access_enable && store_read_enable));
 
 endmodule

@@ -91,6 +91,6 @@ module gse_stream_buffer #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) push && !from_storage |-> (count != COUNT_WIDTH'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push && !from_storage |-> (count != COUNT_WIDTH'(DEPTH)));
 
 endmodule

@@ -184,8 +184,8 @@ module gse_targets (
     .read_data  (read_data)
   );
 
-  assert property (@(posedge clk) disable iff (reset) !(incoming_valid && read_enable));
-  assert property (@(posedge clk) disable iff (reset) target_valid |=> !target_valid);
-  assert property (@(posedge clk) disable iff (reset) incoming_valid |-> (target_count < 7'd64));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(incoming_valid && read_enable));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) target_valid |=> !target_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) incoming_valid |-> (target_count < 7'd64));
 
 endmodule

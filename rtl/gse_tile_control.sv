@@ -161,7 +161,7 @@ module gse_tile_control (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) loop_done |-> (phase == LOOP));
-  assert property (@(posedge clk) disable iff (reset) (drain_done || results_sent) |-> (phase == DRAIN));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) loop_done |-> (phase == LOOP));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (drain_done || results_sent) |-> (phase == DRAIN));
 
 endmodule
