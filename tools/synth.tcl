@@ -1,0 +1,45 @@
+# Synthesis of gse for gatesyn: gatesyn tools/synth.tcl OUT_DIR RTL_FILES..
+
+set out_dir [lindex $argv 0]
+set rtl_files [lrange $argv 1 end]
+file mkdir $out_dir
+source build/grade1/grade1.tcl
+
+# Libraries, slow corner
+# The first file sets the units, so the LVT cells lead and the SRAM views come last.
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+read_liberty [concat $grade1_libs(SS) [lmap name $grade1_macros {set grade1_macro_lib($name)}]]
+read_lef [concat $grade1_platform/lef/asap7_tech_1x_201209.lef \
+            [glob $grade1_platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] \
+            [lmap name $grade1_macros {set grade1_macro_lef($name)}]]
+
+# Cells kept out
+# DFFHQx4 has no scan twin, and scan flops, clock gates, latches and the platform's
+# weakest cells are barred as in the stock flow. Flops are LVT only, as the base flavour.
+# The reset synchronizer keeps DFFASRHQNx1.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
+
+# Registers as written
+# Constant and equal registers stay, so that the sign-off's RTL check can pair every register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Every module kept in place, for the report of cells by unit only
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all -in_place
+}
+
+# Design
+read_rtl -top gse $rtl_files
+# The constraints source the Grade 1 fragment under build/, which is a link, so name its real folder.
+set ::env(DESIGN_DIR) [file dirname [file normalize build/grade1/grade1.tcl]]
+read_sdc -read_dir /opt/signoff constraints/gse_func.sdc
+
+synthesize -stages $out_dir/stages
+report_results
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_cell_usage > $out_dir/cells_by_module.txt
+write_netlist $out_dir/gse.v
+write_register_record $out_dir/registers.txt
