@@ -1,0 +1,79 @@
+# gse: synthesis, floorplan and placement
+
+include tools/flow.mk
+
+export NUM_THREADS := 4
+RTL_FILES := $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
+CONSTRAINTS := constraints/gse_func.sdc constraints/gse_shift.sdc
+GRADE1 := build/grade1/grade1.tcl
+LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
+
+.PHONY: all grade1 synth synth-by-unit floorplan place checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
+
+all: place checks
+
+# Grade 1 setup
+grade1: $(GRADE1)
+$(GRADE1): scripts/grade1.py
+	python3 scripts/grade1.py --out $@
+
+# Synthesis
+synth: build/synth/gse.v
+# The RTL is copied first, so that the equivalence check compares with exactly what was built.
+build/synth/gse.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(GRADE1)
+	@rm -rf build/synth && mkdir -p build/synth/rtl
+	cp $(RTL_FILES) build/synth/rtl/
+	$(call run_synthesis,build/synth,$(addprefix build/synth/rtl/,$(notdir $(RTL_FILES)))) > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" build/synth/synth.log
+
+# Cells by unit, from a second run that keeps every module
+synth-by-unit: build/synth-by-unit/cells_by_module.txt
+build/synth-by-unit/cells_by_module.txt: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(GRADE1)
+	@mkdir -p build/synth-by-unit
+	SYNTH_BY_UNIT=1 $(call run_synthesis,build/synth-by-unit,$(RTL_FILES)) > build/synth-by-unit/synth.log 2>&1 || (tail -20 build/synth-by-unit/synth.log; exit 1)
+
+# Floorplan, power grid, pins and scan swap
+floorplan: build/floorplan/gse.def
+build/floorplan/gse.def: build/synth/gse.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS)
+	@mkdir -p build/floorplan
+	$(call run_layout,flow/floorplan.tcl) > build/floorplan/floorplan.log 2>&1 || (tail -30 build/floorplan/floorplan.log; exit 1)
+	@grep -E "^(floorplan|scan swap):" build/floorplan/floorplan.log
+
+# Global placement, scan stitch, repair and detailed placement
+place: build/place/gse.def
+build/place/gse.def: build/floorplan/gse.def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+	@mkdir -p build/place
+	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
+	@grep -E "^(place|scan stitch):" build/place/place.log
+
+# Checks on the placed design
+checks: check-flow check-floorplan
+
+check-flow: build/place/gse.def scripts/check_flow.tcl
+	@status=0; for mode in func shift; do \
+	  CHECK_MODE=$$mode $(call run_layout,scripts/check_flow.tcl) > build/place/check_flow_$$mode.log 2>&1 || status=1; \
+	  grep -E "^check_flow" build/place/check_flow_$$mode.log; \
+	done; exit $$status
+
+check-floorplan: build/place/gse.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def build/place/gse.def --settings flow/settings.tcl
+
+# Each faulted copy of the placed design must fail the floorplan check
+check-floorplan-faults: build/place/gse.def scripts/check_floorplan.py tests/cases/floorplan_faults.py
+	python3 tests/cases/floorplan_faults.py --def build/place/gse.def --settings flow/settings.tcl --out build/tests
+
+# The placed netlist against the RTL
+equivalence: build/place/gse.def tools/equivalence.sh
+	$(call run_equivalence,build/equivalence)
+
+# Picture of the placed design
+picture: build/place/gse.png
+build/place/gse.png: build/place/gse.def flow/picture.tcl
+	$(call run_picture,flow/picture.tcl) > build/place/picture.log 2>&1 || (tail -20 build/place/picture.log; exit 1)
+
+# Sign-off's early checks on the placed DEF
+signoff-early: build/place/gse.def
+	signoff run signoff/gse.toml --early build/place/gse.def --out build/signoff-early
+
+clean:
+	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/equivalence build/tests

@@ -1,0 +1,100 @@
+{
+  "top": "gse",
+  "files": [
+    "rtl/gse.sv",
+    "rtl/gse_bundle_receiver.sv",
+    "rtl/gse_bundle_sender.sv",
+    "rtl/gse_checker.sv",
+    "rtl/gse_clock_gate.sv",
+    "rtl/gse_compare.sv",
+    "rtl/gse_core_link.sv",
+    "rtl/gse_cube.sv",
+    "rtl/gse_cube_bank.sv",
+    "rtl/gse_drain.sv",
+    "rtl/gse_engine.sv",
+    "rtl/gse_ghost_check.sv",
+    "rtl/gse_kernel.sv",
+    "rtl/gse_lane.sv",
+    "rtl/gse_loader.sv",
+    "rtl/gse_magnitude.sv",
+    "rtl/gse_reset_sync.sv",
+    "rtl/gse_results.sv",
+    "rtl/gse_ring_node.sv",
+    "rtl/gse_search.sv",
+    "rtl/gse_search_channel.sv",
+    "rtl/gse_sequencer.sv",
+    "rtl/gse_sram_128x64.sv",
+    "rtl/gse_sram_256x128.sv",
+    "rtl/gse_sram_256x64.sv",
+    "rtl/gse_status.sv",
+    "rtl/gse_stream.sv",
+    "rtl/gse_stream_buffer.sv",
+    "rtl/gse_subtract.sv",
+    "rtl/gse_sync.sv",
+    "rtl/gse_targets.sv",
+    "rtl/gse_tile_control.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gse_tb",
+    "files": [
+      "tb/gse_tb_stream_check.sv",
+      "tb/gse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=case +case=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gse_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/gse_func.sdc",
+      "constraints/gse_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

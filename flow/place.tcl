@@ -1,0 +1,90 @@
+# Placement of gse
+
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir build/place
+
+# Design
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db build/floorplan/gse.odb
+set ::scan_en_free 1
+read_sdc constraints/gse_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Cells barred from repair
+set barred {}
+foreach cell [get_lib_cells $dont_use] {
+  set name [get_name $cell]
+  if {[lsearch -glob $freed $name] < 0 && [lsearch -exact $barred $name] < 0} {
+    lappend barred $name
+  }
+}
+set_dont_use $barred
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+source flow/scan_stitch.tcl
+
+# Port buffers and electrical repair
+# scan_en reaches every flop by now, so repair builds its buffer tree here.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# scan_en tree
+set tree_nets [list [list [[ord::get_db_block] findNet scan_en] 0]]
+set tree_buffers 0
+set tree_depth 0
+set scan_enables 0
+set widest 0
+while {[llength $tree_nets]} {
+  lassign [lindex $tree_nets 0] net depth
+  set tree_nets [lrange $tree_nets 1 end]
+  set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+  set tree_depth [expr {max($tree_depth, $depth)}]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      incr tree_buffers
+      lappend tree_nets [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } elseif {[[$term getMTerm] getName] eq "SE"} {
+      incr scan_enables
+    }
+  }
+}
+puts "place: scan_en reaches $scan_enables scan enables through $tree_buffers buffers, $tree_depth levels, at most $widest loads a net"
+
+# Detailed placement
+# The half-empty strips beside the SRAM pins only steer global placement. The detailed placer
+# refuses the fixed taps and end caps that lie under them, so they go first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing at the slow corner with the Grade 1 derates
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+write_db build/place/gse.odb
+write_def build/place/gse.def
+write_verilog build/place/gse.v

@@ -1,0 +1,31 @@
+# Scan flop swap: every DFFHQN becomes the SDFH of the same drive and flavour
+
+# The twins differ in their pins, so each flop is built anew under its own name with
+# its D, CLK and QN nets, and SE goes to scan_en. SI stays open until the stitch.
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} continue
+  set twin [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+  if {$twin eq "NULL"} {
+    error "scan swap: no scan twin for [$master getName]"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+global_connect
+puts "scan swap: $swapped flops"

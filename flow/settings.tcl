@@ -1,0 +1,53 @@
+# Layout settings of gse, by stage
+
+source build/grade1/grade1.tcl
+set platform $grade1_platform
+
+# Every stage
+set thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+set site asap7sc7p5t
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} {string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef}]
+set macro_lefs [lmap name $grade1_macros {set grade1_macro_lef($name)}]
+set slow_libs [concat $grade1_libs(SS) [lmap name $grade1_macros {set grade1_macro_lib($name)}]]
+set signal_layers M2-[lindex $grade1_signal_layers end]
+set clock_layers M4-M7
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# The stock platform's list, less what the flow needs back: delay cells for hold at the
+# SRAM inputs, scan flops for the swap and clock gates for sizing.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set freed {HB*xp67_ASAP7* SDFH* ICG*}
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.2
+set min_core_height 175.0
+set die_margin 2.16
+set reference_core_width 216.0
+set reference_widths {west 10 channel_a 24 centre 40 channel_b 24}
+set bank_row_gap 4.32
+set min_strip_height 16.0
+set macro_halo 2.0
+set keepout_size 25.0
+set tap_distance 25.0
+set hold_strip_width 3.0
+set hold_strip_density 50
+set pin_layers {M4 M5}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.544 pitch 43.2 offset 10.8}
+set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Placement
+set place_density 0.62
+set core_chains 16
+set ring_chains 1
+set first_stage_pattern *_sync.stage_1*

@@ -1,0 +1,556 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF of gse and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import json
+import re
+import subprocess
+import sys
+from collections import defaultdict, deque
+from pathlib import Path
+
+# Targets that the settings do not carry
+ASPECT_TOLERANCE = 0.01
+MAX_UTILIZATION = 0.75
+UTILIZATION_TOLERANCE = 0.01
+MAX_SLVT_SHARE = 0.25
+ROUTING_LIMIT = 7
+BANK_MASTER = "fakeram_256x128"
+KERNEL_PATTERN = "kernel"
+NOT_COUNTED = ("TAPCELL", "FILLER", "DECAP")
+UNTURNED = {"N", "S", "FN", "FS"}
+SETTINGS = ("utilization", "aspect_ratio", "min_core_height", "keepout_size", "core_chains", "ring_chains",
+            "signal_layers", "clock_layers", "first_stage_pattern", "grade1_signal_layers", "grade1_supply_layers", "tech_lef",
+            "cell_lefs", "macro_lefs")
+
+
+def read_settings(path):
+    """Evaluate the Tcl settings file and return the values that the checks need."""
+    script = f"source {{{path}}}\n" + "".join(
+        f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+    output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    values = dict(line.split("\t", 1) for line in output.splitlines() if "\t" in line)
+    for name in ("utilization", "aspect_ratio", "min_core_height", "keepout_size"):
+        values[name] = float(values[name])
+    for name in ("core_chains", "ring_chains"):
+        values[name] = int(values[name])
+    for name in ("cell_lefs", "macro_lefs", "grade1_signal_layers", "grade1_supply_layers"):
+        values[name] = values[name].split()
+    return values
+
+
+def read_lef(paths):
+    """Masters: size in um, and pins with direction and the first port rectangle."""
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                rect = re.search(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin_body)
+                pins[pin] = {"direction": direction.group(1) if direction else "INOUT",
+                             "rect": [float(value) for value in rect.groups()] if rect else None}
+            kind = re.search(r"^\s*CLASS (\w+)", body, re.M)
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "pins": pins,
+                             "class": kind.group(1) if kind else "CORE"}
+        for name, width, height in re.findall(r"^SITE (\S+)\n.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+            masters.setdefault("SITE " + name, {"width": float(width), "height": float(height)})
+    return masters
+
+
+def sections(text):
+    """The named sections of a DEF, each as its statements."""
+    found = {}
+    for name, body in re.findall(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS) \d+ ;\n(.*?)^END \1", text, re.S | re.M):
+        found[name] = [statement.strip() for statement in re.split(r";\s*\n", body) if statement.strip()]
+    return found
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = {"units": units}
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        rows.append((int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units))
+    design["rows"] = rows
+
+    parts = sections(text)
+    components = {}
+    for statement in parts.get("COMPONENTS", []):
+        match = re.match(r"- (\S+) (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in parts.get("PINS", []):
+        name = re.match(r"- (\S+)", statement).group(1)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        pins[name] = {
+            "net": re.search(r"\+ NET (\S+)", statement).group(1),
+            "direction": (re.search(r"\+ DIRECTION (\w+)", statement) or re.search("(INOUT)", "INOUT")).group(1),
+            "special": "+ SPECIAL" in statement,
+            "shapes": [(layer, *(((int(value) + int(place.group(2 + index % 2))) / units) for index, value in enumerate(box)))
+                       for layer, *box in shapes] if place else [],
+        }
+    design["pins"] = pins
+
+    blockages = []
+    for statement in parts.get("BLOCKAGES", []):
+        kind = "placement" if "PLACEMENT" in statement else re.search(r"LAYER (\S+)", statement).group(1)
+        density = re.search(r"DENSITY ([\d.]+)", statement)
+        for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            blockages.append((kind, [int(value) / units for value in box], float(density.group(1)) if density else None))
+    design["blockages"] = blockages
+
+    design["special_shapes"] = list(route_shapes(parts.get("SPECIALNETS", []), units))
+    design["signal_shapes"] = list(route_shapes(parts.get("NETS", []), units))
+
+    nets = {}
+    for statement in parts.get("NETS", []):
+        name = re.match(r"- (\S+)", statement).group(1)
+        head = statement.split("+", 1)[0]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", head)
+    design["nets"] = nets
+    return design
+
+
+def route_shapes(statements, units):
+    """(net, layer, box) for each wire and via of the routed statements."""
+    for statement in statements:
+        net = re.match(r"- (\S+)", statement).group(1)
+        for segment in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", statement)[1:]:
+            head = re.match(r"\s*(\w+)\s+(\d+)?", segment)
+            if not head:
+                continue
+            layer = head.group(1)
+            half = int(head.group(2) or 0) / 2
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            if not points:
+                continue
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            yield net, layer, [(min(xs) - half) / units, (min(ys) - half) / units,
+                               (max(xs) + half) / units, (max(ys) + half) / units]
+            via = re.search(r"\)\s+(VIA\S+|\S*via\S*)\s*$", segment.strip())
+            if via:
+                for level in re.findall(r"\d", re.sub(r"_.*", "", via.group(1)))[:2]:
+                    yield net, f"M{level}", [xs[-1] / units, ys[-1] / units, xs[-1] / units, ys[-1] / units]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner, slack=1e-6):
+    return (outer[0] - slack <= inner[0] and outer[1] - slack <= inner[1]
+            and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def footprint(component, master):
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def pin_point(component, master, pin):
+    """Absolute centre of a master pin's first rectangle, for the four unturned orientations."""
+    x0, y0, x1, y1 = master["pins"][pin]["rect"]
+    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    if component["orient"] in ("FN", "S"):
+        x = master["width"] - x
+    if component["orient"] in ("FS", "S"):
+        y = master["height"] - y
+    return component["x"] + x, component["y"] + y
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failures.append(name)
+
+
+def check_outline(report, design, settings, masters):
+    die = design["die"]
+    rows = design["rows"]
+    row_height = max(master["height"] for name, master in masters.items() if name.startswith("SITE "))
+    core = [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    report.check("outline", abs(aspect - settings["aspect_ratio"]) <= ASPECT_TOLERANCE * settings["aspect_ratio"],
+                 f"die {width:.3f} x {height:.3f} um, {aspect:.4f} wide to tall against {settings['aspect_ratio']}")
+    core_height = core[3] - core[1]
+    report.check("core height", core_height >= settings["min_core_height"] - 1e-6,
+                 f"{core_height:.3f} um against at least {settings['min_core_height']}")
+
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None or component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        used += master["width"] * master["height"]
+    utilization = used / core_area
+    report.check("utilization", settings["utilization"] - UTILIZATION_TOLERANCE <= utilization <= MAX_UTILIZATION,
+                 f"{100 * utilization:.1f}% of {core_area:.0f} um2 (cells, taps and macros), against a start of "
+                 f"{100 * settings['utilization']:.0f}% and at most {100 * MAX_UTILIZATION:.0f}%")
+    return core
+
+
+def check_keepout(report, design, settings, masters):
+    die = design["die"]
+    size = settings["keepout_size"]
+    keepout = [die[2] - size, die[3] - size, die[2], die[3]]
+    inside = [name for name, component in design["components"].items()
+              if component["x"] is not None and component["master"] in masters
+              and overlaps(footprint(component, masters[component["master"]]), keepout)]
+    report.check("keep-out cells", not inside,
+                 f"{len(inside)} instances in the {size:g} um square at the northeast corner"
+                 + (f", such as {inside[0]}" if inside else ""))
+
+    shapes = [(net, layer) for net, layer, box in design["special_shapes"] + design["signal_shapes"]
+              if layer_number(layer) is not None and layer_number(layer) <= ROUTING_LIMIT and overlaps(box, keepout)]
+    shapes += [(name, layer) for name, pin in design["pins"].items() for layer, *box in pin["shapes"]
+               if layer_number(layer) is not None and layer_number(layer) <= ROUTING_LIMIT and overlaps(box, keepout)]
+    report.check("keep-out wires", not shapes,
+                 f"{len(shapes)} shapes on M1 to M{ROUTING_LIMIT} in the keep-out"
+                 + (f", such as {shapes[0][0]} on {shapes[0][1]}" if shapes else ""))
+
+    blocked = {kind for kind, box, density in design["blockages"] if contains(box, keepout) and density is None}
+    missing = [f"M{level}" for level in range(1, ROUTING_LIMIT + 1) if f"M{level}" not in blocked]
+    missing += [] if "placement" in blocked else ["placement"]
+    report.check("keep-out blockages", not missing,
+                 "placement and M1 to M7 blockages cover it" if not missing else f"no blockage for {', '.join(missing)}")
+
+
+def side_of(pin, die):
+    sides = set()
+    for layer, x0, y0, x1, y1 in pin["shapes"]:
+        if abs(x0 - die[0]) < 1e-3:
+            sides.add("west")
+        if abs(x1 - die[2]) < 1e-3:
+            sides.add("east")
+        if abs(y0 - die[1]) < 1e-3:
+            sides.add("south")
+        if abs(y1 - die[3]) < 1e-3:
+            sides.add("north")
+    return sides.pop() if len(sides) == 1 else None
+
+
+def expected_side(name):
+    if name.startswith("tile_"):
+        return "west"
+    if name.startswith(("det_", "res_")):
+        return "south"
+    if name.startswith(("ring_", "scan_", "core_clk")) or name.endswith("_rst_n"):
+        return "north"
+    return None
+
+
+def banks_of(design):
+    banks = {}
+    for name, component in design["components"].items():
+        if component["master"] != BANK_MASTER:
+            continue
+        digits = [number for number in re.findall(r"\d+", name) if re.fullmatch(r"[0-7]", number)]
+        banks[int(digits[0]) if len(digits) == 1 else name] = (name, component)
+    return banks
+
+
+def check_pins(report, design, settings, masters):
+    die = design["die"]
+    size = settings["keepout_size"]
+    wrong, in_keepout = [], []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        side = side_of(pin, die)
+        want = expected_side(name)
+        if want is None or side != want:
+            wrong.append(f"{name} on {side}, not {want}")
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            if (side == "north" and x1 > die[2] - size) or (side == "east" and y1 > die[3] - size):
+                in_keepout.append(name)
+    report.check("pin sides", not wrong, f"{len(wrong)} pins off their side" + (f", such as {wrong[0]}" if wrong else ""))
+    report.check("pins beside the keep-out", not in_keepout,
+                 f"{len(in_keepout)} pins in the keep-out's span" + (f", such as {in_keepout[0]}" if in_keepout else ""))
+
+    banks = banks_of(design)
+    if all(index in banks for index in (1, 4)) and "core_clk" in design["pins"]:
+        west = footprint(banks[1][1], masters[BANK_MASTER])[2]
+        east = footprint(banks[4][1], masters[BANK_MASTER])[0]
+        x = sum((shape[1] + shape[3]) / 2 for shape in design["pins"]["core_clk"]["shapes"]) / len(design["pins"]["core_clk"]["shapes"])
+        report.check("clock pin", west <= x <= east, f"core_clk at x {x:.2f} um, centre from {west:.2f} to {east:.2f} um")
+
+
+def check_macros(report, design, masters):
+    macros = {name: component for name, component in design["components"].items()
+              if masters.get(component["master"], {}).get("class") == "BLOCK"}
+    turned = [name for name, component in macros.items() if component["orient"] not in UNTURNED]
+    report.check("macro turns", not turned, f"{len(turned)} of {len(macros)} macros turned by 90 degrees"
+                 + (f", such as {turned[0]}" if turned else ""))
+
+    banks = banks_of(design)
+    if sorted(key for key in banks if isinstance(key, int)) != list(range(8)):
+        report.check("banks", False, f"no bank index 0 to 7 in {sorted(map(str, banks))}")
+        return
+    master = masters[BANK_MASTER]
+    middle = (design["die"][1] + design["die"][3]) / 2
+    faults = []
+    for index, (name, component) in sorted(banks.items()):
+        box = footprint(component, master)
+        top = (box[1] + box[3]) / 2 > middle
+        pins_east = index % 2 == 0
+        want = {(False, False): "N", (True, False): "FS", (False, True): "FN", (True, True): "S"}[top, pins_east]
+        if component["orient"] != want:
+            faults.append(f"bank {index} is {component['orient']}, not {want}")
+        clock_y = pin_point(component, master, "clk")[1]
+        if (clock_y < (box[1] + box[3]) / 2) != top:
+            faults.append(f"bank {index} has its clock pin away from the gap")
+    for low in (0, 2, 4, 6):
+        west = footprint(banks[low][1], master)
+        east = footprint(banks[low + 1][1], master)
+        channel = east[0] - west[2]
+        if not 0 < channel < 60 or abs(west[1] - east[1]) > 1e-3:
+            faults.append(f"banks {low} and {low + 1} do not face one channel")
+    report.check("bank orientation", not faults, "; ".join(faults) if faults else
+                 "bottom row N/FN, top row FS/S, clock pins at the gap, pairs facing their channel")
+
+
+def driver_map(design, masters):
+    """net -> (instance, pin) that drives it, or ('PIN', port) for an input port."""
+    drivers = {}
+    for name, pin in design["pins"].items():
+        if pin["direction"] == "INPUT":
+            drivers[pin["net"]] = ("PIN", name)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            master = masters.get(design["components"].get(instance, {}).get("master"))
+            if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (instance, pin)
+    return drivers
+
+
+def passes_through(master_name):
+    return re.match(r"(BUF|INV|HB)", master_name) is not None
+
+
+def check_scan(report, design, settings, masters):
+    components = design["components"]
+    nets = design["nets"]
+    drivers = driver_map(design, masters)
+    net_of = {}
+    loads = defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            net_of[instance, pin] = net
+            loads[net].append((instance, pin))
+
+    def clock_port(net):
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            instance, pin = driver
+            if instance == "PIN":
+                return pin
+            master = components[instance]["master"]
+            if master.startswith("ICG"):
+                net = net_of.get((instance, "CLK"))
+            elif re.match(r"(BUF|INV|CKINV|HB)", master):
+                net = net_of.get((instance, "A"))
+            else:
+                return None
+        return None
+
+    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    domain = {name: clock_port(net_of.get((name, "CLK"))) for name in flops}
+
+    def launching_flop(net):
+        for _ in range(8):
+            driver = drivers.get(net)
+            if driver is None or driver[0] == "PIN":
+                return None
+            master = components[driver[0]]["master"]
+            if master.startswith(("SDFH", "DFF")):
+                return driver[0]
+            if not passes_through(master):
+                return None
+            net = net_of.get((driver[0], "A"))
+        return None
+
+    first_stages = {name for name in flops if fnmatch.fnmatchcase(name, settings["first_stage_pattern"])}
+    for name in flops:
+        launch = launching_flop(net_of.get((name, "D")))
+        if launch is not None and clock_port(net_of.get((launch, "CLK"))) not in (None, domain[name]):
+            first_stages.add(name)
+
+    def next_targets(net):
+        """Scan inputs and scan output ports that a net reaches through buffers and inverters."""
+        found, queue, seen = [], deque([net]), set()
+        while queue:
+            current = queue.popleft()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for instance, pin in loads[current]:
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PORT", pin))
+                    continue
+                master = components[instance]["master"]
+                if pin == "SI" and master.startswith("SDFH"):
+                    found.append((instance, "SI"))
+                elif pin == "A" and passes_through(master):
+                    queue.append(net_of.get((instance, "Y")))
+        return found
+
+    count = settings["core_chains"] + settings["ring_chains"]
+    chains, faults = [], []
+    for index in range(count):
+        port = f"scan_in[{index}]"
+        if port not in design["pins"]:
+            faults.append(f"no port {port}")
+            continue
+        chain, net, end = [], design["pins"][port]["net"], None
+        while True:
+            targets = next_targets(net)
+            if len(targets) != 1:
+                faults.append(f"chain {index} forks or stops after {len(chain)} flops ({len(targets)} next)")
+                break
+            instance, pin = targets[0]
+            if instance == "PORT":
+                end = pin
+                break
+            if instance in chain or len(chain) > len(flops):
+                faults.append(f"chain {index} loops at {instance}")
+                break
+            chain.append(instance)
+            net = net_of.get((instance, "QN"))
+        if end is not None and end != f"scan_out[{index}]":
+            faults.append(f"chain {index} ends on {end}")
+        chains.append(chain)
+
+    stitched = [name for chain in chains for name in chain]
+    if len(stitched) != len(set(stitched)) or set(stitched) != flops:
+        faults.append(f"{len(flops)} scan flops, {len(set(stitched))} of them in chains")
+    for index, chain in enumerate(chains):
+        want = "core_clk" if index < settings["core_chains"] else "ring_clk"
+        others = [name for name in chain if domain[name] != want]
+        if others:
+            faults.append(f"chain {index} holds {len(others)} flops off {want}, such as {others[0]}")
+        if chain and chain[-1] in first_stages:
+            faults.append(f"chain {index} ends on the synchronizer first stage {chain[-1]}")
+    core_lengths = [len(chain) for chain in chains[:settings["core_chains"]]]
+    if core_lengths and max(core_lengths) - min(core_lengths) > max(1, 0.02 * sum(core_lengths) / len(core_lengths)):
+        faults.append(f"core chains from {min(core_lengths)} to {max(core_lengths)} flops")
+
+    enables = set()
+    queue = deque([design["pins"].get("scan_en", {}).get("net")])
+    seen = set()
+    while queue:
+        net = queue.popleft()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in loads[net]:
+            if instance != "PIN" and pin == "A" and passes_through(components[instance]["master"]):
+                queue.append(net_of.get((instance, "Y")))
+            elif pin == "SE":
+                enables.add(instance)
+    unenabled = flops - enables
+    if unenabled:
+        faults.append(f"{len(unenabled)} scan flops off scan_en, such as {sorted(unenabled)[0]}")
+
+    lengths = ", ".join(str(len(chain)) for chain in chains)
+    report.check("scan chains", not faults, "; ".join(faults[:4]) if faults else
+                 f"{len(chains)} chains of {lengths} flops; {len(first_stages)} synchronizer first stages, none at an end")
+
+
+def check_layers(report, design, settings):
+    allowed = [layer_number(name) for name in settings["grade1_signal_layers"]]
+    faults = []
+    for kind in ("signal_layers", "clock_layers"):
+        low, high = (layer_number(name) for name in settings[kind].split("-"))
+        if low < allowed[0] or high > allowed[1]:
+            faults.append(f"{kind} {settings[kind]} outside M{allowed[0]} to M{allowed[1]}")
+    high_wires = [net for net, layer, box in design["signal_shapes"]
+                  if layer_number(layer) is not None and layer_number(layer) > allowed[1]]
+    if high_wires:
+        faults.append(f"{len(high_wires)} signal wires above M{allowed[1]}, such as on {high_wires[0]}")
+    high_pins = [name for name, pin in design["pins"].items() if not pin["special"]
+                 for layer, *box in pin["shapes"] if layer_number(layer) > allowed[1]]
+    if high_pins:
+        faults.append(f"signal pins above M{allowed[1]}, such as {high_pins[0]}")
+    supply = [layer for layer in settings["grade1_supply_layers"]]
+    report.check("routing layers", not faults, "; ".join(faults) if faults else
+                 f"signals {settings['signal_layers']}, clocks {settings['clock_layers']}, "
+                 f"within M{allowed[0]} to M{allowed[1]}; {' and '.join(supply)} for supplies only")
+
+
+def check_flavours(report, design):
+    counted = [component["master"] for component in design["components"].values()
+               if "_ASAP7_75t_" in component["master"] and not component["master"].startswith(NOT_COUNTED)]
+    slvt = sum(1 for master in counted if master.endswith("_SL"))
+    share = slvt / len(counted) if counted else 0.0
+    report.check("SLVT share", share <= MAX_SLVT_SHARE,
+                 f"{slvt} of {len(counted)} standard cells, {100 * share:.1f}% against at most {100 * MAX_SLVT_SHARE:.0f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--json", help="write the verdicts here")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters = read_lef([*settings["cell_lefs"], *settings["macro_lefs"]])
+    design = read_def(args.def_path)
+    report = Report()
+    check_outline(report, design, settings, masters)
+    check_keepout(report, design, settings, masters)
+    check_pins(report, design, settings, masters)
+    check_macros(report, design, masters)
+    check_scan(report, design, settings, masters)
+    check_layers(report, design, settings)
+    check_flavours(report, design)
+
+    if args.json:
+        Path(args.json).write_text(json.dumps({"failed": report.failures}, indent=1))
+    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'} ({len(report.failures)} failed)")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
