@@ -36,7 +36,9 @@ read_rtl -top gse $rtl_files
 set ::env(DESIGN_DIR) [file dirname [file normalize build/grade1/grade1.tcl]]
 read_sdc -read_dir /opt/signoff constraints/gse_func.sdc
 
-synthesize -stages $out_dir/stages
+# Speed goal: the default builds ripple adders in the magnitude and lane sums, which miss the
+# core clock by up to 160 ps before layout.
+synthesize -goal speed -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
