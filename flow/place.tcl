@@ -76,6 +76,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Setup repair on placed wires
+# Electrical repair above buffers for slew alone, so long nets of the walk and search still miss.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+
 # Timing at the slow corner with the Grade 1 derates
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
