@@ -12,15 +12,31 @@ LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 all: place checks
 
+# Content signatures
+# A stage is redone when the content of its inputs changes, not their dates. Each stage
+# depends on a signature of its inputs, which is rewritten only when a hash changes.
+SIGNATURES := build/signatures
+INPUTS_grade1 := scripts/grade1.py
+$(SIGNATURES)/synth.sig: $(GRADE1)
+$(SIGNATURES)/floorplan.sig: build/synth/gse.v $(GRADE1)
+$(SIGNATURES)/place.sig: build/floorplan/gse.def $(GRADE1)
+$(SIGNATURES)/picture.sig: build/place/gse.def
+$(SIGNATURES)/%.sig: FORCE
+	@mkdir -p $(SIGNATURES)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
 # Grade 1 setup
 grade1: $(GRADE1)
-$(GRADE1): scripts/grade1.py
+$(GRADE1): $(SIGNATURES)/grade1.sig
 	python3 scripts/grade1.py --out $@
 
 # Synthesis
 synth: build/synth/gse.v
 # The RTL is copied first, so that the equivalence check compares with exactly what was built.
-build/synth/gse.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(GRADE1)
+INPUTS_synth := $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(GRADE1)
+build/synth/gse.v: $(SIGNATURES)/synth.sig
 	@rm -rf build/synth && mkdir -p build/synth/rtl
 	cp $(RTL_FILES) build/synth/rtl/
 	$(call run_synthesis,build/synth,$(addprefix build/synth/rtl/,$(notdir $(RTL_FILES)))) > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
@@ -28,20 +44,22 @@ build/synth/gse.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(GRADE1)
 
 # Cells by unit, from a second run that keeps every module
 synth-by-unit: build/synth-by-unit/cells_by_module.txt
-build/synth-by-unit/cells_by_module.txt: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(GRADE1)
+build/synth-by-unit/cells_by_module.txt: $(SIGNATURES)/synth.sig
 	@mkdir -p build/synth-by-unit
 	SYNTH_BY_UNIT=1 $(call run_synthesis,build/synth-by-unit,$(RTL_FILES)) > build/synth-by-unit/synth.log 2>&1 || (tail -20 build/synth-by-unit/synth.log; exit 1)
 
 # Floorplan, power grid, pins and scan swap
 floorplan: build/floorplan/gse.def
-build/floorplan/gse.def: build/synth/gse.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS)
+INPUTS_floorplan := build/synth/gse.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS)
+build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 	@mkdir -p build/floorplan
 	$(call run_layout,flow/floorplan.tcl) > build/floorplan/floorplan.log 2>&1 || (tail -30 build/floorplan/floorplan.log; exit 1)
 	@grep -E "^(floorplan|scan swap):" build/floorplan/floorplan.log
 
 # Global placement, scan stitch, repair and detailed placement
 place: build/place/gse.def
-build/place/gse.def: build/floorplan/gse.def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+build/place/gse.def: $(SIGNATURES)/place.sig
 	@mkdir -p build/place
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
 	@grep -E "^(place|scan stitch):" build/place/place.log
@@ -68,7 +86,8 @@ equivalence: build/place/gse.def tools/equivalence.sh
 
 # Picture of the placed design
 picture: build/place/gse.png
-build/place/gse.png: build/place/gse.def flow/picture.tcl
+INPUTS_picture := build/place/gse.def flow/picture.tcl
+build/place/gse.png: $(SIGNATURES)/picture.sig
 	$(call run_picture,flow/picture.tcl) > build/place/picture.log 2>&1 || (tail -20 build/place/picture.log; exit 1)
 
 # Sign-off's early checks on the placed DEF
