@@ -71,8 +71,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=case +case=workload"
-    ]
+      "+test=workload",
+      "+test=case +case=edges +stall=30 +seed=2",
+      "+test=case +case=ties +stall=30 +seed=3",
+      "+test=case +case=matching +stall=20 +seed=4",
+      "+test=case +case=malformed +stall=30 +seed=5",
+      "+test=case +case=kernel +stall=30 +seed=6",
+      "+test=core_reset +stall=25 +seed=7",
+      "+test=ring_reset +case=malformed +seed=8",
+      "+test=both_reset +case=ties +stall=25 +seed=9",
+      "+test=reset_sweep +seed=10",
+      "+test=random_start +case=matching +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/gse_model.py",
@@ -85,8 +96,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/gse_func.sdc",
-      "constraints/gse_shift.sdc"
+      "constraints/gse_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,5 @@
++libext+.sv
+-y rtl
+-y sim
+tb/gse_tb_stream_check.sv
+tb/gse_tb.sv
