@@ -16,3 +16,6 @@ run_equivalence = tools/equivalence.sh $(1)
 
 # run_picture SCRIPT: the open OpenROAD build draws, since laypnr draws no picture
 run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit $(1)
+
+# run_four_state PLUSARGS: Poppy runs the testbench in four states, seed fixed
+run_four_state = poppy sim -f tb/bench.f --top gse_tb --seed 1 $(1) +period_ns=1.25
