@@ -8,7 +8,8 @@ CONSTRAINTS := constraints/gse_func.sdc constraints/gse_shift.sdc
 GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
-.PHONY: all grade1 synth synth-by-unit floorplan place checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
+# Phony targets
+.PHONY: all ci bench-four-state grade1 synth synth-by-unit floorplan place checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
 
 all: place checks
 
@@ -89,10 +90,24 @@ picture: build/place/gse.png
 INPUTS_picture := build/place/gse.def flow/picture.tcl
 build/place/gse.png: $(SIGNATURES)/picture.sig
 	$(call run_picture,flow/picture.tcl) > build/place/picture.log 2>&1 || (tail -20 build/place/picture.log; exit 1)
+	convert build/place/gse.png -resize 40% build/place/gse_small.png
+
+# Pictures committed with the documents
+doc/images/placement.png: build/place/gse.png
+	@mkdir -p doc/images
+	cp build/place/gse_small.png $@
 
 # Sign-off's early checks on the placed DEF
 signoff-early: build/place/gse.def
 	signoff run signoff/gse.toml --early build/place/gse.def --out build/signoff-early
+
+# Continuous integration: the README's test command
+ci:
+	python3 scripts/ci.py
+
+# The testbench in the four-state simulator, every run of design.json
+bench-four-state:
+	python3 scripts/bench_four_state.py '$(call run_four_state,PLUSARGS)' build/four-state
 
 clean:
 	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/equivalence build/tests

@@ -7,3 +7,4 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def build/place/gse.def
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} build/place/gse.png
+

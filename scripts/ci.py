@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Continuous integration steps of gse; every step runs, and the summary line counts them."""
+
+import subprocess
+import sys
+import time
+
+steps = [
+    ("model tests", "python3 -m pytest -q model"),
+    ("function sign-off", "signoff run signoff/gse.toml --only lock,design,bench,mutants --out build/ci/function"),
+    ("four-state testbench", "make bench-four-state"),
+    ("flow through placement", "make place"),
+    ("flow checks", "make check-flow"),
+    ("floorplan and scan check", "make check-floorplan"),
+    ("floorplan check on faulted copies", "make check-floorplan-faults"),
+    ("equivalence of the placed netlist", "make equivalence"),
+    ("early sign-off on the placed layout", "signoff run signoff/gse.toml --early build/place/gse.def --out build/ci/early"),
+]
+
+passed = 0
+failed = []
+for name, command in steps:
+    start = time.time()
+    print(f"== {name}: {command}", flush=True)
+    result = subprocess.run(command, shell=True)
+    seconds = time.time() - start
+    if result.returncode == 0:
+        passed += 1
+        print(f"== PASS {name} ({seconds:.0f} s)", flush=True)
+    else:
+        failed.append(name)
+        print(f"== FAIL {name}, exit {result.returncode} ({seconds:.0f} s)", flush=True)
+
+for name in failed:
+    print(f"failed: {name}")
+print(f"{passed} passed, {len(failed)} failed")
+sys.exit(1 if failed else 0)
