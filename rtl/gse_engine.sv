@@ -37,10 +37,10 @@ module gse_engine #(
   output logic         kernel_write_done
 );
 
-  // Only four lanes are built. Any other LANES stops elaboration here on
+  // Two and four lanes are built. Any other LANES stops elaboration here on
   // purpose, at a module that does not exist.
-  if (LANES != 4) begin : g_lanes_check
-    gse_engine_supports_four_lanes_only u_lanes_check ();
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    gse_engine_supports_two_or_four_lanes_only u_lanes_check ();
   end
 
   // Sequencer
@@ -113,7 +113,9 @@ module gse_engine #(
   logic [127:0] window_data;
   logic [2:0]   window_bank;
 
-  gse_subtract u_subtract (
+  gse_subtract #(
+    .LANES (LANES)
+  ) u_subtract (
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),

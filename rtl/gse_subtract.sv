@@ -1,9 +1,14 @@
 // Subtract engine. The 16 by 16 window of a target is walked one word column
-// at a time, a word a cycle, and each word is written back five cycles after
-// its read, so that a read and a write never meet in one bank. The range
-// product A * Kr is made once a slot and shared by the lanes, and the kernel
-// taps are fetched into registers during the first column.
-module gse_subtract (
+// at a time, and each word is read once and written back once, so that a read
+// and a write never meet in one bank. At four lanes a slot takes one cycle and
+// the write follows the read by five. At two lanes a slot takes two cycles,
+// lanes 0 and 1 of the word pass the lanes before lanes 2 and 3, and the write
+// follows the read by six. The range product A * Kr is made once a slot and
+// shared by the lanes, and the kernel taps are fetched into registers during
+// the first column.
+module gse_subtract #(
+  parameter int LANES = 4
+) (
   input  logic          clk,
   input  logic          reset,
   input  logic          scan_en,
@@ -31,6 +36,8 @@ module gse_subtract (
 
   output logic          walk_finishing
 );
+
+  localparam bit TwoLanes = LANES == 2;
 
   // Clock gate
   logic gated_clk;
@@ -172,9 +179,12 @@ module gse_subtract (
   logic [3:0] slot_row;
   logic [3:0] slot_index;
   logic [2:0] slot_column;
+  logic       slot_half;
+  logic       slot_end;
   logic       slot_last;
 
-  assign slot_last = slot_index == 4'd15 && slot_column == last_column;
+  assign slot_end  = !TwoLanes || slot_half;
+  assign slot_last = slot_index == 4'd15 && slot_column == last_column && slot_end;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -195,13 +205,26 @@ module gse_subtract (
       slot_row    <= first_row;
       slot_index  <= '0;
       slot_column <= '0;
-    end else if (slot_active) begin
+    end else if (slot_active && slot_end) begin
       slot_row   <= slot_row + 4'd1;
       slot_index <= slot_index + 4'd1;
       if (slot_index == 4'd15) begin
         slot_column <= slot_column + 3'd1;
       end
     end
+  end
+
+  // Second cycle of the slot at two lanes
+  if (TwoLanes) begin : g_slot_half
+    always_ff @(posedge gated_clk) begin
+      if (launch) begin
+        slot_half <= 1'b0;
+      end else if (slot_active) begin
+        slot_half <= !slot_half;
+      end
+    end
+  end else begin : g_slot_whole
+    assign slot_half = 1'b0;
   end
 
   // Slot decode
@@ -223,7 +246,8 @@ module gse_subtract (
   end
 
   // Control pipeline. Counted from the edge at which the banks take the last
-  // search read, slot 0 is registered at edge 8 and its write request at edge 14.
+  // search read, slot 0 is registered at edge 8 and its write request at edge
+  // 14, or at edge 15 at two lanes, where the second half leaves the lanes.
   localparam int Stages = 6;
 
   logic       stage_active [Stages];
@@ -234,6 +258,7 @@ module gse_subtract (
   logic [2:0] stage_bank [Stages];
   logic [7:0] stage_address [Stages];
   logic [3:0] stage_lanes [Stages];
+  logic [Stages-1:0] stage_half;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -268,13 +293,22 @@ module gse_subtract (
     end
   end
 
+  // Slot halves along the pipeline
+  if (TwoLanes) begin : g_stage_half
+    always_ff @(posedge gated_clk) begin
+      stage_half <= {stage_half[Stages-2:0], slot_half};
+    end
+  end else begin : g_stage_whole
+    assign stage_half = '0;
+  end
+
   assign busy = search_final | walk_start | launch | fetch_running | issued_valid
               | arrive_valid | slot_active | stage_active[0] | stage_active[1]
               | stage_active[2] | stage_active[3] | stage_active[4] | stage_active[5];
 
-  // Window read, stage 0 into the bank registers
+  // Window read, stage 0 into the bank registers, in the first cycle of a slot
   for (genvar b = 0; b < 8; b++) begin : g_read
-    assign cube_read[b] = stage_valid[0] && stage_bank[0] == 3'(b);
+    assign cube_read[b] = stage_valid[0] && !stage_half[0] && stage_bank[0] == 3'(b);
   end
 
   assign cube_read_address = stage_address[0];
@@ -353,13 +387,19 @@ module gse_subtract (
     amplitude <= {saturate18(20'(range_sum_q >>> 14)), saturate18(20'(range_sum_i >>> 14))};
   end
 
-  // Doppler taps of the column, loaded as its first slot enters the lanes
-  logic [31:0] doppler_tap_next [4];
+  // Doppler taps of the column, loaded as its first slot enters the lanes. At
+  // two lanes a lane serves two word lanes, so its tap is loaded every cycle.
+  logic        tap_load;
+  logic [31:0] doppler_tap_next [LANES];
 
-  for (genvar l = 0; l < 4; l++) begin : g_doppler_tap
+  assign tap_load = TwoLanes ? stage_active[1] : stage_active[1] && stage_column_start[1];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_doppler_tap
+    logic [1:0] word_lane;
     logic [3:0] tap_index;
 
-    assign tap_index = 4'({stage_column[1], 2'(l)} - 5'(doppler_phase));
+    assign word_lane = 2'(l) + {stage_half[1], 1'b0};
+    assign tap_index = 4'({stage_column[1], word_lane} - 5'(doppler_phase));
 
     always_comb begin
       if (arrive_valid && arrive_doppler && arrive_word == tap_index[3:1]) begin
@@ -370,7 +410,9 @@ module gse_subtract (
     end
   end
 
-  // Window word, from the read register of its bank
+  // Window word, from the read register of its bank. At two lanes it is taken
+  // again in the second cycle of the slot. The read register still holds the
+  // same word then, because its bank is read next eight slots later.
   logic [127:0] window_word;
 
   assign window_bank = stage_bank[3];
@@ -380,21 +422,46 @@ module gse_subtract (
   end
 
   // Lanes
-  for (genvar l = 0; l < 4; l++) begin : g_lane
+  logic [32*LANES-1:0] lane_results;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [1:0] word_lane;
+
+    assign word_lane = 2'(l) + {stage_half[4], 1'b0};
+
     gse_lane u_lane (
       .clk       (gated_clk),
-      .tap_load  (stage_active[1] && stage_column_start[1]),
+      .tap_load  (tap_load),
       .tap_next  (doppler_tap_next[l]),
       .amplitude (amplitude),
-      .sample    (window_word[32*l +: 32]),
-      .in_window (stage_lanes[4][l]),
-      .result    (cube_write_data[32*l +: 32])
+      .sample    (window_word[32*word_lane +: 32]),
+      .in_window (stage_lanes[4][word_lane]),
+      .result    (lane_results[32*l +: 32])
     );
   end
 
-  // Write request, stage 5 into the bank registers
+  // Whole word for the write. At two lanes the first half waits a cycle here.
+  if (TwoLanes) begin : g_write_halves
+    logic [63:0] first_half;
+
+    always_ff @(posedge gated_clk) begin
+      if (!stage_half[5]) begin
+        first_half <= lane_results;
+      end
+    end
+
+    assign cube_write_data = {lane_results, first_half};
+  end else begin : g_write_word
+    assign cube_write_data = lane_results[127:0];
+  end
+
+  // Write request, stage 5 into the bank registers, once the word is whole
+  logic write_cycle;
+
+  assign write_cycle = !TwoLanes || stage_half[5];
+
   for (genvar b = 0; b < 8; b++) begin : g_write
-    assign cube_write[b] = stage_valid[5] && stage_bank[5] == 3'(b);
+    assign cube_write[b] = stage_valid[5] && write_cycle && stage_bank[5] == 3'(b);
   end
 
   assign cube_write_address = stage_address[5];
