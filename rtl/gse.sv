@@ -3,7 +3,7 @@
 // the stream unit matches the tile's detections and reports targets and ghost
 // flags. Configuration and status reach the core through the ring node.
 module gse #(
-  parameter int         LANES     = 4,
+  parameter int         LANES     = 2,
   parameter logic [3:0] RING_NODE = 4'd2
 ) (
   input  logic         core_clk,
