@@ -243,32 +243,38 @@ last search read to the first subtracted write is therefore paid 64 times a
 tile. We call it the turnaround, and it is bounded at 20 cycles. Edges of
 ``core_clk`` are counted from the edge at which the banks capture the last
 search read (edge 0). The bound is met when a bank captures the first
-subtracted write at edge 20 or earlier. The table is the pipeline we planned at
-4 lanes, without register slices.
+subtracted write at edge 20 or earlier. The table gives the pipeline as
+built, at 2 lanes (the default) and 4.
 
 ======== ==================================================================
 Edge     Step
 ======== ==================================================================
-1        read register beside the bank
+1        read register beside the bank, with the compare of ``|I|`` and
+         ``|Q|``
 2        magnitudes
-3        compare within each word and between the two banks that face each
-         other across a channel
-4        channel to centre, root compare
-5        running best and its neighbours captured
-6        threshold compare and offset ladder, first window address registered
-7        bank captures the first window read
-7 to 9   first kernel words
-10, 11   amplitude times range tap
-12, 13   lane products (the window word waits for them)
-14       subtract and saturate
-15       write data and address registered
-16       bank captures the first subtracted write
+3        compare within each word and between the two banks of a channel
+         half
+4        root compare
+5        running best and its neighbours final
+6        threshold compare (the stop decision is registered) and offset
+         ladder, whose codes go straight into the first kernel address
+7 to 22  kernel reads: the first two range words, Doppler words 0 and 1,
+         then range and Doppler words in turn
+11       bank captures the first window read
+12 to 15 amplitude times range tap and lane products, each multiplier over
+         two stages, then subtract and saturate
+16       bank captures the first subtracted write at 4 lanes (``P = 5``)
+17       bank captures the first subtracted write at 2 lanes (``P = 6``)
 ======== ==================================================================
 
-The threshold compare on the winning magnitude is one stage. The first window
-address does not wait for it, because a stop only has to cancel the walk before
-its first write. We call the latency from a window read to the write of the same
-word ``P``. It is 9 in the table (read at edge 7, write at edge 16).
+The threshold compare on the winning magnitude is one stage, and an RTL
+assertion checks that the decision is registered exactly one cycle after the
+final winner. We call the latency from a bank's capture of a window read to its
+capture of the write of the same word ``P``. The window read waits for the
+decision rather than being issued speculatively, so the word waits in the bank
+and not in delay registers. This costs nothing against the bound, which the
+built pipeline meets with three edges to spare at 2 lanes. The plan had the
+first window read at edge 7 and ``P = 9``, with the same first write at edge 16.
 
 Crossings between the channels and the centre
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +321,10 @@ cycle ``t``, and the word read in cycle ``t`` is written in cycle ``t + P``,
 when the walk reads bank ``(b + t + P) % 8``. The two banks differ unless ``P``
 is a multiple of 8. At 2 lanes a slot takes two cycles (bubbles too), the read
 comes in its first cycle, and only a multiple of 16 would collide. The rule for
-4 lanes thus covers both. An RTL assertion checks that no bank is read and
+4 lanes thus covers both. The built engine has ``P = 5`` at 4 lanes and
+``P = 6`` at 2 lanes. An enumeration of every window's bank schedule for ``P``
+from 1 to 32 found collisions only at multiples of 8 (4 lanes) and of 16
+(2 lanes). An RTL assertion checks on every cycle that no bank is read and
 written in one cycle.
 
 Dropping the bubbles instead of moving them is not safe. A window with nine
@@ -347,11 +356,21 @@ More lanes
 ~~~~~~~~~~
 
 ``LANES`` is 2, 4 or 6 and changes only the tile time. At 4 lanes a word is
-done each cycle and at 2 lanes in two. At 6 lanes the engine would take a word
+done each cycle. At 2 lanes a word is read once, its lanes 0 and 1 go through
+the two complex lanes in the slot's first cycle and lanes 2 and 3 in the
+second, and the word is written once. The first half waits in a register for
+the second. At 6 lanes the engine would take a word
 and a half a cycle from two banks. That walk needs ``P % 16`` to avoid 0, 5, 6,
 10 and 11, the 16 range taps held in registers (one kernel port cannot deliver
-them), and two write paths for the cycles that finish two words. It is built
-only if the first synthesis calls for it.
+them), and two write paths for the cycles that finish two words. The first
+synthesis did not call for it, so it is not built, and elaboration stops for
+any ``LANES`` other than 2 or 4.
+
+The first synthesis counted 72,759 cells at 4 lanes and 65,429 at 2, against a
+planned size of about 50,000 placed instances. We therefore build 2 lanes,
+which come nearer the planned size and still leave the tile time 21% under its
+limit. The counts by unit and the reasons are in the run record of the first
+synthesis.
 
 Cycle budget
 ------------
@@ -381,8 +400,12 @@ Because the turnaround already holds one ``P``, the sum is high by about one
 between the phases. A tile whose windows are all word-aligned takes four
 columns, which gives 349 and 413 cycles an iteration, and 26,432 and 30,528
 cycles a tile.
-These figures are estimates until the workload run of the testbench measures
-the tile time, which must stay within 39,062 cycles.
+The workload run of the testbench measures the tile time of two back-to-back
+worst-case tiles from the first accepted ``tile_in`` beat to the last
+``tile_out`` beat. It gives 30,959 cycles at 2 lanes and 26,207 at 4 lanes,
+against the limit of 39,062. The engine measures 399 cycles an iteration at 2
+lanes for a word-aligned window and 431 otherwise (335 and 351 at 4 lanes).
+The table above is the plan's budget and stays as the bound we design to.
 
 Clocks, resets and crossings
 ----------------------------
@@ -736,18 +759,30 @@ mode all ports take 40% of the 10 ns shift period.
 Sizes
 -----
 
-These are estimates, to be replaced by the first synthesis.
+The plan's estimates were corrected by the first synthesis and placement of
+the whole design (run r05 of the run table). The design is larger
+than planned mainly because the search carries each candidate's four
+neighbour magnitudes through the comparator tree (about 20,000 cells in its
+four channels), the lanes' multipliers are split into byte products for the
+clock, and the Grade 1 transition limit of 75 ps makes placement add many
+buffers.
 
-=================================================== ==========================================
-Item                                                Estimate
-=================================================== ==========================================
-synthesized cells at 4 lanes                        45,000
-placed instances after tree and repair              50,000 to 55,000
-hold cells at the macro inputs (within the above)   1,300 to 4,000
-flops                                               10,000 to 12,000
-standard-cell area with scan                        7,500 um2
-macros                                              11, 12,660 um2
-core                                                216 by 180 um, 52%
-scan chains                                         16 in the core domain, 1 in the ring domain
-worst-case tile                                     27,456 cycles at 4 lanes, 32,576 at 2
-=================================================== ==========================================
+=================================================== ================ ==========================
+Item                                                Plan estimate    Measured, 2 lanes
+=================================================== ================ ==========================
+synthesized cells                                   45,000           65,429
+flops                                               10,000 to 12,000 12,282
+standard-cell area at synthesis                     7,500 um2        8,908 um2
+standard-cell area with scan, at the floorplan      7,500 um2        10,080 um2
+placed standard cells (taps aside)                  50,000 to 55,000 103,591
+macros                                              11, 12,660 um2   11, 12,660 um2
+core                                                216 by 180 um    229.608 by 190.620 um
+die                                                                  233.928 by 194.940 um
+utilization at the start and after placement        52%              52.0% and 58.9%
+scan chains                                         16 and 1         16 of 743 or 744 flops,
+                                                                     1 of 378
+worst-case tile                                     32,576 cycles    30,959 cycles
+=================================================== ================ ==========================
+
+Hold cells at the macro inputs (the plan allows 1,300 to 4,000) come with the
+clock tree and are not in these counts.

@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at the slow corner (SS, 0.63 V, 100 C) with the Grade 1 derates of the
+constraints, on estimated wires and ideal clocks until the clock tree is built.
+Hold, global-route overflow and DRC are not measured before routing, so their
+columns stay empty until then.
+
+===== ======= ================================ ========= ========= ====== ======== ===== ==========================
+Run   Commit  Stage reached                    WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area
+===== ======= ================================ ========= ========= ====== ======== ===== ==========================
+r01   646faae synthesis, default goal          -157                                      68,921 cells, 22,199 um2
+r02   646faae placement, default goal          -81.8     -845.6                          59.3% of a 45,140 um2 core
+r03   909d701 placement, speed goal            -114.0    -1,368.2                        59.4% of a 45,770 um2 core
+r04   378d2fa placement, speed goal, repair    +54.9     0                               60.0% of a 45,770 um2 core
+r05   d8de582 placement at 2 lanes             +118.2    0                               58.9% of a 43,768 um2 core
+===== ======= ================================ ========= ========= ====== ======== ===== ==========================
+
+The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
+The area of a placement run counts standard cells, taps and macros over the
+core, as the floorplan check measures it.
+
+Runs r01 to r04 are at 4 lanes and r05 at 2, the design's setting since
+commit ``d8de582``.
+
+Records:
+
+* ``r01-first-synthesis.rst``: cells by unit and the choice of ``LANES`` (r01, r05)
+* ``r04-placed-timing.rst``: the long paths at placement and how they were closed
