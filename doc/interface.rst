@@ -278,10 +278,12 @@ the word to the core. While the bit is set, a further write to ``KERNEL_HIGH``
 is dropped and counted in ``KERNEL_STATUS``, and the registers keep their
 values. The core makes the write only while no CLEAN loop is running (idle,
 load or drain), so every iteration of a tile uses the same kernels. A write
-whose pending bit has cleared before a tile's first beat is accepted is used by
-that tile. A write that is pending while a tile runs is used from the next tile
-on. The pending bit clears once the core has made the write and the crossing is
-idle again. ``KERNEL_LOW`` and ``KERNEL_HIGH`` read back the values last
+made before a tile's CLEAN loop starts, which includes a write made during the
+tile's load, is used by that tile. A write that is still pending when a loop
+starts is made after that loop ends and is used from the next tile on. A write
+whose pending bit has cleared before a tile's first beat is accepted is
+therefore always used by that tile. The pending bit clears once the core has
+made the write and the crossing is idle again. ``KERNEL_LOW`` and ``KERNEL_HIGH`` read back the values last
 written, not the memory.
 
 Configuration transfer
