@@ -1,0 +1,24 @@
+The project's own checks on bad inputs
+======================================
+
+Each check that the project writes was run once on an input made to fail it,
+to see that it can fail. These runs were made by hand on the placed design of
+commit ``d8de582`` (the floorplan faults run in every CI run).
+
+=============================== =================================================== ==========================================
+Check                           Bad input                                           What it printed
+=============================== =================================================== ==========================================
+flow check, constraints         a copy of the functional SDC naming a port          ``check_flow func FAIL constraints: 2
+                                ``det_in_tkeep`` that the block lacks               names match nothing``
+flow check, endpoints and ports a copy of the functional SDC without the input      ``FAIL endpoints: ... 128 unconstrained
+                                delays of the tile stream                           endpoints`` and ``FAIL ports: 147 ports
+                                                                                    with neither delay nor bound``
+floorplan check                 five faulted copies of the placed DEF (a cell in    each one fails its item; the fault test
+                                the keep-out, a flipped bank, a pin on the wrong    prints ``5 passed, 0 failed``
+                                side, a broken chain, a strap in the keep-out),
+                                made by ``tests/cases/floorplan_faults.py``
+four-state testbench runner     every run with a watchdog budget of 2,000 cycles    ``four-state: 0 of 11 runs passed``,
+                                                                                    exit 1
+=============================== =================================================== ==========================================
+
+The flow check's supply and macro items were not run on a faulted input.
