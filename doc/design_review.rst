@@ -69,7 +69,7 @@ covers it. Bench runs are named by their case or test.
        Detections of an earlier tile are dropped and counted, and those of a
        later tile wait. Each ``tile_in`` packet takes one tile slot, and a
        malformed one passes through uncleaned and marked.
-     - bench run matching, bench run malformed, bench run reset (core reset
+     - bench run matching, bench run malformed, bench run core_reset (core reset
        in mid-packet on each stream)
    * - 5
      - With a toggle handshake, a ring reset just before the core captures
@@ -79,7 +79,7 @@ covers it. Bench runs are named by their case or test.
      - Four-phase handshake. Each reset is synchronized into the other domain
        and returns that half to idle. The bundle is frozen while a request is
        outstanding and has no reset.
-     - bench run reset (each reset alone and both together, at the minimum
+     - bench runs core_reset, ring_reset, both_reset and reset_sweep (each reset alone and both together, at the minimum
        length, in each cycle of a transfer)
    * - 6
      - The ring cannot stall. Two kernel writes a few ring cycles apart during
@@ -112,7 +112,7 @@ covers it. Bench runs are named by their case or test.
        port handshakes and SRAM enables. Case (c) showed that copy to be
        unsafe as well. Every flop, SRAM enable and port handshake now takes
        the clocked copy, so the reset begins on a clock edge.
-     - bench run reset (resets at random phases in mid-transfer), crossings
+     - bench runs reset_sweep and random_start (resets at random phases in mid-transfer), crossings
        check of the sign-off run
    * - 9
      - At 10,000 to 12,000 scan flops of 0.36 um2 the cell estimate of
@@ -148,14 +148,14 @@ covers it. Bench runs are named by their case or test.
      - serious
      - Header marker on ``det_in_tuser`` and ``res_out_tuser``. After a core
        reset ``det_in`` drops beats until a marked header.
-     - bench run reset (core reset in mid-packet), bench run matching
+     - bench run core_reset (core reset in mid-packet), bench run matching
        (detection beat before any header)
    * - b
      - The first tile after a core reset was cleaned with the reset values of
        the configuration.
      - serious
      - ``tile_in_tready`` stays low until a configuration copy has arrived.
-     - bench run reset (first tile after a core reset, with a threshold other
+     - bench run core_reset (first tile after a core reset, with a threshold other
        than the reset value)
    * - c
      - The asynchronously asserted reset copy drove SRAM enables and port
@@ -163,7 +163,7 @@ covers it. Bench runs are named by their case or test.
        and could leave a beat half transferred.
      - serious
      - Everything is driven from the clocked reset copy.
-     - bench run reset (random phases), four-state simulation, crossings
+     - bench runs reset_sweep and random_start (random phases), four-state simulation, crossings
        check of the sign-off run
    * - d
      - Nothing said when a tile stops waiting for its detection packet, so a
