@@ -155,8 +155,9 @@ covers it. Bench runs are named by their case or test.
        the configuration.
      - serious
      - ``tile_in_tready`` stays low until a configuration copy has arrived.
-     - bench run core_reset (first tile after a core reset, with a threshold other
-       than the reset value)
+     - bench run reset_sweep (a probe tile right after each core reset, with a
+       programmed threshold of 0x7f00 or 0x8000 that stops its loop, where the
+       reset value 0 would extract targets)
    * - c
      - The asynchronously asserted reset copy drove SRAM enables and port
        handshakes at an arbitrary phase. That broke hold at the kernel memory
