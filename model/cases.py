@@ -308,6 +308,8 @@ def ties_tile():
     # Neighbours that put 8s exactly on a step of the ladder: s = +p/8 and -p/8
     tile[66][20], tile[67][20] = (17067, 0), (2134, 0)
     tile[100][50], tile[99][50] = (-17067, 0), (0, 2134)
+    # The same step on bank 0, lane 1, whose up neighbour is kept 16 words in a delay line
+    tile[120][29], tile[119][29] = (17067, 0), (2134, 0)
     return tile
 
 
@@ -424,6 +426,54 @@ def malformed():
     return case
 
 
+def exact_sample(size, angle):
+    """(I, Q) near the phase angle whose magnitude is exactly size."""
+    while True:
+        for length in range(size, 2 * size):
+            a = (round(length * math.cos(angle)), round(length * math.sin(angle)))
+            if gse.magnitude(*a) >= size:
+                break
+        if gse.magnitude(*a) == size:
+            return a
+        angle += 0.001
+
+
+# Code-4 targets (r, d, magnitude), which cover 3 by 3 bins and are removed exactly
+ELEVEN = [(5, 40, 15000), (30, 50, 14500), (45, 3, 14000), (55, 30, 13500), (70, 60, 13000),
+          (80, 20, 12500), (90, 44, 12000), (100, 8, 11500), (110, 36, 11000),
+          (120, 52, 10500), (20, 12, 10000)]
+SEVENTEEN = [(4, 10, 20000), (11, 30, 19000), (18, 50, 18000), (32, 5, 17000), (39, 25, 16000),
+             (46, 45, 15000), (53, 60, 14000), (67, 15, 13000), (74, 35, 12000),
+             (81, 55, 11000), (25, 20, 10100), (88, 40, 10000), (95, 0, 9500),
+             (102, 20, 9000), (60, 33, 8500), (109, 50, 8000)]
+HIDDEN = (89, 41, 10200)
+
+
+def ranked_tile(rng, layout, hidden=None):
+    points = [(r, d, exact_sample(size, rng.uniform(0, 2 * math.pi)), 4, 4)
+              for r, d, size in layout]
+    tile = render(points)
+    if hidden:
+        # The hidden sample sits diagonal to a target and opposite to it in phase.
+        # It stays below that target until the target is removed, and can then
+        # exceed a target found before.
+        r, d, size = hidden
+        cover = next(a for row, column, a, *_ in points if (row, column) == (r - 1, d - 1))
+        rise = exact_sample(size, math.atan2(cover[1], cover[0]) + math.pi)
+        i, q = tile[r][d]
+        tile[r][d] = (i + rise[0], q + rise[1])
+    return tile
+
+
+def alone(report, spot, entry):
+    """True when of the 16 strongest only the given entry flags the detection."""
+    chosen = gse.strongest(report.targets)
+    _, sr, sd, ntx = report.config
+    others = chosen[:entry] + chosen[entry + 1:]
+    return (any(gse.ghost_flags(spot, chosen, sr, sd, ntx))
+            and not any(gse.ghost_flags(spot, others, sr, sd, ntx)))
+
+
 def changed_word(address, factor=None, taps=None):
     dim, code, w = address // 64, (address // 8) % 8, address % 8
     old = gse.kernel_taps(KERNELS, dim, code)[2 * w:2 * w + 2]
@@ -437,7 +487,10 @@ def kernel():
                 "dropped and counted, the first is used from the next tile), a third write "
                 "during the next loop, KERNEL_STATUS read back, writes to read-only "
                 "registers, and configuration changes between tiles (threshold, SR, SD, NTX "
-                "4, 2 and 3).", seed=606)
+                "4, 2 and 3). Two more tiles test the list of the 16 strongest targets, one "
+                "with 11 targets and one with 17, in which a sample hidden behind the twelfth "
+                "target rises above the eleventh once the twelfth is removed (threshold "
+                "5000, SR 3, SD 6, NTX 2).", seed=606)
     case.setup(3000, 4, 2, 4)
     rng = case.rng
     first = 64 * 0 + 8 * 5 + 3
@@ -452,7 +505,7 @@ def kernel():
         (8, [(30, 20, 9000, 5, 4), (80, 50, 8500, 5, 3), (115, 5, 6000, 2, 4)]),
         (9, [(40, 30, 9000, 5, 3), (90, 60, 8000, 3, 4), (10, 45, 7000, 4, 3)]),
     ]
-    configs = [(3000, 4, 2, 4), (2500, 6, 5, 2), (2000, 0, 63, 3)]
+    configs = [(3000, 4, 2, 4), (2500, 6, 5, 2), (2000, 0, 63, 3), (5000, 3, 6, 2)]
     for k, (number, layout) in enumerate(layouts):
         points = [(r, d, amplitude(rng, size), kr, kd) for r, d, size, kr, kd in layout]
         case.tile(number, render(points, rng, noise=12))
@@ -489,6 +542,16 @@ def kernel():
     case.write(TILES, 0xFFFFFFFF)
     case.write(KERNEL_STATUS, 0xFFFFFFFF)
     case.read(ID)
+
+    # Detections that only one entry of the 16 strongest flags: its double-bounce
+    # or Doppler sidelobe image, and the image of the 17th target, which is out
+    case.config(*configs[3], wait=3, argument=3 * TILE_BEATS)
+    seventeen = [(50, 40), (60, 39), (109, 56)]
+    eleven = [(40, 24), (20, 6)]
+    case.tile(10, ranked_tile(rng, SEVENTEEN, HIDDEN))
+    case.packet(10, seventeen)
+    case.tile(11, ranked_tile(rng, ELEVEN))
+    case.packet(11, eleven)
     case.finish()
 
     # Every kernel write must show in the tile it is meant for, and only there.
@@ -511,6 +574,22 @@ def kernel():
     assert expected[2].cleaned != cleaned(2, [(first, first_word)])
     assert expected[2].cleaned != cleaned(2, [(first, first_word), (third, third_word),
                                               (dropped, dropped_word)])
+
+    # The hidden sample is found right after the target that covered it, above
+    # the one before, and the next target follows it. The last of the 11 ends
+    # at place 10 of the list.
+    report = expected[3]
+    found = [(target.range, target.doppler, target.magnitude) for target in report.targets]
+    assert found == SEVENTEEN[:12] + [HIDDEN] + SEVENTEEN[12:]
+    chosen = gse.strongest(report.targets)
+    assert (chosen[10].range, chosen[10].doppler) == HIDDEN[:2]
+    assert alone(report, seventeen[0], 11) and alone(report, seventeen[1], 15)
+    assert flags_at(report, *seventeen[1]) == (False, True, False)
+    assert not any(flags_at(report, *seventeen[2]))
+    report = expected[4]
+    assert [(target.range, target.doppler) for target in report.targets] == \
+        [(r, d) for r, d, _ in ELEVEN]
+    assert alone(report, eleven[0], 10) and alone(report, eleven[1], 10)
     return case
 
 

@@ -1,6 +1,7 @@
 """Tests of the reference model: python3 -m pytest model"""
 
 import os
+import random
 import sys
 
 import pytest
@@ -263,6 +264,14 @@ def test_only_the_strongest_16_make_images():
     chosen = gse.strongest(targets)
     assert gse.ghost_flags((60, 0), chosen, 0, 0, 1) == (True, False, False)
     assert gse.ghost_flags((64, 0), chosen, 0, 0, 1) == (False, False, False)
+
+
+def test_uncovered_sample_goes_ahead_of_an_earlier_target():
+    tile = cases.ranked_tile(random.Random(1), [(20, 10, 9000), (40, 30, 8000)], (41, 31, 8500))
+    _, targets = gse.clean_tile(tile, 5000, cases.KERNELS)
+    assert [(t.range, t.doppler, t.magnitude) for t in targets] == \
+        [(20, 10, 9000), (40, 30, 8000), (41, 31, 8500)]
+    assert [t.iteration for t in gse.strongest(targets)] == [0, 2, 1]
 
 
 def test_records():
