@@ -1,4 +1,4 @@
-# gse: synthesis, floorplan and placement
+# gse: synthesis, floorplan, placement, clock tree, routing and GDS
 
 include tools/flow.mk
 
@@ -9,7 +9,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci bench-four-state grade1 synth synth-by-unit floorplan place checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
+.PHONY: all ci bench-four-state four-state-check four-state-check-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
 
 all: place checks
 
@@ -21,7 +21,12 @@ INPUTS_grade1 := scripts/grade1.py
 $(SIGNATURES)/synth.sig: $(GRADE1)
 $(SIGNATURES)/floorplan.sig: build/synth/gse.v $(GRADE1)
 $(SIGNATURES)/place.sig: build/floorplan/gse.def $(GRADE1)
+$(SIGNATURES)/cts.sig: build/place/gse.def $(GRADE1)
+$(SIGNATURES)/route.sig: build/cts/gse.def $(GRADE1)
+$(SIGNATURES)/final.sig: build/route/gse.def $(GRADE1)
+$(SIGNATURES)/gds.sig: build/final/gse.def
 $(SIGNATURES)/picture.sig: build/place/gse.def
+$(SIGNATURES)/final-picture.sig: build/final/gse.def
 $(SIGNATURES)/%.sig: FORCE
 	@mkdir -p $(SIGNATURES)
 	@sha256sum $(INPUTS_$*) > $@.new
@@ -64,6 +69,62 @@ build/place/gse.def: $(SIGNATURES)/place.sig
 	@mkdir -p build/place
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
 	@grep -E "^(place|scan stitch):" build/place/place.log
+
+# Clock tree, scan_en tree and repair behind the tree
+cts: build/cts/gse.def
+INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl flow/layout_exceptions.sdc $(LAYOUT_SETTINGS)
+build/cts/gse.def: $(SIGNATURES)/cts.sig
+	@mkdir -p build/cts
+	$(call run_layout,flow/cts.tcl) > build/cts/cts.log 2>&1 || (tail -30 build/cts/cts.log; exit 1)
+	@grep -E "^(cts|scan tree):" build/cts/cts.log
+
+# Global and detailed routing, repair on global routes, fill
+route: build/route/gse.def
+INPUTS_route := build/cts/gse.def flow/route.tcl flow/layout_exceptions.sdc tools/layout_hooks.tcl $(LAYOUT_SETTINGS)
+build/route/gse.def: $(SIGNATURES)/route.sig
+	@mkdir -p build/route
+	$(call run_layout,flow/route.tcl) > build/route/route.log 2>&1 || (tail -30 build/route/route.log; exit 1)
+	@grep -E "^route:" build/route/route.log
+
+# Final checks, views, timing after extraction at each corner, GDS and picture
+final: build/final/gse.def gds build/final/gse.png
+INPUTS_final := build/route/gse.def flow/final.tcl flow/final_timing.tcl scripts/check_floorplan.py $(LAYOUT_SETTINGS)
+build/final/gse.def: $(SIGNATURES)/final.sig
+	@mkdir -p build/final
+	$(call run_layout,flow/final.tcl) > build/final/final.log 2>&1 || (tail -30 build/final/final.log; exit 1)
+	@for corner in slow fast; do \
+	  TIMING_CORNER=$$corner $(call run_layout,flow/final_timing.tcl) > build/final/timing_$$corner.log 2>&1 || (tail -30 build/final/timing_$$corner.log; exit 1); \
+	done
+	@grep -h -E "^final:" build/final/final.log build/final/timing_slow.log build/final/timing_fast.log
+	python3 scripts/check_floorplan.py --def build/final/gse.def --settings flow/settings.tcl > build/final/check_floorplan.log || (cat build/final/check_floorplan.log; exit 1)
+	@grep -E "keep-out|check_floorplan" build/final/check_floorplan.log
+
+# GDS merge of the routed DEF with the cells' layouts
+gds: build/final/gse.gds
+INPUTS_gds := build/final/gse.def scripts/gds_merge.py flow/settings.tcl
+build/final/gse.gds: $(SIGNATURES)/gds.sig
+	$(call run_gds,build/final/gse.def,build/final/gse.gds) > build/final/gds.log 2>&1 || (tail -20 build/final/gds.log; exit 1)
+	@grep -E "^gds:" build/final/gds.log
+
+# Picture of the routed design
+INPUTS_final-picture := build/final/gse.def flow/picture.tcl
+build/final/gse.png: $(SIGNATURES)/final-picture.sig
+	PICTURE_STAGE=final $(call run_picture,flow/picture.tcl) > build/final/picture.log 2>&1 || (tail -20 build/final/picture.log; exit 1)
+	convert build/final/gse.png -resize 40% build/final/gse_small.png
+
+# Clock trunk wire by layer on the routed design, then skew, insertion delay and slew at each corner
+trunk-report: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl
+	@python3 scripts/clock_trunk_report.py --def build/final/gse.def --settings flow/settings.tcl > build/final/trunk_report.log 2>&1; \
+	  status=$$?; cat build/final/trunk_report.log; \
+	  for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner $(call run_layout,scripts/clock_skew_report.tcl) > build/final/clock_$$corner.log 2>&1 || status=1; \
+	    grep -E "^clock" build/final/clock_$$corner.log; \
+	  done; exit $$status
+
+# Each faulted copy of the routed design must fail its clock report
+check-trunk-report-faults: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl tests/cases/trunk_faults.py
+	python3 tests/cases/trunk_faults.py --def build/final/gse.def --out build/tests \
+	  --skew-command '$(call run_layout,scripts/clock_skew_report.tcl)'
 
 # Checks on the placed design
 checks: check-flow check-floorplan
@@ -109,5 +170,12 @@ ci:
 bench-four-state:
 	python3 scripts/bench_four_state.py '$(call run_four_state,PLUSARGS)' build/four-state
 
+# No control output unknown after reset, in the four-state simulator; and the same
+# check on a copy of the RTL without the tile control's reset, which must fail
+four-state-check:
+	python3 scripts/xcheck.py --command '$(call run_four_state_check,FILES)' --out build/xcheck
+four-state-check-fault:
+	python3 scripts/xcheck.py --fault --command '$(call run_four_state_check,FILES)' --out build/xcheck-fault
+
 clean:
-	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/equivalence build/tests
+	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/cts build/route build/final build/equivalence build/tests
