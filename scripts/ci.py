@@ -7,7 +7,7 @@ import time
 
 steps = [
     ("model tests", "python3 -m pytest -q model"),
-    ("function sign-off", "signoff run signoff/gse.toml --only lock,design,bench,mutants --out build/ci/function"),
+    ("function sign-off", "signoff run signoff/gse.toml --only lock,design,bench,coverage,mutants --out build/ci/function"),
     ("four-state testbench", "make bench-four-state"),
     ("four-state check of the control outputs after reset", "make four-state-check"),
     ("four-state check on a copy without a reset (must fail)", "make four-state-check-fault"),
