@@ -27,3 +27,7 @@ run_gds = $(GDS_TOOL) -zz -r scripts/gds_merge.py -rd def=$(1) -rd out=$(2)
 
 # run_four_state_check FILE_LIST: Poppy runs the control-output check from unknown state
 run_four_state_check = poppy sim -f $(1) --top gse_xcheck_tb --seed 1
+
+# run_scan_shift FILE_LIST: Poppy runs the scan shift testbench on a netlist, with the kit's cell
+# models and their specify blocks off
+run_scan_shift = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify --threads 4
