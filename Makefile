@@ -9,7 +9,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci bench-four-state four-state-check four-state-check-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
+.PHONY: all ci bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
 
 all: place checks
 
@@ -176,6 +176,16 @@ four-state-check:
 	python3 scripts/xcheck.py --command '$(call run_four_state_check,FILES)' --out build/xcheck
 four-state-check-fault:
 	python3 scripts/xcheck.py --fault --command '$(call run_four_state_check,FILES)' --out build/xcheck-fault
+
+# Scan shift of every chain at once, in the four-state simulator, on the placed netlist unless
+# NETLIST names another. A netlist of the flow is brought up to date first.
+NETLIST ?= build/place/gse.v
+scan-shift: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift
+
+# Each faulted copy of the netlist must fail the scan shift check, and the netlist itself must pass
+scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
+	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
 
 clean:
 	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/cts build/route build/final build/equivalence build/tests

@@ -4,6 +4,17 @@ source build/grade1/grade1.tcl
 set platform $grade1_platform
 
 # Every stage
+# The make include may name a script of the layout tool's own steps (LAYOUT_HOOKS). A stage calls
+# layout_hook at a named point, which runs that script's proc of the same name if there is one.
+proc layout_hook {point args} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} return
+  if {[info procs ::hook_$point] eq ""} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+  }
+  if {[info procs ::hook_$point] ne ""} {
+    ::hook_$point {*}$args
+  }
+}
 set thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 set site asap7sc7p5t
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -51,3 +62,40 @@ set place_density 0.62
 set core_chains 16
 set ring_chains 1
 set first_stage_pattern *_sync.stage_1*
+
+# Clock tree
+# The builder aims at clock_tree_slew, under the 40 ps limit, for the wires that routing adds.
+# tap_delay_step is the delay that one tap buffer adds in front of a tap at the slow corner.
+set fast_libs [concat $grade1_libs(FF) [lmap name $grade1_macros {set grade1_macro_lib($name)}]]
+set clock_estimate_layer M5
+set trunk_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffers [lmap drive {4 6f 8 12f 16f} {string cat BUFx $drive _ASAP7_75t_L}]
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_tree_slew 30.0
+set tap_delay_rounds 3
+set tap_delay_step 21.0
+
+# scan_en tree
+# Six halvings below the root give 64 groups, and each splits into 16 leaves of about 12 scan enables.
+set scan_tree_splits {0 1 1 1 1 1 1 4}
+set scan_tree_buffers [lmap drive {16f 16f 16f 12f 12f 12f 12f 4f} {string cat BUFx $drive _ASAP7_75t_L}]
+set scan_tree_held_levels {0 1 2 3 4 5 6}
+
+# Repair behind the tree and on global routes
+set setup_margin 10.0
+set hold_margin 5.0
+
+# Routing
+set global_route_adjustment 0.25
+set clock_leaf_layers M2-M5
+set fill_cells [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# Final
+set klayout_tech $platform/KLayout/asap7.lyt
+set cell_gds [lmap vt {L R SL} {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+set gds_empty_cells {fakeram.*}
+set extraction_rules $platform/rcx_patterns.rules

@@ -1,0 +1,397 @@
+# Clock tree of gse
+
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir build/cts
+
+# Design at the slow and fast corners
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db build/place/gse.odb
+set ::scan_en_free 1
+read_sdc constraints/gse_func.sdc
+read_sdc flow/layout_exceptions.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $signal_layers -clock [join $grade1_clock_trunk_layers -]
+
+set barred {}
+foreach cell [get_lib_cells $dont_use] {
+  set name [get_name $cell]
+  if {[lsearch -glob $freed $name] < 0 && [lsearch -exact $barred $name] < 0} {
+    lappend barred $name
+  }
+}
+set_dont_use $barred
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc add_cell {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc term_location {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    lassign [[$term getInst] getLocation] x y
+  }
+  return [list [um $x] [um $y]]
+}
+
+# Register clock pins below a net, through buffers and, if asked, clock gates
+proc registers_below {net through_gates} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] && ![$term isClocked]} continue
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet] $through_gates]
+    } elseif {[string match ICG* $master]} {
+      if {$through_gates && [[$term getMTerm] getName] eq "CLK"} {
+        lappend found {*}[registers_below [[$inst findITerm GCLK] getNet] $through_gates]
+      }
+    } elseif {[$term isClocked]} {
+      lappend found $term
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {terms} {
+  set total 0.0
+  foreach term $terms {
+    set total [expr {$total + [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $terms])}]
+}
+
+# Regions from the bank columns
+# Columns are numbered west to east. The gap is the strip between the bottom and top bank rows.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  dict set columns [$box xMin] [list [um [$box xMin]] [um [$box xMax]]]
+  if {[$inst getOrient] in {R0 MY}} {
+    set gap_y0 [um [$box yMax]]
+  } else {
+    set gap_y1 [um [$box yMin]]
+  }
+}
+set columns [lmap key [lsort -integer [dict keys $columns]] {dict get $columns $key}]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set gap_y [expr {($gap_y0 + $gap_y1) / 2.0}]
+set middles [lmap column $columns {expr {([lindex $column 0] + [lindex $column 1]) / 2.0}}]
+lassign $columns column_0 column_1 column_2 column_3
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *kernel* [$inst getName]]} {
+    set kernel [$inst getBBox]
+  }
+}
+
+# Tap of each region, with the east bound of the sinks that it takes
+# The centre tap stands west of the kernel memory, which fills the middle of the centre at the gap.
+set taps [dict create \
+  west [list [expr {($core_x0 + [lindex $column_0 0] - $macro_halo) / 2}] [lindex $middles 0]] \
+  channel_a [list [expr {([lindex $column_0 1] + [lindex $column_1 0]) / 2}] [lindex $middles 1]] \
+  centre [list [expr {([lindex $column_1 1] + [um [$kernel xMin]] - $macro_halo) / 2}] [lindex $middles 2]] \
+  channel_b [list [expr {([lindex $column_2 1] + [lindex $column_3 0]) / 2}] [lindex $middles 3]] \
+  east [list [expr {([lindex $column_3 1] + $core_x1) / 2}] $core_x1]]
+proc region_of {x} {
+  dict for {region tap} $::taps {
+    if {$x < [lindex $tap 1]} {
+      return $region
+    }
+  }
+  return east
+}
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well before the registers.
+# Each macro is hung on the register tree once that is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm clk]
+  dict set macro_clocks [$inst getName] [[$term getNet] getName]
+  $term disconnect
+}
+
+# Clock gates by region
+# A unit's gate is copied into every other region that holds some of its registers, so that the
+# trees of the regions stay apart below the taps. The copies share the enable and the test enable.
+set core_clock [[$block findBTerm core_clk] getNet]
+set ring_clock [[$block findBTerm ring_clk] getNet]
+set gated_nets {}
+set gate_copies {}
+foreach term [$core_clock getITerms] {
+  set gate [$term getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [$gate findITerm GCLK]
+  set by_region [dict create]
+  foreach load [[$output getNet] getITerms] {
+    if {$load ne $output} {
+      dict lappend by_region [region_of [lindex [term_location $load] 0]] $load
+    }
+  }
+  set kept [region_of [lindex [term_location $term] 0]]
+  if {![dict exists $by_region $kept]} {
+    set kept [lindex [dict keys $by_region] 0]
+  }
+  lappend gated_nets [$output getNet]
+  dict for {region loads} $by_region {
+    if {$region eq $kept} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [term_location $load] load_x load_y
+      set x [expr {$x + $load_x / [llength $loads]}]
+      set y [expr {$y + $load_y / [llength $loads]}]
+    }
+    set copy [add_cell "[$gate getName]_$region" [[$gate getMaster] getName] $x $y]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $core_clock
+    set copy_net [add_net "[[$output getNet] getName]_$region"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $copy_net
+    }
+    lappend gated_nets $copy_net
+    lappend gate_copies $copy
+  }
+}
+foreach term [$ring_clock getITerms] {
+  set gate [$term getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend gated_nets [[$gate findITerm GCLK] getNet]
+  }
+}
+puts "cts: [llength $gate_copies] clock gate copies"
+
+# Every gate drives the root of a tree, which the synthesized x1 gate cannot do within the clock's slew limit.
+foreach net $gated_nets {
+  [[$net getFirstOutput] getInst] swapMaster [$db findMaster $clock_gate_cell]
+}
+
+# scan_en tree
+source flow/scan_tree.tcl
+
+# core_clk trunk
+# The port feeds a root buffer under it at the north edge. An M7 trunk runs south through a
+# repeater to a buffer north of the kernel memory, from which M6 branches run along the gap to
+# three branch buffers and on to the five taps. Every tap lies five buffers from the port before
+# the taps are evened out.
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set pin_x [um $pin_x]
+set trunk_y0 [expr {[um [$kernel yMax]] + $macro_halo + 1.0}]
+set trunk_y1 [expr {$core_y1 - 1.0}]
+set trunk [dict create \
+  root [list $pin_x $trunk_y1 {}] \
+  repeater [list $pin_x [expr {($trunk_y0 + $trunk_y1) / 2}] root] \
+  gap [list $pin_x $trunk_y0 repeater] \
+  branch_west [list [lindex [dict get $taps channel_a] 0] $gap_y gap] \
+  branch_centre [list [lindex [dict get $taps centre] 0] $gap_y gap] \
+  branch_east [list [lindex [dict get $taps channel_b] 0] $gap_y gap] \
+  tap_west [list [lindex [dict get $taps west] 0] $gap_y branch_west] \
+  tap_channel_a [list [lindex [dict get $taps channel_a] 0] $gap_y branch_west] \
+  tap_centre [list [lindex [dict get $taps centre] 0] $gap_y branch_centre] \
+  tap_channel_b [list [lindex [dict get $taps channel_b] 0] $gap_y branch_east] \
+  tap_east [list [lindex [dict get $taps east] 0] $gap_y branch_east]]
+set sinks [lmap term [$core_clock getITerms] {set term}]
+foreach term $sinks {
+  $term disconnect
+}
+set trunk_cells {}
+set trunk_nets {}
+dict for {name level} $trunk {
+  lassign $level x y parent
+  set inst [add_cell "core_clk_$name" [expr {[string match tap_* $name] ? $tap_buffer : $trunk_buffer}] $x $y]
+  set net [add_net "core_clk_$name"]
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect [expr {$parent eq "" ? $core_clock : [$block findNet "core_clk_$parent"]}]
+  lappend trunk_cells $inst
+  if {![string match tap_* $name]} {
+    lappend trunk_nets $net
+  }
+}
+foreach term $sinks {
+  $term connect [$block findNet "core_clk_tap_[region_of [lindex [term_location $term] 0]]"]
+}
+set tap_nets [lmap region [dict keys $taps] {$block findNet "core_clk_tap_$region"}]
+
+# Legal places for the new cells
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Leaf trees
+# The trees behind the gates come first, so that each tap's tree counts their delay when it is balanced.
+# The builder aims at a tighter slew than the constraints' limit, which holds again once they are read.
+set_max_transition -clock_path $clock_tree_slew [all_clocks]
+set tree_options [list -buf_list $clock_buffers -root_buf $tap_buffer -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none]
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $ring_clock]] {$net getName}] {*}$tree_options
+
+# Taps evened out
+# Each tap's tree is balanced on its own. A tap whose registers are early on the latest tap gets as
+# many buffers in front of it as the lag holds, and later rounds add one where half a buffer is still missing.
+set_propagated_clock [all_clocks]
+set tap_registers [dict create]
+dict for {region tap} $taps {
+  dict set tap_registers $region [registers_below [$block findNet "core_clk_tap_$region"] 1]
+}
+set delay_count 0
+for {set round 1} {$round <= $tap_delay_rounds} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [dict map {region terms} $tap_registers {mean_arrival $terms}]
+  if {$round == 1} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  puts "cts: tap arrivals [dict map {region time} $arrivals {format %.1f $time}] ps"
+  set added 0
+  dict for {region time} $arrivals {
+    set count [expr {$round == 1 ? round(($latest - $time) / $tap_delay_step) : ($latest - $time > $tap_delay_step / 2)}]
+    set tap [$block findInst "core_clk_tap_$region"]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [$tap getLocation] x y
+      set name "core_clk_tap_${region}_delay_[incr delay_count]"
+      set delay [add_cell $name $tap_buffer [um $x] [um [expr {$y + [[$tap getMaster] getHeight]}]]]
+      set net [add_net $name]
+      [$delay findITerm A] connect [[$tap findITerm A] getNet]
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
+      [$delay findITerm Y] connect $net
+      lappend trunk_cells $delay
+      lappend trunk_nets $net
+      incr added
+    }
+  }
+  if {!$added} break
+  detailed_placement
+}
+
+# SRAMs on the register tree
+# Each macro gets a buffer of its own beside its clock pin, driven from the net above the leaf
+# buffer whose registers lie nearest. Banks and the kernel memory run on the ungated clock, the
+# detection store and target list on their unit's gate and its copies.
+set leaf_nets {}
+foreach root [concat $tap_nets $gated_nets] {
+  set name [$root getName]
+  set clock [expr {[string match core_clk_tap_* $name] ? "core_clk" : [regsub {_(west|channel_a|centre|channel_b|east)$} $name {}]}]
+  foreach term [registers_below $root 0] {
+    dict set leaf_nets $clock [$term getNet] 1
+  }
+}
+set macro_buffers {}
+set macro_parents {}
+dict for {name clock} $macro_clocks {
+  set term [[$block findInst $name] findITerm clk]
+  lassign [term_location $term] macro_x macro_y
+  set best ""
+  set nearest 1e9
+  foreach net [dict keys [dict get $leaf_nets $clock]] {
+    foreach load [$net getITerms] {
+      if {![$load isClocked]} continue
+      lassign [term_location $load] x y
+      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $net
+      }
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [add_cell "clkbuf_macro_[llength $macro_buffers]" $macro_clock_buffer $macro_x $macro_y]
+  set net [add_net "clknet_macro_[llength $macro_buffers]"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  lappend macro_buffers $buffer
+  dict set macro_parents [$parent getName] $parent
+  puts [format "cts: %s beside %s, whose registers lie %.1f um away" $name [$leaf_buffer getName] $nearest]
+}
+
+# The nets above take the macro buffers as extra loads, so their drivers get the largest size.
+dict for {name net} $macro_parents {
+  [[$net getFirstOutput] getInst] swapMaster [$db findMaster [lindex $clock_buffers end]]
+}
+detailed_placement
+
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $trunk_cells {get_cells [$inst getName]}]
+set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]
+
+# Constraints behind the tree
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/gse_func.sdc
+read_sdc flow/layout_exceptions.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair behind the tree
+repair_design
+scan_tree_report cts
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing at both corners
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 3
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+
+write_db build/cts/gse.odb
+write_def build/cts/gse.def

@@ -1,0 +1,118 @@
+# Routing of gse
+
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir build/route
+
+# Design at the slow and fast corners
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db build/cts/gse.odb
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc constraints/gse_func.sdc
+read_sdc flow/layout_exceptions.sdc
+source $platform/setRC.tcl
+
+set barred {}
+foreach cell [get_lib_cells $dont_use] {
+  set name [get_name $cell]
+  if {[lsearch -glob $freed $name] < 0 && [lsearch -exact $barred $name] < 0} {
+    lappend barred $name
+  }
+}
+set_dont_use $barred
+
+# Clock nets by level
+# A net of a clock network that reaches no clock pin of a register, gate or macro lies above the last
+# buffer level and belongs to the trunk. The others are leaf nets.
+set block [ord::get_db_block]
+set trunk_nets {}
+set leaf_nets {}
+set nets [lmap port {core_clk ring_clk} {[$block findBTerm $port] getNet}]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+      continue
+    }
+    incr sinks
+    if {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  if {$sinks} {
+    lappend leaf_nets $net
+  } else {
+    lappend trunk_nets $net
+  }
+}
+puts "route: [llength $trunk_nets] clock nets above the last buffer level, [llength $leaf_nets] leaf nets"
+
+# Global route
+# Signals use M2 to M7. Clock nets above the last buffer level keep to the trunk layers, and leaf
+# nets to the layers below them.
+set_routing_layers -signal $signal_layers -clock [join $grade1_clock_trunk_layers -]
+layout_hook clock_layers $trunk_nets [join $grade1_clock_trunk_layers -] $leaf_nets $clock_leaf_layers
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+global_route -congestion_report_file build/route/congestion.rpt -verbose
+
+# Timing on global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
+set spots [regexp -all -line {^violation type:} [read [open build/route/congestion_repaired.rpt]]]
+puts "route: global route leaves $spots gcell edges over the adjusted capacity"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+puts [format "route: global route setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Detailed route
+# The adjustment keeps a quarter of each layer's tracks back for the router, so an edge over it by a
+# track or two still has room.
+detailed_route -output_drc build/route/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so the check finds nothing and no diode is placed.
+puts "route: [check_antennas -report_file build/route/antenna.rpt] antenna violations"
+
+# Fill
+# Filler cells take every gap in the rows. They carry only the supply rails, so they cannot short the routed wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set markers [regexp -all -line {^violation type:} [read [open build/route/drc.rpt]]]
+puts "route: $markers router markers"
+
+write_db build/route/gse.odb
+write_def build/route/gse.def
