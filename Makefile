@@ -9,7 +9,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
+.PHONY: all ci signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
 
 all: place checks
 
@@ -186,6 +186,18 @@ scan-shift: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def))
 # Each faulted copy of the netlist must fail the scan shift check, and the netlist itself must pass
 scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
 	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
+
+# Whole sign-off from committed files: layout to GDS, the project's own checks, then the command
+signoff: final
+	$(MAKE) trunk-report
+	$(MAKE) scan-shift NETLIST=build/final/gse.v
+	$(MAKE) four-state-check
+	signoff run signoff/gse.toml
+
+# Routed picture committed with the documents
+doc/images/routed.png: build/final/gse.png
+	@mkdir -p doc/images
+	cp build/final/gse_small.png $@
 
 clean:
 	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/cts build/route build/final build/equivalence build/tests

@@ -16,6 +16,8 @@ steps = [
     ("floorplan and scan check", "make check-floorplan"),
     ("floorplan check on faulted copies", "make check-floorplan-faults"),
     ("equivalence of the placed netlist", "make equivalence"),
+    ("scan shift through every chain of the placed netlist", "make scan-shift"),
+    ("scan shift check on faulted netlists", "make scan-shift-fault"),
     ("early sign-off on the placed layout", "signoff run signoff/gse.toml --early build/place/gse.def --out build/ci/early"),
 ]
 
