@@ -239,7 +239,8 @@ set trunk_cells {}
 set trunk_nets {}
 dict for {name level} $trunk {
   lassign $level x y parent
-  set inst [add_cell "core_clk_$name" [expr {[string match tap_* $name] ? $tap_buffer : $trunk_buffer}] $x $y]
+  # A buffer is named apart from its output net, since a netlist keeps both in one scope
+  set inst [add_cell "core_clk_${name}_buffer" [expr {[string match tap_* $name] ? $tap_buffer : $trunk_buffer}] $x $y]
   set net [add_net "core_clk_$name"]
   [$inst findITerm Y] connect $net
   [$inst findITerm A] connect [expr {$parent eq "" ? $core_clock : [$block findNet "core_clk_$parent"]}]
@@ -287,11 +288,11 @@ for {set round 1} {$round <= $tap_delay_rounds} {incr round} {
   set added 0
   dict for {region time} $arrivals {
     set count [expr {$round == 1 ? round(($latest - $time) / $tap_delay_step) : ($latest - $time > $tap_delay_step / 2)}]
-    set tap [$block findInst "core_clk_tap_$region"]
+    set tap [$block findInst "core_clk_tap_${region}_buffer"]
     for {set index 0} {$index < $count} {incr index} {
       lassign [$tap getLocation] x y
       set name "core_clk_tap_${region}_delay_[incr delay_count]"
-      set delay [add_cell $name $tap_buffer [um $x] [um [expr {$y + [[$tap getMaster] getHeight]}]]]
+      set delay [add_cell "${name}_buffer" $tap_buffer [um $x] [um [expr {$y + [[$tap getMaster] getHeight]}]]]
       set net [add_net $name]
       [$delay findITerm A] connect [[$tap findITerm A] getNet]
       [$tap findITerm A] disconnect

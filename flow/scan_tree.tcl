@@ -101,7 +101,7 @@ proc build_level {located level parent} {
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
     set name "scan_en_tree_${level}_[incr ::scan_tree_count]"
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master "${name}_buffer"]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $::block $name]
@@ -121,7 +121,7 @@ set scan_tree_cells {}
 set scan_tree_held {}
 set master [$db findMaster [lindex $scan_tree_buffers 0]]
 lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
-set port_buffer [odb::dbInst_create $block $master scan_en_tree_port]
+set port_buffer [odb::dbInst_create $block $master scan_en_tree_port_buffer]
 $port_buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight]}]
 $port_buffer setPlacementStatus PLACED
 set port_net [odb::dbNet_create $block scan_en_tree_port]
