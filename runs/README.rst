@@ -3,9 +3,11 @@ Runs
 
 Every run that decided something has a record beside this table. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with the Grade 1 derates of the
-constraints, on estimated wires and ideal clocks until the clock tree is built.
-Hold, global-route overflow and DRC are not measured before routing, so their
-columns stay empty until then.
+constraints, on estimated wires and ideal clocks until the clock tree is built,
+and on extracted wires after routing. Hold, global-route overflow and DRC are
+not measured before routing, so their columns stay empty until then. Overflow
+counts gcell edges over the adjusted capacity after global routing, and DRC the
+router's markers after detailed routing. Hold is the worst of SS and FF.
 
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 Run   Commit  Stage reached                    WNS (ps)  TNS (ps)  Hold   Overflow DRC   Area
@@ -15,6 +17,7 @@ r02   646faae placement, default goal          -81.8     -845.6                 
 r03   909d701 placement, speed goal            -114.0    -1,368.2                        59.4% of a 45,770 um2 core
 r04   378d2fa placement, speed goal, repair    +54.9     0                               60.0% of a 45,770 um2 core
 r05   d8de582 placement at 2 lanes             +118.2    0                               58.9% of a 43,768 um2 core
+r06   bd2cbc5 routed, GDS, extracted at SS     +126.1    0         +9.5   13 edges 0     61.3% of a 43,768 um2 core
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -28,3 +31,5 @@ Records:
 
 * ``r01-first-synthesis.rst``: cells by unit and the choice of ``LANES`` (r01, r05)
 * ``r04-placed-timing.rst``: the long paths at placement and how they were closed
+* ``r06-first-route.rst``: the first clock tree, route and GDS, by corner
+* ``checks.rst``: the project's own checks, each seen to fail on a bad input
