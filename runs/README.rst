@@ -18,7 +18,7 @@ r03   909d701 placement, speed goal            -114.0    -1,368.2               
 r04   378d2fa placement, speed goal, repair    +54.9     0                               60.0% of a 45,770 um2 core
 r05   d8de582 placement at 2 lanes             +118.2    0                               58.9% of a 43,768 um2 core
 r06   bd2cbc5 routed, GDS, extracted at SS     +126.1    0         +9.5   13       0     61.3% of a 43,768 um2 core
-r07   bd2cbc5 whole sign-off run on r06        +135.8    0         +9.3           0     61.3% of a 43,768 um2 core
+r07   bd2cbc5 whole sign-off run on r06        +135.8    0         +9.3            0     61.3% of a 43,768 um2 core
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
