@@ -72,7 +72,7 @@ build/place/gse.def: $(SIGNATURES)/place.sig
 
 # Clock tree, scan_en tree and repair behind the tree
 cts: build/cts/gse.def
-INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl flow/layout_exceptions.sdc $(LAYOUT_SETTINGS)
+INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl $(LAYOUT_SETTINGS)
 build/cts/gse.def: $(SIGNATURES)/cts.sig
 	@mkdir -p build/cts
 	$(call run_layout,flow/cts.tcl) > build/cts/cts.log 2>&1 || (tail -30 build/cts/cts.log; exit 1)
@@ -80,7 +80,7 @@ build/cts/gse.def: $(SIGNATURES)/cts.sig
 
 # Global and detailed routing, repair on global routes, fill
 route: build/route/gse.def
-INPUTS_route := build/cts/gse.def flow/route.tcl flow/layout_exceptions.sdc tools/layout_hooks.tcl $(LAYOUT_SETTINGS)
+INPUTS_route := build/cts/gse.def flow/route.tcl tools/layout_hooks.tcl $(LAYOUT_SETTINGS)
 build/route/gse.def: $(SIGNATURES)/route.sig
 	@mkdir -p build/route
 	$(call run_layout,flow/route.tcl) > build/route/route.log 2>&1 || (tail -30 build/route/route.log; exit 1)

@@ -87,9 +87,10 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 # Scan enable in the layout flow
 if {[info exists ::scan_en_free] && $::scan_en_free} {
   # scan_en only changes with shift at 100 MHz, eight core periods, so its tree gets that long to settle.
-  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  # The ring flops already have their own 10 ns period, so only the core flops take it.
+  set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks core_clk]
   # The hold edge stays where it was for the setup of one core period.
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # Resets

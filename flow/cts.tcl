@@ -19,7 +19,6 @@ foreach lib $fast_libs {
 read_db build/place/gse.odb
 set ::scan_en_free 1
 read_sdc constraints/gse_func.sdc
-read_sdc flow/layout_exceptions.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_routing_layers -signal $signal_layers -clock [join $grade1_clock_trunk_layers -]
@@ -365,7 +364,6 @@ set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc constraints/gse_func.sdc
-read_sdc flow/layout_exceptions.sdc
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

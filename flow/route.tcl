@@ -20,7 +20,6 @@ read_db build/cts/gse.odb
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc constraints/gse_func.sdc
-read_sdc flow/layout_exceptions.sdc
 source $platform/setRC.tcl
 
 set barred {}
