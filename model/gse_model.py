@@ -367,7 +367,7 @@ class TilePacket:
         return beats + [0] * (TILE_BEATS - len(beats))
 
 
-# Positions on the timeline, relative to the milestones of a tile. Offsets are
+# Positions on the timeline, relative to the phases of a tile. Offsets are
 # core cycles after the phase began.
 SETUP, LOAD, LOOP, DRAIN, END = range(5)
 RING_CYCLE = 8

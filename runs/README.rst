@@ -19,6 +19,7 @@ r04   378d2fa placement, speed goal, repair    +54.9     0                      
 r05   d8de582 placement at 2 lanes             +118.2    0                               58.9% of a 43,768 um2 core
 r06   bd2cbc5 routed, GDS, extracted at SS     +126.1    0         +9.5   13       0     61.3% of a 43,768 um2 core
 r07   bd2cbc5 whole sign-off run on r06        +135.8    0         +9.3            0     61.3% of a 43,768 um2 core
+r08   9cbd3c4 placement to GDS, constraint     +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -34,4 +35,5 @@ Records:
 * ``r04-placed-timing.rst``: the long paths at placement and how they were closed
 * ``r06-first-route.rst``: the first clock tree, route and GDS, by corner
 * ``r07-first-signoff.rst``: the first whole sign-off run, with excerpts in ``excerpts/``
+* ``r08-scan-enable-constraint.rst``: the flow again after the scan enable constraint moved into the SDC
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input

@@ -3,7 +3,7 @@ Placed timing at the slow corner (r02 to r04)
 
 The first placement of the whole design (r02) missed the 1.25 ns core clock by
 81.8 ps at SS with 5% OCV, the 7% aging derate and 40 ps of setup uncertainty.
-The issue's bound is 62 ps (5% of the period). Seven endpoints were worse than
+The target for placed timing is a miss of at most 5% of the period (62 ps). Seven endpoints were worse than
 25 ps, all of them magnitude registers of the search channels::
 
     Startpoint: u_engine.u_cube.g_bank[2].u_bank.read_data[127]
