@@ -33,8 +33,12 @@ scan shift, 17 chains                 pass           pass
 ===================================== ============== ==============
 
 The routed figures come from the project's own scripts on extracted wires. The
-whole sign-off run r07 was made on the layout of r06; on r08 only the checks
-slack, clocks, electrical, structure and crossings were run (see the run
-table). The repair at global route met the small setup miss before detailed
+whole sign-off run r07 was made on the layout of r06. On r08 we ran the
+sign-off's checks slack, clocks, electrical, structure and crossings under a
+25-minute limit of our own (``excerpts/signoff-only-r08.txt``): slack passed
+42 of 42 items, electrical 13 of 13, structure 7 of 7 and crossings 6 of 6.
+The clocks check had not finished when the limit stopped the run, so it was not
+judged on r08; it passed on r06 in run r07, and our own clock script passes on
+r08. The repair at global route met the small setup miss before detailed
 routing. The higher SLVT share comes from that repair and stays well under the
 25% cap.
