@@ -2,14 +2,14 @@
 
 include tools/flow.mk
 
-export NUM_THREADS := 4
+export NUM_THREADS := 8
 RTL_FILES := $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
 CONSTRAINTS := constraints/gse_func.sdc constraints/gse_shift.sdc
 GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early clean
+.PHONY: all ci signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views hold-cells clean
 
 all: place checks
 
@@ -27,6 +27,7 @@ $(SIGNATURES)/final.sig: build/route/gse.def $(GRADE1)
 $(SIGNATURES)/gds.sig: build/final/gse.def
 $(SIGNATURES)/picture.sig: build/place/gse.def
 $(SIGNATURES)/final-picture.sig: build/final/gse.def
+$(SIGNATURES)/views.sig: build/final/gse.def $(GRADE1)
 $(SIGNATURES)/%.sig: FORCE
 	@mkdir -p $(SIGNATURES)
 	@sha256sum $(INPUTS_$*) > $@.new
@@ -112,6 +113,21 @@ build/final/gse.png: $(SIGNATURES)/final-picture.sig
 	PICTURE_STAGE=final $(call run_picture,flow/picture.tcl) > build/final/picture.log 2>&1 || (tail -20 build/final/picture.log; exit 1)
 	convert build/final/gse.png -resize 40% build/final/gse_small.png
 
+# Hand-off views: GDS, LEF abstract, netlist, and timing model, constraints and SPEF at each corner
+VIEWS := gse.gds gse.lef gse.v gse_slow.lib gse_fast.lib gse_func_slow.sdc gse_func_fast.sdc gse_shift_slow.sdc \
+  gse_slow.spef gse_fast.spef
+views: build/views/gse.lef
+INPUTS_views := build/final/gse.def flow/views.tcl $(LAYOUT_SETTINGS)
+build/views/gse.lef: $(SIGNATURES)/views.sig build/final/gse.gds
+	@rm -rf build/views && mkdir -p build/views
+	@for view in func:slow func:fast shift:slow; do \
+	  log=build/views/views_$${view%:*}_$${view#*:}.log; \
+	  VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(call run_layout,flow/views.tcl) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done
+	cp build/final/gse.gds build/final/gse.v build/final/gse_slow.spef build/final/gse_fast.spef build/views/
+	@cd build/views && ls $(VIEWS) > /dev/null && sha256sum $(VIEWS) > SHA256SUMS
+	@grep -h -E "^views:" build/views/views_*.log
+
 # Clock trunk wire by layer on the routed design, then skew, insertion delay and slew at each corner
 trunk-report: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl
 	@python3 scripts/clock_trunk_report.py --def build/final/gse.def --settings flow/settings.tcl > build/final/trunk_report.log 2>&1; \
@@ -120,6 +136,10 @@ trunk-report: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_sk
 	    CLOCK_CORNER=$$corner $(call run_layout,scripts/clock_skew_report.tcl) > build/final/clock_$$corner.log 2>&1 || status=1; \
 	    grep -E "^clock" build/final/clock_$$corner.log; \
 	  done; exit $$status
+
+# Hold buffers of the routed netlist by the kind of pin that they delay
+hold-cells: build/final/gse.def scripts/hold_cells.py
+	python3 scripts/hold_cells.py --netlist build/final/gse.v
 
 # Each faulted copy of the routed design must fail its clock report
 check-trunk-report-faults: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl tests/cases/trunk_faults.py
@@ -187,12 +207,16 @@ scan-shift: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def))
 scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
 	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
 
-# Whole sign-off from committed files: layout to GDS, the project's own checks, then the command
+# Whole sign-off from committed files: layout to GDS, the project's own checks and reports, the
+# hand-off views, then the command
+SIGNOFF_ARGS ?= -j 8
 signoff: final
 	$(MAKE) trunk-report
 	$(MAKE) scan-shift NETLIST=build/final/gse.v
 	$(MAKE) four-state-check
-	signoff run signoff/gse.toml
+	$(MAKE) hold-cells
+	$(MAKE) views
+	signoff run signoff/gse.toml $(SIGNOFF_ARGS)
 
 # Routed picture committed with the documents
 doc/images/routed.png: build/final/gse.png

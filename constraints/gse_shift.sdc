@@ -16,8 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The hand-off views set abstract_view and go without them, since the integration gives its own.
+if {!([info exists ::abstract_view] && $::abstract_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # Transitions
 set_max_transition $grade1_max_transition_data [current_design]

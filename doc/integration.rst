@@ -65,31 +65,50 @@ Hand-off views
 --------------
 
 The views come from the flow's routed database. ``make views`` builds all of
-them, and ``make gds`` the GDS alone.
+them into ``build/views/``, with a list of their checksums.
 
-================================ =============================================================
-View                             Note
-================================ =============================================================
-GDS                              the routed block
-LEF abstract                     outline, pins on their sides, obstructions
-Liberty                          at the derated corner (SS, 0.63 V, 100 C, with the Grade 1
-                                 derates)
-netlist                          gate-level Verilog with the scan chains stitched
-SPEF                             parasitics extracted from the routed block
-SDC                              the block's constraints in the ``func`` and ``shift`` modes
-clock-trunk report               trunk wire by layer from the routed database, with no trunk
-                                 segment below M6 longer than 3 um outside pin access
-================================ =============================================================
+======================================= ===========================================================
+File                                    Content
+======================================= ===========================================================
+``gse.gds``                             the routed block with fill
+``gse.lef``                             LEF abstract: the outline, the signal pins on their sides,
+                                        the supply pins on M9, and every layer from M1 to M9
+                                        obstructed over the whole outline
+``gse_slow.lib``, ``gse_fast.lib``      timing models of the functional mode at SS with the
+                                        Grade 1 derates and at FF
+``gse.v``                               gate-level netlist with the scan chains stitched, without
+                                        fill and taps
+``gse_slow.spef``, ``gse_fast.spef``    parasitics extracted from the routed block
+``gse_func_slow.sdc``,                  the block's constraints, written out with every clock,
+``gse_func_fast.sdc``,                  budget, exception and derate resolved, and without the
+``gse_shift_slow.sdc``                  drivers and loads of the block's own runs
+======================================= ===========================================================
 
-Timing figures that rest on the SRAMs, including those in the Liberty view, are
-estimates, since the SRAMs have only typical views.
+Each timing model is written in a session that loads only its own corner, so
+the fast model holds the fast clock-to-output and hold times. The models and
+the written constraints leave out the driving cell at the inputs, which would
+otherwise be counted into every arc from the clock port, and the chip adds its
+own drivers. The arcs from the clock port include the block's own clock
+insertion delay of about 415 ps at SS and 255 ps at FF. In the models of the
+routed layout of run r08, for example, ``tile_in_tdata[0]`` may arrive up to
+133 ps after the clock edge at ``core_clk`` at SS and must then stay stable
+for 249 ps after that edge (164 ps at FF), and ``tile_out_tdata[0]`` changes
+506 ps after the edge at SS and 303 ps at FF (the fastest input transition and
+the smallest load of the tables).
+
+The clock-trunk report comes from ``make trunk-report`` on the routed
+database. Timing figures that rest on the SRAMs, including those in the timing
+models, are estimates, since the SRAMs have only typical views.
 
 Keep-out
 --------
 
 A 25 um square at the northeast corner of the block is kept for the chip's
 process and aging monitor. The block has no cells and no wires on M1 to M7
-there, and no pin lies along it.
+there, and no pin lies along it. The LEF abstract obstructs the square like the
+rest of the outline, so the chip's flow must place the monitor there as a fixed
+instance over the block's obstruction. The block's M8 and M9 supply straps
+cross the square.
 
 Pins
 ----

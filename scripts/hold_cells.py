@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Counts the hold buffers of a routed netlist by the kind of pin that they delay."""
+
+import argparse
+import collections
+import re
+import sys
+
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+
+
+def read_netlist(path):
+    text = open(path).read()
+    outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+)", text, re.M))
+    instance = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+    cells = {}
+    driven = {}
+    loads = collections.defaultdict(list)
+    for cell, name, body in instance.findall(text):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        cells[name] = cell
+        for pin, nets in connection.findall(body):
+            for net in (item.strip() for item in nets.strip("{}").split(",")):
+                if pin in OUTPUT_PINS or pin.startswith("rd_out"):
+                    driven[name] = net
+                else:
+                    loads[net].append((name, pin))
+    return outputs, cells, driven, loads
+
+
+def pin_kind(cell, pin):
+    if cell.startswith("fakeram"):
+        return "SRAM input"
+    if pin == "SI":
+        return "scan input"
+    if cell.startswith(("SDFH", "DFF")):
+        return "flop " + pin
+    if cell.startswith("ICG"):
+        return "clock gate " + pin
+    return "logic"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--prefix", default="hold")
+    args = parser.parse_args()
+
+    outputs, cells, driven, loads = read_netlist(args.netlist)
+    hold = [name for name in cells if re.fullmatch(re.escape(args.prefix) + r"\d+", name)]
+    if not hold:
+        sys.exit(f"hold cells: no instance named {args.prefix}N in {args.netlist}")
+
+    # Follow each hold buffer through the buffers after it to the pins that it delays
+    kinds = collections.Counter()
+    for name in hold:
+        reached = set()
+        pending = [driven.get(name)]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if net.lstrip("\\").split("[")[0] in outputs:
+                reached.add("output port")
+            for load, pin in loads.get(net, []):
+                if cells[load].startswith(("BUF", "HB")):
+                    pending.append(driven.get(load))
+                else:
+                    reached.add(pin_kind(cells[load], pin))
+        kinds[" and ".join(sorted(reached)) or "nothing"] += 1
+
+    print(f"hold cells: {len(hold)} in {args.netlist}")
+    for kind, count in kinds.most_common():
+        print(f"hold cells: {count:6d}  {kind}")
+    if kinds["nothing"]:
+        sys.exit("hold cells: some hold buffers reach no pin")
+
+
+if __name__ == "__main__":
+    main()
