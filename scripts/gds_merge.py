@@ -55,7 +55,10 @@ def main():
     if missing:
         fail(f"{len(missing)} cells without a layout, such as {missing[0]}")
 
-    merged.write(out_path)
+    # No timestamps, so that the same routed design always gives the same file
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(out_path, options)
     instances = sum(1 for _ in merged_top.each_inst())
     print(f"gds: wrote {out_path}, top cell {merged_top.name}, {instances} instances, {merged.cells()} cells")
 
