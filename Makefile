@@ -4,7 +4,8 @@ include tools/flow.mk
 
 export NUM_THREADS := 8
 RTL_FILES := $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
-CONSTRAINTS := constraints/gse_func.sdc constraints/gse_shift.sdc
+# The flow reads only the functional constraints. The views read both modes.
+CONSTRAINTS := constraints/gse_func.sdc
 GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
@@ -117,7 +118,7 @@ build/final/gse.png: $(SIGNATURES)/final-picture.sig
 VIEWS := gse.gds gse.lef gse.v gse_slow.lib gse_fast.lib gse_func_slow.sdc gse_func_fast.sdc gse_shift_slow.sdc \
   gse_slow.spef gse_fast.spef
 views: build/views/gse.lef
-INPUTS_views := build/final/gse.def flow/views.tcl $(LAYOUT_SETTINGS)
+INPUTS_views := build/final/gse.def flow/views.tcl constraints/gse_shift.sdc $(LAYOUT_SETTINGS)
 build/views/gse.lef: $(SIGNATURES)/views.sig build/final/gse.gds
 	@rm -rf build/views && mkdir -p build/views
 	@for view in func:slow func:fast shift:slow; do \
