@@ -775,14 +775,42 @@ flops                                               10,000 to 12,000 12,282
 standard-cell area at synthesis                     7,500 um2        8,908 um2
 standard-cell area with scan, at the floorplan      7,500 um2        10,080 um2
 placed standard cells (taps aside)                  50,000 to 55,000 103,591
+routed standard cells with hold buffers (run r09)                    112,111
 macros                                              11, 12,660 um2   11, 12,660 um2
 core                                                216 by 180 um    229.608 by 190.620 um
 die                                                                  233.928 by 194.940 um
 utilization at the start and after placement        52%              52.0% and 58.9%
+utilization after routing (run r09)                                  60.6%
 scan chains                                         16 and 1         16 of 743 or 744 flops,
                                                                      1 of 378
 worst-case tile                                     32,576 cycles    30,959 cycles
 =================================================== ================ ==========================
 
-Hold cells at the macro inputs (the plan allows 1,300 to 4,000) come with the
-clock tree and are not in these counts.
+Hold buffers come with the clock tree and routing, so only the routed count
+holds them.
+The routed layout of run r08 has 8,980 of them (``make hold-cells`` sorts them
+by the pins they delay). 3,987 delay SRAM inputs, which the plan put at 1,300
+to 4,000. The plan did not count the rest: 3,297 delay scan inputs, where one
+flop's output feeds the next flop's scan input over a short wire, 1,125 delay
+flop data inputs, 289 delay output ports, whose minimum output delay is 0, and
+282 delay only the inputs of other logic.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d8de582``, the last commit that changed
+``rtl/``. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and each such change is listed in this section with
+that reason. None has been made since.
+
+The frozen outline follows from the synthesized area of that RTL and the
+starting utilization of 52%:
+
+============================ =========================================
+Item                         Frozen value
+============================ =========================================
+die                          233.928 by 194.940 um, 45,601.9 um2
+core                         229.608 by 190.620 um, 43,767.9 um2
+ratio of width to height     1.2000 (core)
+starting utilization         52.0% of the core
+============================ =========================================

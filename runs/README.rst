@@ -20,6 +20,9 @@ r05   d8de582 placement at 2 lanes             +118.2    0                      
 r06   bd2cbc5 routed, GDS, extracted at SS     +126.1    0         +9.5   13       0     61.3% of a 43,768 um2 core
 r07   bd2cbc5 whole sign-off run on r06        +135.8    0         +9.3            0     61.3% of a 43,768 um2 core
 r08   9cbd3c4 placement to GDS, constraint     +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
+r09   9cbd3c4 whole sign-off run on r08        +223.8    0         +8.6            0     60.6% of a 43,768 um2 core
+r10   bff647d placement, placer's buffers out  +71.4     0                               59.0% of a 43,768 um2 core
+r11   222176a synthesis to GDS, rebuild of r08 +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -36,4 +39,8 @@ Records:
 * ``r06-first-route.rst``: the first clock tree, route and GDS, by corner
 * ``r07-first-signoff.rst``: the first whole sign-off run, with excerpts in ``excerpts/``
 * ``r08-scan-enable-constraint.rst``: the flow again after the scan enable constraint moved into the SDC
+* ``r09-whole-signoff.rst``: the second whole sign-off run, with the figures recorded, and the
+  exceptions check that an edit during the run upset (r09, r09c)
+* ``r10-placer-repairs.rst``: placement without the timing-driven placer's own buffering
+* ``r11-rebuild.rst``: the whole flow rebuilt from the commit with the hand-off views, equal to r08
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input
