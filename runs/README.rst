@@ -23,6 +23,7 @@ r08   9cbd3c4 placement to GDS, constraint     +190.8    0         +8.6   21    
 r09   9cbd3c4 whole sign-off run on r08        +223.8    0         +8.6            0     60.6% of a 43,768 um2 core
 r10   bff647d placement, placer's buffers out  +71.4     0                               59.0% of a 43,768 um2 core
 r11   222176a synthesis to GDS, rebuild of r08 +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
+r12   d67e7e1 make signoff: SIGNOFF PASS       +223.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -43,4 +44,5 @@ Records:
   exceptions check that an edit during the run upset (r09, r09c)
 * ``r10-placer-repairs.rst``: placement without the timing-driven placer's own buffering
 * ``r11-rebuild.rst``: the whole flow rebuilt from the commit with the hand-off views, equal to r08
+* ``r12-signoff-pass.rst``: ``make signoff`` from a rebuild, ending in SIGNOFF PASS
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input
