@@ -133,7 +133,8 @@ covers it. Bench runs are named by their case or test.
      - Budget of 50,000 to 55,000 placed instances with 1,300 to 4,000 hold
        cells, room beside the macro pins in the channels, and those cells
        freed from the dont-use list.
-     - routed hold at FF, instance counts in the run table
+     - routed hold at FF in sign-off run r12 (+8.6 ps), and 3,987 hold buffers
+       at the SRAM inputs of that layout (``make hold-cells``)
    * - 11
      - Ties broken by the lowest ``r * 64 + d`` need an index compare,
        because the search reads (r = 1, d = 0) before (r = 0, d = 4).
