@@ -118,13 +118,14 @@ build/final/gse.png: $(SIGNATURES)/final-picture.sig
 VIEWS := gse.gds gse.lef gse.v gse_slow.lib gse_fast.lib gse_func_slow.sdc gse_func_fast.sdc gse_shift_slow.sdc \
   gse_slow.spef gse_fast.spef
 views: build/views/gse.lef
-INPUTS_views := build/final/gse.def flow/views.tcl constraints/gse_shift.sdc $(LAYOUT_SETTINGS)
+INPUTS_views := build/final/gse.def flow/views.tcl scripts/lef_keepout.py constraints/gse_shift.sdc $(LAYOUT_SETTINGS)
 build/views/gse.lef: $(SIGNATURES)/views.sig build/final/gse.gds
 	@rm -rf build/views && mkdir -p build/views
 	@for view in func:slow func:fast shift:slow; do \
 	  log=build/views/views_$${view%:*}_$${view#*:}.log; \
 	  VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(call run_layout,flow/views.tcl) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
+	python3 scripts/lef_keepout.py --lef build/views/gse_abstract.lef --settings flow/settings.tcl --out build/views/gse.lef
 	cp build/final/gse.gds build/final/gse.v build/final/gse_slow.spef build/final/gse_fast.spef build/views/
 	@cd build/views && ls $(VIEWS) > /dev/null && sha256sum $(VIEWS) > SHA256SUMS
 	@grep -h -E "^views:" build/views/views_*.log

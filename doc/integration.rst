@@ -72,8 +72,8 @@ File                                    Content
 ======================================= ===========================================================
 ``gse.gds``                             the routed block with fill
 ``gse.lef``                             LEF abstract: the outline, the signal pins on their sides,
-                                        the supply pins on M9, and every layer from M1 to M9
-                                        obstructed over the whole outline
+                                        the supply pins on M9, and every layer in use obstructed
+                                        over the outline but for the keep-out below M8
 ``gse_slow.lib``, ``gse_fast.lib``      timing models of the functional mode at SS with the
                                         Grade 1 derates and at FF
 ``gse.v``                               gate-level netlist with the scan chains stitched, without
@@ -105,10 +105,10 @@ Keep-out
 
 A 25 um square at the northeast corner of the block is kept for the chip's
 process and aging monitor. The block has no cells and no wires on M1 to M7
-there, and no pin lies along it. The LEF abstract obstructs the square like the
-rest of the outline, so the chip's flow must place the monitor there as a fixed
-instance over the block's obstruction. The block's M8 and M9 supply straps
-cross the square.
+there, and no pin lies along it. The block's M8 and M9 supply straps cross the
+square. The LEF abstract leaves the square free of obstructions on M1 to M7
+and on the threshold-voltage layers, and obstructs it on M8 and M9, so the
+monitor can be placed there and wired from the block's north and east edges.
 
 Pins
 ----

@@ -32,8 +32,9 @@ if {$mode eq "func"} {
   write_timing_model -library_name gse_$corner -cell_name gse build/views/gse_$corner.lib
 }
 
-# Abstract, once
+# Abstract, once, with every layer in use blocked over the outline
+# The make step after this session opens the monitor keep-out in it.
 if {$mode eq "func" && $corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/views/gse.lef
+  write_abstract_lef -bloat_occupied_layers build/views/gse_abstract.lef
 }
 puts "views: $mode constraints at $corner written"

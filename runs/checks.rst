@@ -19,6 +19,15 @@ floorplan check                 five faulted copies of the placed DEF (a cell in
                                 made by ``tests/cases/floorplan_faults.py``
 four-state testbench runner     every run with a watchdog budget of 2,000 cycles    ``four-state: 0 of 11 runs passed``,
                                                                                     exit 1
+hold buffer count               a hold buffer prefix that no instance has           ``hold cells: no instance named
+                                                                                    nosuchN``, exit 1
+keep-out in the LEF abstract    the abstract of the r08 layout with the M3          ``M3 is obstructed by (0.0, 0.0,
+                                obstruction cut to half the height, and with the    233.928, 100.0), not by the whole
+                                M5 obstruction taken out                            outline`` and ``no whole-outline
+                                                                                    obstruction on M5``, exit 1 each
 =============================== =================================================== ==========================================
+
+The hold buffer count and the LEF keep-out step were run on their bad inputs by
+hand, on the routed netlist and the abstract of the layout of run r08.
 
 The flow check's supply and macro items were not run on a faulted input.
