@@ -21,6 +21,8 @@ r06   bd2cbc5 routed, GDS, extracted at SS     +126.1    0         +9.5   13    
 r07   bd2cbc5 whole sign-off run on r06        +135.8    0         +9.3            0     61.3% of a 43,768 um2 core
 r08   9cbd3c4 placement to GDS, constraint     +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
 r09   9cbd3c4 whole sign-off run on r08        +223.8    0         +8.6            0     60.6% of a 43,768 um2 core
+r09b  d84411b --only, shift exceptions out                         -206.5
+r09c  222176a --only exceptions on r08
 r10   bff647d placement, placer's buffers out  +71.4     0                               59.0% of a 43,768 um2 core
 r11   222176a synthesis to GDS, rebuild of r08 +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
 r12   d67e7e1 make signoff: SIGNOFF PASS       +223.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
@@ -41,7 +43,8 @@ Records:
 * ``r07-first-signoff.rst``: the first whole sign-off run, with excerpts in ``excerpts/``
 * ``r08-scan-enable-constraint.rst``: the flow again after the scan enable constraint moved into the SDC
 * ``r09-whole-signoff.rst``: the second whole sign-off run, with the figures recorded, and the
-  exceptions check that an edit during the run upset (r09, r09c)
+  exceptions check that an edit during the run upset (r09); the shift exceptions shown to be
+  needed (r09b, hold in shift mode at SS) and the check passed on the unchanged files (r09c)
 * ``r10-placer-repairs.rst``: placement without the timing-driven placer's own buffering
 * ``r11-rebuild.rst``: the whole flow rebuilt from the commit with the hand-off views, equal to r08
 * ``r12-signoff-pass.rst``: ``make signoff`` from a rebuild, ending in SIGNOFF PASS

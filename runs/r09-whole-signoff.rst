@@ -22,9 +22,10 @@ run, while the timing runs of the shift mode read it later and reported the
 exceptions that they matched at line numbers three higher (72, 74, 78, 80, 82,
 84). The check therefore found no path for the six shift exceptions at their
 old lines, and took the comment above line 71 for another line's. The
-functional file was edited at the same time, but its exceptions lie below the
-edit in both versions, and they passed. We now leave every input of a run
-alone until it ends.
+functional file got the same three lines a few minutes earlier, also above its
+exceptions, yet those passed. We did not find out when the check took its copy
+of each file, so that difference is unexplained. We now leave every input of a
+run alone until it ends.
 
 We also tried the shift constraints without those six exceptions, with
 ``--only`` on the same layout. Hold then failed in shift mode at every corner
