@@ -91,3 +91,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"
 max = 39062
+
+# frozen outline: a rectangle 1.2 times as wide as tall, sized for 52% starting utilization (die 233.928 x 194.940 um)
+[[goal]]
+figure = "die_area_um2"
+max = 45610
