@@ -33,3 +33,21 @@ report_tns -min -digits 1
 puts [format "final: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+# scan_en against the test controller's rule
+# Functional mode holds scan_en low by case analysis, so it is released here and timed from the
+# port to every scan enable and clock gate test input, as in one core period. The integration
+# notes give the rule, which allows eight.
+unset_case_analysis [get_ports scan_en]
+set enable_pins [get_pins -hierarchical */SE]
+foreach limit {max min} {
+  foreach path [find_timing_paths -from [get_ports scan_en] -to $enable_pins -path_delay $limit -group_path_count 1] {
+    set points [get_property $path points]
+    set port_arrival [get_property [lindex $points 0] arrival]
+    set pin_arrival [get_property [lindex $points end] arrival]
+    puts [format "final: %s scan_en %s at %s (%s), %.1f ps after the edge, %.1f ps from the port, slack %.1f ps" \
+      $corner [expr {$limit eq "max" ? "latest" : "earliest"}] [get_full_name [get_property $path endpoint]] \
+      [get_name [get_property $path endpoint_clock]] $pin_arrival [expr {$pin_arrival - $port_arrival}] [get_property $path slack]]
+  }
+}
+puts "final: $corner scan_en reaches [llength $enable_pins] scan enable and clock gate test inputs"

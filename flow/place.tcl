@@ -35,34 +35,11 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
 # Port buffers and electrical repair
-# scan_en reaches every flop by now, so repair builds its buffer tree here.
+# scan_en reaches every flop by now, so repair buffers it here. The clock-tree stage replaces
+# that buffering with a balanced tree and reports it.
 estimate_parasitics -placement
 buffer_ports
 repair_design
-
-# scan_en tree
-set tree_nets [list [list [[ord::get_db_block] findNet scan_en] 0]]
-set tree_buffers 0
-set tree_depth 0
-set scan_enables 0
-set widest 0
-while {[llength $tree_nets]} {
-  lassign [lindex $tree_nets 0] net depth
-  set tree_nets [lrange $tree_nets 1 end]
-  set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
-  set tree_depth [expr {max($tree_depth, $depth)}]
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      incr tree_buffers
-      lappend tree_nets [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-    } elseif {[[$term getMTerm] getName] eq "SE"} {
-      incr scan_enables
-    }
-  }
-}
-puts "place: scan_en reaches $scan_enables scan enables through $tree_buffers buffers, $tree_depth levels, at most $widest loads a net"
 
 # Detailed placement
 # The half-empty strips beside the SRAM pins only steer global placement. The detailed placer
