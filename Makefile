@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views hold-cells clean
+.PHONY: all ci signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -114,21 +114,41 @@ build/final/gse.png: $(SIGNATURES)/final-picture.sig
 	PICTURE_STAGE=final $(call run_picture,flow/picture.tcl) > build/final/picture.log 2>&1 || (tail -20 build/final/picture.log; exit 1)
 	convert build/final/gse.png -resize 40% build/final/gse_small.png
 
-# Hand-off views: GDS, LEF abstract, netlist, and timing model, constraints and SPEF at each corner
+# Hand-off views: GDS, LEF abstract, netlist, clock trunk report, and timing model, constraints
+# and SPEF at each corner
 VIEWS := gse.gds gse.lef gse.v gse_slow.lib gse_fast.lib gse_func_slow.sdc gse_func_fast.sdc gse_shift_slow.sdc \
-  gse_slow.spef gse_fast.spef
+  gse_slow.spef gse_fast.spef gse_clock_trunks.rpt
 views: build/views/gse.lef
-INPUTS_views := build/final/gse.def flow/views.tcl scripts/lef_keepout.py constraints/gse_shift.sdc $(LAYOUT_SETTINGS)
+INPUTS_views := build/final/gse.def flow/views.tcl scripts/lef_keepout.py scripts/timing_model.py scripts/clock_trunk_report.py \
+  constraints/gse_shift.sdc $(LAYOUT_SETTINGS)
 build/views/gse.lef: $(SIGNATURES)/views.sig build/final/gse.gds
 	@rm -rf build/views && mkdir -p build/views
 	@for view in func:slow func:fast shift:slow; do \
 	  log=build/views/views_$${view%:*}_$${view#*:}.log; \
 	  VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(call run_layout,flow/views.tcl) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
+	@for corner in slow fast; do \
+	  python3 scripts/timing_model.py derate --model build/views/gse_$${corner}_model.lib \
+	    --arrivals build/views/gse_$${corner}_arrivals.txt --out build/views/gse_$$corner.lib || exit 1; \
+	done
 	python3 scripts/lef_keepout.py --lef build/views/gse_abstract.lef --settings flow/settings.tcl --out build/views/gse.lef
+	python3 scripts/clock_trunk_report.py --def build/final/gse.def --settings flow/settings.tcl > build/views/gse_clock_trunks.rpt
 	cp build/final/gse.gds build/final/gse.v build/final/gse_slow.spef build/final/gse_fast.spef build/views/
 	@cd build/views && ls $(VIEWS) > /dev/null && sha256sum $(VIEWS) > SHA256SUMS
 	@grep -h -E "^views:" build/views/views_*.log
+
+# The timing models against timing of sample ports on the routed database, at each corner
+check-views: build/views/gse.lef scripts/model_check.tcl
+	@for corner in slow fast; do \
+	  log=build/views/model_check_$$corner.log; \
+	  MODEL_CORNER=$$corner $(call run_layout,scripts/model_check.tcl) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  echo "$$corner:"; python3 scripts/timing_model.py compare --model build/views/gse_$$corner.lib --sta $$log || exit 1; \
+	done
+
+# The models as written, before their clock arcs take the derates, and one with a port budget
+# in an input's setup, must fail that comparison
+check-views-faults: check-views tests/cases/model_faults.py
+	python3 tests/cases/model_faults.py --views build/views --out build/tests/model
 
 # Clock trunk wire by layer on the routed design, then skew, insertion delay and slew at each corner
 trunk-report: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl
@@ -218,6 +238,7 @@ signoff: final
 	$(MAKE) four-state-check
 	$(MAKE) hold-cells
 	$(MAKE) views
+	$(MAKE) check-views
 	signoff run signoff/gse.toml $(SIGNOFF_ARGS)
 
 # Routed picture committed with the documents

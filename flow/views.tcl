@@ -28,8 +28,48 @@ write_sdc -digits 3 build/views/gse_${mode}_$corner.sdc
 
 # Timing model of the functional mode
 # Only one corner is loaded, so the fast model gets the fast clock-to-output and hold times.
+# The model writer puts the derates into the setup and hold arcs but leaves them out of the
+# clock insertion and clock-to-output arcs. Those arrivals are therefore taken here with and
+# without the derates, and the make step after this session moves each such arc by the difference.
+proc model_arrivals {} {
+  set found {}
+  foreach clock [all_clocks] {
+    with_output_to_variable text [list report_clock_latency -clock $clock -digits 3]
+    foreach edge {rise fall} {
+      set at [string first "$edge -> $edge" $text]
+      if {$at < 0 || ![regexp {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} [string range $text $at end] line early late]} {
+        error "views: no $edge latency of [get_name $clock] in the clock latency report"
+      }
+      dict set found "latency [get_name $clock] $edge min" $early
+      dict set found "latency [get_name $clock] $edge max" $late
+    }
+  }
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach limit {max min} {
+        set path [find_timing_paths -${edge}_to $port -path_delay $limit]
+        if {$path eq ""} continue
+        set clock [get_name [get_property $path startpoint_clock]]
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        dict set found "output [get_name $port] $clock $edge $limit" $arrival
+      }
+    }
+  }
+  return $found
+}
+
 if {$mode eq "func"} {
-  write_timing_model -library_name gse_$corner -cell_name gse build/views/gse_$corner.lib
+  write_timing_model -library_name gse_$corner -cell_name gse build/views/gse_${corner}_model.lib
+  set derate $grade1_derate([dict get $grade1_corner_of_role $corner])
+  set derated [model_arrivals]
+  unset_timing_derate
+  set plain [model_arrivals]
+  set arrivals [open build/views/gse_${corner}_arrivals.txt w]
+  puts $arrivals "derate [dict get $derate cell_late] [dict get $derate cell_early]"
+  dict for {key time} $derated {
+    puts $arrivals "$key $time [dict get $plain $key]"
+  }
+  close $arrivals
 }
 
 # Abstract, once, with every layer in use blocked over the outline
