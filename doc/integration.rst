@@ -65,40 +65,76 @@ Hand-off views
 --------------
 
 The views come from the flow's routed database. ``make views`` builds all of
-them into ``build/views/``, with a list of their checksums.
+them into ``build/views/``, with ``SHA256SUMS``, a list of their checksums, and
+``make check-views`` holds the timing models against timing on the routed
+database.
 
-======================================= ===========================================================
-File                                    Content
-======================================= ===========================================================
-``gse.gds``                             the routed block with fill
-``gse.lef``                             LEF abstract: the outline, the signal pins on their sides,
-                                        the supply pins on M9, and every layer in use obstructed
-                                        over the outline but for the keep-out below M8
-``gse_slow.lib``, ``gse_fast.lib``      timing models of the functional mode at SS with the
-                                        Grade 1 derates and at FF
-``gse.v``                               gate-level netlist with the scan chains stitched, without
-                                        fill and taps
-``gse_slow.spef``, ``gse_fast.spef``    parasitics extracted from the routed block
-``gse_func_slow.sdc``,                  the block's constraints, written out with every clock,
-``gse_func_fast.sdc``,                  budget, exception and derate resolved, and without the
-``gse_shift_slow.sdc``                  drivers and loads of the block's own runs
-======================================= ===========================================================
+=============================== ============ ================================ ===================================
+File                            Corner, mode What it holds                    Checked against, and by which run
+=============================== ============ ================================ ===================================
+``gse.gds``                     all          the routed block with fill       the kit's DRC deck and LVS by metal
+                                                                              tracing, in the sign-off (r12)
+``gse.lef``                     all          outline, signal pins by side,    the view step, which fails where
+                                             supply pins on M9, obstructions  the obstructions leave part of the
+                                             on every layer in use but the    outline open (r12)
+                                             keep-out below M8
+``gse.v``                       all          gate-level netlist, scan chains  the scan shift of all 17 chains
+                                             stitched, no fill or taps        (r12); the sign-off's netlist
+                                                                              checks ran on the same database
+``gse_slow.lib``                SS, func     timing model with the Grade 1    ``report_checks`` on the routed
+                                             derates                          database at sample ports (r14)
+``gse_fast.lib``                FF, func     timing model                     the same at FF (r14)
+``gse_slow.spef``,              SS, FF       parasitics extracted by the      timed in the final stage (r15);
+``gse_fast.spef``                            flow                             not compared with the sign-off's
+                                                                              own extraction
+``gse_func_slow.sdc``,          SS, FF, func the block's constraints written  written from the files that passed
+``gse_func_fast.sdc``                        out with every clock, budget,    the sign-off's constraint checks
+                                             exception and derate resolved    (r12); not checked themselves
+``gse_shift_slow.sdc``          SS, shift    the same for scan shift          as above
+``gse_clock_trunks.rpt``        all          clock trunk wire by layer on     no trunk segment below M6 longer
+                                             the routed database              than 3 um outside pin access (r12)
+=============================== ============ ================================ ===================================
 
 Each timing model is written in a session that loads only its own corner, so
 the fast model holds the fast clock-to-output and hold times. The models and
-the written constraints leave out the driving cell at the inputs, which would
-otherwise be counted into every arc from the clock port, and the chip adds its
-own drivers. The arcs from the clock port include the block's own clock
-insertion delay of about 415 ps at SS and 255 ps at FF. In the models of the
-routed layout of run r08, for example, ``tile_in_tdata[0]`` may arrive up to
-133 ps after the clock edge at ``core_clk`` at SS and must then stay stable
-for 249 ps after that edge (164 ps at FF), and ``tile_out_tdata[0]`` changes
-506 ps after the edge at SS and 303 ps at FF (the fastest input transition and
-the smallest load of the tables).
+the written constraints leave out the drivers and loads of the block's own
+runs (a BUFx4 driving every input, 10 fF on every output), and the port
+budgets. Clock uncertainty is left to the chip as well. The model writer puts
+the derates into the setup and hold arcs only, so the view step moves the
+clock insertion and clock-to-output arcs to the derated arrivals of the same
+session. Run r14 compares both models with ``report_checks`` at one input and
+one output of every stream and of the ring, and every arc agrees within 2 ps.
 
-The clock-trunk report comes from ``make trunk-report`` on the routed
-database. Timing figures that rest on the SRAMs, including those in the timing
+The arcs count from the clock edge at the block's pin. In the models of run
+r14, ``tile_in_tdata[0]`` may arrive up to 117 ps after the edge at
+``core_clk`` at SS and must stay stable for 249 ps after it (171 ps at FF), and
+``tile_out_tdata[0]`` changes between 481 and 599 ps after the edge at SS and
+between 288 and 334 ps at FF, with no load. The clock insertion delay of
+``core_clk`` to the block's registers is 308 to 417 ps at SS and 196 to 253 ps
+at FF. Timing figures that rest on the SRAMs, including those in the timing
 models, are estimates, since the SRAMs have only typical views.
+
+What the chip gives the block
+-----------------------------
+
+=================== =========================================================
+Item                Rule
+=================== =========================================================
+Drivers and loads   The ports were repaired for a BUFx4 driver at every input
+                    and a 10 fF load on every output. The models give each
+                    pin's capacitance and the largest load it can drive.
+Port timing         The budgets of the pin table below, counted from the mean
+                    clock arrival at the block's port registers.
+Supply drop         At most 1.33% of the supply (9.3 mV at 0.7 V) on VDD and
+                    1.42% (9.9 mV) on VSS from the chip's bumps to the block's
+                    M9 pins, as given under "Power and IR drop".
+``scan_en``         Stable from 9.5 ns before the first shift edge and before
+                    the capture edge, as given under "Scan".
+Resets              Each reset low for at least 5 ``ring_clk`` cycles (50 ns)
+                    with both clocks running.
+Keep-out            The 25 um square at the northeast corner is for the
+                    monitor, as given under "Keep-out".
+=================== =========================================================
 
 Keep-out
 --------
@@ -130,10 +166,22 @@ Power and IR drop
 -----------------
 
 The supply pins are the block's M9 straps, and the chip's grid connects to
-them. The block's static drop is limited to 3% on each rail, measured from those
-straps, with each cube bank assumed at 3 mW and each other SRAM at
-1.5 mW. That 3% is the block's share. The chip's own drop up to the straps adds
-to it, so the chip's budget must leave room for both.
+them. The specification allows a static drop of 3% on each rail, and the
+drops of the chip's grid and of the block add. The block's own drop was
+measured in the sign-off of run r12 with ideal supplies on its M9 pins, each
+cube bank taken at 3 mW and each other SRAM at 1.5 mW.
+
+====== ============================= ================================
+Rail   Block, from its M9 pins (r12) Left to the chip, up to those pins
+====== ============================= ================================
+VDD    1.67% (11.7 mV)               1.33% (9.3 mV)
+VSS    1.58% (11.0 mV)               1.42% (9.9 mV)
+====== ============================= ================================
+
+The figures are at the sign-off's supply of 0.7 V. The chip's grid must
+therefore drop no more than the right-hand column between its bumps and the
+block's pins. The SRAM powers are assumptions, since the SRAMs have no power
+views, so the block's figure is an estimate.
 
 Scan
 ----
@@ -153,3 +201,24 @@ is low. In ``shift`` both clocks run at 100 MHz from the tester with
 with ``ring_clk`` and the others with ``core_clk``. The scan flops have only an
 inverted output, and each chain inverts the pattern once for each flop it
 passes. The stitched netlist gives the order and length of each chain.
+
+``scan_en`` timing
+~~~~~~~~~~~~~~~~~~
+
+The test controller must hold ``scan_en`` stable at the block's pin from
+9.5 ns before the first shift edge that follows a change, and from 9.5 ns
+before the capture edge. It must change ``scan_en`` no earlier than the last
+clock edge of the mode that it ends. A controller that moves ``scan_en`` just
+after one shift edge and gives the next edge a whole shift period later keeps
+this rule, since the shift clock runs at 100 MHz.
+
+The layout flow times ``scan_en`` in that way. It gives the input the same
+500 ps budget as the other core scan inputs (40% of the core period) and a
+multicycle of eight core periods, which is one shift period of 10 ns, so the
+tree from the port may take up to 10 ns less the budget and the setup at the
+pin. The hold check stays at the launching edge, with no budget. Both sign-off
+modes hold ``scan_en`` by case analysis, so the final timing stage reports it
+separately. In run r15, at SS with the Grade 1 derates, ``scan_en`` reached its
+latest pin 437 ps after the port and needed to be stable only 288 ps before
+the core clock edge at the block's pin, so the rule leaves more than 9 ns to
+spare. The path even met a single core period, with 51.6 ps of slack.
