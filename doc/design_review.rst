@@ -123,7 +123,8 @@ covers it. Bench runs are named by their case or test.
        are derived from the outline, and the core is at least 175 um tall for
        two bank rows.
      - first synthesis (cells and area by unit), floorplan check script
-       (utilization, outline ratio)
+       (utilization, outline ratio), the sign-off's goal on the frozen die
+       area in run r13 (45,602 um2, at most 45,610)
    * - 10
      - Every fakeram input needs 50 ps of hold (55 ps derated) against a
        clock-to-output of 27 to 37 ps at FF. The 1,324 macro input pins fail
@@ -198,4 +199,9 @@ the last search read, and pin counts far below the capacity of each edge.
 
 The review did not check the power grid's strap pitches against the 3% static
 drop, which the grid script sets, nor the buffer levels of the clock tree
-against the 40 ps transition limit at SS.
+against the 40 ps transition limit at SS. Later runs measured both on the
+routed layout. The sign-off of run r12 found a static drop of 1.67% on VDD and
+1.58% on VSS, fed over the block's M9 pins, and the clock report of the same
+run a largest clock transition of 30.6 ps at SS and 24.7 ps at FF. The
+integration notes give the part of the 3% that the block's drop leaves to the
+chip's grid.
