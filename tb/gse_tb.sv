@@ -349,10 +349,13 @@ module gse_tb;
   int errors_tile_out_rules;
   int errors_res_out_rules;
 
+  int errors_tile_out_rate = 0;
+
   function automatic int total_errors();
     return errors_sequence + errors_tile_in + errors_det_in + errors_ring_driver +
            errors_tile_out + errors_res_out + errors_ring + errors_reset +
-           errors_release + errors_tile_out_rules + errors_res_out_rules;
+           errors_release + errors_tile_out_rules + errors_res_out_rules +
+           errors_tile_out_rate;
   endfunction
 
   function automatic bit outputs_complete();
@@ -1131,6 +1134,37 @@ module gse_tb;
     .tlast  (res_out_tlast),
     .errors (errors_res_out_rules)
   );
+
+  // tile_out rate. The drain sends one beat a cycle, so a packet that has
+  // had tile_out_tready high since its first beat has no gap up to its tlast.
+  int tile_out_rate_beat = 0;
+  bit tile_out_rate_steady = 1'b0;
+  int tile_out_rate_reported = 0;
+
+  always @(posedge core_clk) begin : tile_out_rate_check
+    if (!core_rules_on) begin
+      tile_out_rate_beat = 0;
+    end else begin
+      if (tile_out_rate_beat > 0 && tile_out_rate_steady && tile_out_tvalid !== 1'b1) begin
+        errors_tile_out_rate = errors_tile_out_rate + 1;
+        if (tile_out_rate_reported < REPORT_LIMIT) begin
+          $display("[%0t] ERROR: tile_out: no beat after beat %0d of a packet with tready high since its first beat",
+                   $time, tile_out_rate_beat - 1);
+          tile_out_rate_reported = tile_out_rate_reported + 1;
+        end
+        tile_out_rate_steady = 1'b0;
+      end
+      if (tile_out_tready !== 1'b1) begin
+        tile_out_rate_steady = 1'b0;
+      end
+      if (tile_out_tvalid === 1'b1 && tile_out_tready === 1'b1) begin
+        if (tile_out_rate_beat == 0) begin
+          tile_out_rate_steady = 1'b1;
+        end
+        tile_out_rate_beat = tile_out_tlast === 1'b1 ? 0 : tile_out_rate_beat + 1;
+      end
+    end
+  end
 
   // Ports during a core reset
   int core_low_edges = 0;
