@@ -1852,6 +1852,42 @@ module gse_tb;
     end
   endtask
 
+  // Threshold raised while a long core reset is held. The core holds a low
+  // threshold from before the reset. The new one is written more than 25 ring
+  // cycles before the release, so it applies to the probe tile offered at the
+  // release, which must then leave unchanged. A tile taken before a copy made
+  // after the reset would be cleaned with the low threshold.
+  localparam logic [15:0] LOW_THRESHOLD = 16'h0400;
+
+  task automatic send_script();
+    script_publish();
+    @(negedge core_clk);
+    while (script_seen != script_serial || script_sent < 1) @(negedge core_clk);
+  endtask
+
+  task automatic run_threshold_in_core_reset(logic [15:0] number);
+    script_add(1'b1, REG_THRESHOLD, {16'h0, LOW_THRESHOLD}, '0);
+    send_script();
+    ring_wait(30);
+
+    build_probe(number, 16'h8000, 1'b1, 0);
+    streams_on <= 1'b0;
+    junk_valid <= 1'b1;
+    out_ignore <= 1'b1;
+    random_phase();
+    core_rst_n = 1'b0;
+    ring_wait(8);
+    script_add(1'b1, REG_THRESHOLD, {16'h0, 16'h8000}, '0);
+    send_script();
+    ring_wait(30);
+
+    random_phase();
+    start_case(1'b1);
+    core_rst_n = 1'b1;
+    $display("[%0t] note: core reset with a THRESHOLD write inside it released", $time);
+    finish_case($sformatf("probe tile %04h after a threshold write inside a core reset", number));
+  endtask
+
   // Random traffic with no expected streams: ring writes and reads of every
   // register (kernel words and configuration included), tile packets of
   // random length and detection beats with random headers
@@ -1975,6 +2011,7 @@ module gse_tb;
         load_case(case_name);
         pulse_reset(1'b1, 1'b1, reset_length(1'b0), 1'b0, 1'b1, 1'b0);
         finish_case("case after the sweep");
+        run_threshold_in_core_reset(16'h0100);
       end
       default: begin
         figures_on <= test_name == "workload";
