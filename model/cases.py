@@ -593,7 +593,151 @@ def kernel():
     return case
 
 
-CASES = (workload, edges, ties, matching, malformed, kernel)
+def lone_image(chosen, entry, sr, sd, ntx):
+    """An image of chosen[entry] that no image of the other entries is near."""
+    target = chosen[entry]
+    others = chosen[:entry] + chosen[entry + 1:]
+    for places in images(target.range, target.doppler, sr, sd, ntx).values():
+        for spot in places:
+            if not any(gse.ghost_flags(spot, others, sr, sd, ntx)):
+                return spot
+    raise ValueError(f"every image of entry {entry} is near another entry's image")
+
+
+def threshold_tile(threshold):
+    # One sample in every bank and lane, each exactly at the threshold. Every sum
+    # 30 * hi + 15 * lo is 32 times the threshold, so the smallest error in a
+    # magnitude stops the loop early. lo runs through odd multiples of 8, and the
+    # signs and the larger part vary.
+    tile = empty_tile()
+    total = 32 * threshold // 15
+    assert 15 * total == 32 * threshold
+    taken = []
+    for n in range(32):
+        bank, lane = n // 4, n % 4
+        r, d = bank + 8 * ((5 * n + 3) % 16), lane + 4 * ((7 * n) % 16)
+        assert separated((r, d), taken, 3)
+        taken.append((r, d))
+        low = 8 + 16 * n
+        high = (total - low) // 2
+        tile[r][d] = [(high, low), (low, -high), (-high, -low), (-low, high)][n % 4]
+        assert gse.magnitude(*tile[r][d]) == threshold
+    return tile
+
+
+def rising_tile(rng, layout, rises):
+    """Code-4 targets of exact magnitudes, each rise hidden diagonal to its cover."""
+    points = [(r, d, exact_sample(size, rng.uniform(0, 2 * math.pi)), 4, 4)
+              for r, d, size in layout]
+    tile = render(points)
+    for r, d, size in rises:
+        cover = next(a for row, column, a, *_ in points if (row, column) == (r - 1, d - 1))
+        rise = exact_sample(size, math.atan2(cover[1], cover[0]) + math.pi)
+        i, q = tile[r][d]
+        tile[r][d] = (i + rise[0], q + rise[1])
+    return tile
+
+
+# Six targets of the magnitude of the ties case's peaks
+EQUAL = [(8, 12, 18750), (17, 44, 18750), (26, 20, 18750), (35, 56, 18750), (44, 4, 18750),
+         (53, 34, 18750)]
+
+# A rise behind the fifth target that goes to place 4 of the list
+RISE = [(6, 10, 20000), (14, 40, 19000), (22, 20, 18000), (30, 54, 16500), (38, 30, 16000),
+        (46, 6, 15000), (54, 46, 14000)]
+RISE_HIDDEN = [(39, 31, 17000)]
+
+# The first target (16,000) sinks to place 16 as 15 rises pass it, and a
+# sixteenth rise then beats it by only 100
+CUT_FIRST = (20, 10, 16000)
+CUT_COVERS = [(r, d) for r in (68, 76, 84, 92, 100, 108, 116) for d in (4, 16, 28, 40, 52)][:15]
+CUT_COVERS.append((40, 40))
+CUT_LAYOUT = [CUT_FIRST] + [(r, d, 15800 - 75 * k) for k, (r, d) in enumerate(CUT_COVERS)]
+CUT_HIDDEN = ([(r + 1, d + 1, 16950 - 40 * k) for k, (r, d) in enumerate(CUT_COVERS[:15])]
+              + [(CUT_COVERS[15][0] + 1, CUT_COVERS[15][1] + 1, 16100)])
+
+# Sixteen targets within SR of range 0, so that every entry has a low sidelobe
+# image that would wrap
+EDGE_PLACES = ([(1, d) for d in range(2, 64, 8)] + [(4, d) for d in range(6, 64, 16)]
+               + [(7, d) for d in range(14, 64, 16)])
+
+
+def ranking():
+    case = Case("ranking", "Peaks exactly at the threshold in every bank and lane, then the "
+                "list of the 16 strongest targets: six targets of one magnitude, a target that "
+                "rises to place 4 once its cover is removed, a first target that sinks to place "
+                "16 and is then pushed out by a rise only 100 stronger, and 16 targets near "
+                "range 0 with detections where their low sidelobe images would wrap to range "
+                "120 and above. Every entry of the list flags a detection that no other entry "
+                "flags. The first tile's header-only packet is held until the tile starts, and "
+                "the last tile's packet ends after its drain has begun (threshold 12000, SR 8, "
+                "no Doppler sidelobe or TDM images).", seed=707)
+    threshold, sr, sd, ntx = 12000, 8, 0, 1
+    case.setup(threshold, sr, sd, ntx)
+    rng = case.rng
+    edge_sizes = list(range(20000, 12000, -500))
+    rng.shuffle(edge_sizes)
+    tiles = [
+        (0x0300, threshold_tile(threshold)),
+        (0x0301, rising_tile(rng, EQUAL, [])),
+        (0x0302, rising_tile(rng, RISE, RISE_HIDDEN)),
+        (0x0303, rising_tile(rng, CUT_LAYOUT, CUT_HIDDEN)),
+        (0x0304, rising_tile(rng, [(r, d, size) for (r, d), size in
+                                   zip(EDGE_PLACES, edge_sizes)], [])),
+    ]
+    lone, wrapped = {}, {}
+    for number, tile in tiles:
+        case.tile(number, tile)
+        if number == 0x0300:
+            case.packet(number)
+            continue
+        _, targets = gse.clean_tile(tile, threshold, KERNELS)
+        chosen = gse.strongest(targets)
+        spots = [lone_image(chosen, entry, sr, sd, ntx) for entry in range(len(chosen))]
+        lone[number] = list(spots)
+        if number == 0x0303:
+            spots.append(images(*CUT_FIRST[:2], sr, sd, ntx)["double"][0])
+        if number == 0x0304:
+            wrapped = {((t.range - sr) % ROWS, t.doppler): t for t in chosen}
+            spots += list(wrapped)
+        case.packet(number, spots)
+
+    # A tile that stops at its first search. Its packet opens at the end of the
+    # load, and its tlast comes 800 cycles later, when the drain has started and
+    # the deadline is still far off.
+    late = 0x0305
+    case.tile(late, render([], rng, noise=400))
+    end = len(case.tile_in)
+    case.packet(late, [(9, 9)], last=False, wait=3, argument=end)
+    case.det_in.append(DetBeat(detection(rng, 10, 10), False, True, 2, 800))
+    case.finish()
+
+    reports = case.expect().tiles
+    assert [report.errors for report in reports] == [0] * 6
+    found = [[(target.range, target.doppler, target.magnitude) for target in report.targets]
+             for report in reports]
+
+    # Every peak at the threshold is taken, and nothing else
+    assert len(found[0]) == 32 and all(size == threshold for *_, size in found[0])
+    assert found[1] == EQUAL
+    assert found[2] == RISE[:5] + RISE_HIDDEN + RISE[5:]
+    assert found[3] == [CUT_FIRST] + [place for pair in zip(CUT_LAYOUT[1:], CUT_HIDDEN)
+                                      for place in pair]
+    chosen = gse.strongest(reports[3].targets)
+    assert CUT_FIRST[:2] not in [(target.range, target.doppler) for target in chosen]
+    assert (chosen[-1].range, chosen[-1].doppler) == CUT_HIDDEN[-1][:2]
+    assert not any(flags_at(reports[3], *images(*CUT_FIRST[:2], sr, sd, ntx)["double"][0]))
+    assert len(found[4]) == 16 and all(r < sr for r, *_ in found[4])
+    for spot, target in wrapped.items():
+        assert not any(flags_at(reports[4], *spot))
+        assert gse.near(spot, ((target.range - sr) % ROWS, target.doppler))
+    for report in reports[1:5]:
+        assert all(any(flags_at(report, *spot)) for spot in lone[report.number])
+    assert len(reports[5].detections) == 2 and not reports[5].targets
+    return case
+
+
+CASES = (workload, edges, ties, matching, malformed, kernel, ranking)
 
 
 # Output files
