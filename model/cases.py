@@ -121,6 +121,7 @@ class Case:
         self.det_in = []
         self.setup_lines = 0
         self.tile_count = 0
+        self.plays = 1
         self.expected = None
 
     def setup(self, threshold, sr, sd, ntx, words=KERNELS):
@@ -172,6 +173,18 @@ class Case:
 
     def stray(self, r, d):
         self.det_in.append(DetBeat(detection(self.rng, r, d), False, False))
+
+    def repeat(self, plays):
+        # The later plays start at once, so only the first tile_in line may wait
+        waits = [beat.wait for beat in self.tile_in[1:] + self.det_in]
+        assert self.plays == 1 and not any(waits)
+        tile_in, det_in = list(self.tile_in), list(self.det_in)
+        for _ in range(plays - 1):
+            self.tile_in.append(TileBeat(tile_in[0].data, tile_in[0].user, tile_in[0].last))
+            self.tile_in += tile_in[1:]
+            self.det_in += det_in
+        self.tile_count *= plays
+        self.plays = plays
 
     def expect(self):
         if self.expected is None:
@@ -789,24 +802,43 @@ def estimated_cycles(case):
     return setup + tiles
 
 
+def first_play(lines, plays, skip=0):
+    """Lines of the first play of a stream, which every later play repeats."""
+    size = len(lines) // plays
+    assert size * plays == len(lines)
+    for play in range(1, plays):
+        assert lines[play * size + skip:(play + 1) * size] == lines[skip:size]
+    return lines[:size]
+
+
 def write_case(case, folder):
     expected = case.expect()
     if expected.unused_detection_beats:
         raise gse.ModelError(f"{case.name}: {expected.unused_detection_beats} det_in beats "
                              "are never taken")
+    plays = case.plays
+    streams = {
+        "tile_in": first_play(case.tile_in, plays, skip=1),
+        "det_in": first_play(case.det_in, plays),
+        "tile_out": first_play(expected.tile_out, plays),
+        "res_out": first_play(expected.res_out, plays),
+    }
     files = {
         "ring.hex": hex_lines(map(ring_word, case.ring), 18),
-        "tile_in.hex": hex_lines(map(tile_in_word, case.tile_in), 44),
-        "det_in.hex": hex_lines(map(det_in_word, case.det_in), 24),
-        "tile_out.hex": hex_lines(map(tile_out_word, expected.tile_out), 37),
-        "res_out.hex": hex_lines(map(res_out_word, expected.res_out), 17),
+        "tile_in.hex": hex_lines(map(tile_in_word, streams["tile_in"]), 44),
+        "det_in.hex": hex_lines(map(det_in_word, streams["det_in"]), 24),
+        "tile_out.hex": hex_lines(map(tile_out_word, streams["tile_out"]), 37),
+        "res_out.hex": hex_lines(map(res_out_word, streams["res_out"]), 17),
         "ring_expect.hex": hex_lines(map(ring_expect_word, expected.ring_out), 9),
     }
     reads = sum(1 for frame in case.ring if not frame.write)
     assert reads == len(expected.ring_out)
-    counts = [len(case.ring), len(case.tile_in), len(case.det_in), len(expected.tile_out),
-              len(expected.res_out), len(expected.ring_out), case.tile_count]
+    counts = [len(case.ring), len(streams["tile_in"]), len(streams["det_in"]),
+              len(streams["tile_out"]), len(streams["res_out"]), len(expected.ring_out),
+              case.tile_count // plays]
     assert case.tile_count == len(expected.tiles)
+    if plays > 1:
+        counts.append(plays)
     files["counts.hex"] = hex_lines(counts, 8)
     os.makedirs(folder, exist_ok=True)
     for name, text in files.items():
@@ -845,6 +877,13 @@ first tile. The first ``tile_in`` beat waits for the whole set-up. Every case
 ends with a read of every register, 64 ring cycles after the last expected
 output beat, when the status copy has settled.
 
+A case that needs more tiles than the files can hold is played more than once.
+Its ``tile_in``, ``det_in``, ``tile_out`` and ``res_out`` files hold one play,
+and the testbench offers and expects them again for each further play, which
+starts at once without the wait of its first ``tile_in`` line. Every other line
+of these streams has wait kind 0. The ring files cover the whole case, so the
+closing reads see the counters of every play.
+
 Kernels
 -------
 
@@ -872,7 +911,8 @@ File                Digits Fields
 =================== ====== ================================================================
 ``counts.hex``      8      line counts of ``ring.hex``, ``tile_in.hex``, ``det_in.hex``,
                            ``tile_out.hex``, ``res_out.hex`` and ``ring_expect.hex``, then
-                           the number of tiles
+                           the number of tiles in the files, then the number of plays
+                           when there is more than one
 ``ring.hex``        18     [31:0] data, [39:32] address, [40] write, [47:44] wait kind,
                            [71:48] wait argument
 ``tile_in.hex``     44     [127:0] tdata, [143:128] tuser, [144] tlast, [151:148] wait kind,

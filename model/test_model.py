@@ -497,6 +497,7 @@ def field(word, low, width):
 def test_generated_case_matches_the_model(name):
     folder = os.path.join(CASES_FOLDER, name)
     counts = read_words(folder, "counts.hex")
+    plays = counts[7] if len(counts) > 7 else 1
     ring = [RingFrame(bool(field(w, 40, 1)), field(w, 32, 8), field(w, 0, 32),
                       field(w, 44, 4), field(w, 48, 24)) for w in read_words(folder, "ring.hex")]
     tile_in = [gse.TileBeat(field(w, 0, 128), field(w, 128, 16), bool(field(w, 144, 1)),
@@ -504,14 +505,19 @@ def test_generated_case_matches_the_model(name):
                for w in read_words(folder, "tile_in.hex")]
     det_in = [DetBeat(field(w, 0, 64), bool(field(w, 64, 1)), bool(field(w, 65, 1)),
                       field(w, 68, 4), field(w, 72, 24)) for w in read_words(folder, "det_in.hex")]
-    expected = gse.Block(ring, tile_in, det_in).run()
+    first = tile_in[0]
+    again = [gse.TileBeat(first.data, first.user, first.last)] + tile_in[1:]
+    expected = gse.Block(ring, tile_in + again * (plays - 1), det_in * plays).run()
 
     tile_out = [w for w in read_words(folder, "tile_out.hex")]
     res_out = [w for w in read_words(folder, "res_out.hex")]
     ring_expect = [w for w in read_words(folder, "ring_expect.hex")]
-    assert tile_out == [b.data | b.user << 128 | int(b.last) << 144 for b in expected.tile_out]
-    assert res_out == [b.data | int(b.user) << 64 | int(b.last) << 65 for b in expected.res_out]
+    assert tile_out * plays == [b.data | b.user << 128 | int(b.last) << 144
+                                for b in expected.tile_out]
+    assert res_out * plays == [b.data | int(b.user) << 64 | int(b.last) << 65
+                               for b in expected.res_out]
     assert ring_expect == [r.data | int(r.compare) << 32 for r in expected.ring_out]
-    assert counts == [len(ring), len(tile_in), len(det_in), len(tile_out), len(res_out),
-                      len(ring_expect), len(expected.tiles)]
+    assert counts[:7] == [len(ring), len(tile_in), len(det_in), len(tile_out), len(res_out),
+                          len(ring_expect), len(expected.tiles) // plays]
+    assert counts[7:] == ([plays] if plays > 1 else [])
     assert tile_in[0].wait == 6 and expected.unused_detection_beats == 0

@@ -262,7 +262,7 @@ module gse_tb;
   end
 
   // Case storage
-  logic [31:0]  case_counts [7];
+  logic [31:0]  case_counts [8];
   logic [71:0]  ring_lines  [RING_DEPTH];
   logic [39:0]  ring_expect [RING_DEPTH];
   logic [175:0] tile_lines  [TILE_DEPTH];
@@ -278,6 +278,7 @@ module gse_tb;
   int loaded_res_out = 0;
   int loaded_reads = 0;
   int loaded_tiles = 0;
+  int loaded_plays = 1;
 
   // Sizes of the running case
   int ring_total = 0;
@@ -287,6 +288,7 @@ module gse_tb;
   int res_out_total = 0;
   int ring_read_total = 0;
   int case_tiles = 0;
+  int case_plays = 1;
 
   // Bench-made ring frames and detection beats
   logic [71:0] script_lines  [AUX_DEPTH];
@@ -361,6 +363,13 @@ module gse_tb;
   function automatic bit outputs_complete();
     return tile_out_epoch == epoch && res_out_epoch == epoch &&
            tile_out_seen >= tile_out_total && res_out_seen >= res_out_total;
+  endfunction
+
+  // File line of a stream's running line count. A case played more than once
+  // holds the lines of one play, and its totals count every play.
+  function automatic int play_line(int line, int total);
+    if (case_plays > 1) return line % (total / case_plays);
+    return line;
   endfunction
 
   // Wait kinds of the case format. Kinds 4 and 6 wait in two parts, and the
@@ -444,8 +453,11 @@ module gse_tb;
     if (!tile_in_offered) begin
       due = 1'b0;
       if (streams_on && tile_in_line < tile_in_total && tile_in_line < tile_in_stop) begin
-        line = tile_lines[tile_in_line];
+        line = tile_lines[play_line(tile_in_line, tile_in_total)];
         if (tile_in_line == 0 && first_tile_now) begin
+          due = 1'b1;
+        end else if (tile_in_line > 0 && play_line(tile_in_line, tile_in_total) == 0) begin
+          // Later plays start at once
           due = 1'b1;
         end else begin
           kind = int'(line[151:148]);
@@ -527,7 +539,7 @@ module gse_tb;
         det_offered_prefix = 1'b1;
         due = 1'b1;
       end else if (streams_on && det_in_line < det_in_total && det_in_line < det_in_stop) begin
-        line = det_lines[det_in_line];
+        line = det_lines[play_line(det_in_line, det_in_total)];
         det_offered_prefix = 1'b0;
         kind = int'(line[71:68]);
         if (det_in_mark < 0 && first_part_met(kind, int'(line[95:72]))) begin
@@ -960,7 +972,7 @@ module gse_tb;
           tile_out_reported = tile_out_reported + 1;
         end
       end else begin
-        wanted = tile_expect[tile_out_index];
+        wanted = tile_expect[play_line(tile_out_index, tile_out_total)];
         if (got !== wanted) begin
           errors_tile_out = errors_tile_out + 1;
           if (tile_out_reported < REPORT_LIMIT) begin
@@ -969,7 +981,8 @@ module gse_tb;
             $display("    got      %s", tile_beat_text(tile_out_index, got));
             if (tile_out_index > 0) begin
               $display("    before   %s", tile_beat_text(tile_out_index - 1,
-                                                         tile_expect[tile_out_index - 1]));
+                                                         tile_expect[play_line(tile_out_index - 1,
+                                                                               tile_out_total)]));
             end
             tile_out_reported = tile_out_reported + 1;
           end
@@ -1067,7 +1080,7 @@ module gse_tb;
           res_out_reported = res_out_reported + 1;
         end
       end else begin
-        wanted = res_expect[res_out_index];
+        wanted = res_expect[play_line(res_out_index, res_out_total)];
         if (got !== wanted) begin
           errors_res_out = errors_res_out + 1;
           if (res_out_reported < REPORT_LIMIT) begin
@@ -1075,7 +1088,8 @@ module gse_tb;
             $display("    expected %s", result_text(wanted));
             $display("    got      %s", result_text(got));
             if (res_out_index > 0) begin
-              $display("    before   %s", result_text(res_expect[res_out_index - 1]));
+              $display("    before   %s",
+                       result_text(res_expect[play_line(res_out_index - 1, res_out_total)]));
             end
             res_out_reported = res_out_reported + 1;
           end
@@ -1275,11 +1289,13 @@ module gse_tb;
              res_out_total);
     if (tile_in_accepted < tile_in_total) begin
       $display("    next tile_in line waits with kind %0d, argument %0d",
-               tile_lines[tile_in_accepted][151:148], tile_lines[tile_in_accepted][175:152]);
+               tile_lines[play_line(tile_in_accepted, tile_in_total)][151:148],
+               tile_lines[play_line(tile_in_accepted, tile_in_total)][175:152]);
     end
     if (det_in_accepted < det_in_total) begin
-      $display("    next det_in line waits with kind %0d, argument %0d", det_lines[det_in_accepted][71:68],
-               det_lines[det_in_accepted][95:72]);
+      $display("    next det_in line waits with kind %0d, argument %0d",
+               det_lines[play_line(det_in_accepted, det_in_total)][71:68],
+               det_lines[play_line(det_in_accepted, det_in_total)][95:72]);
     end
     if (ring_sent < ring_total) begin
       $display("    next ring line waits with kind %0d, argument %0d", ring_lines[ring_sent][47:44],
@@ -1328,7 +1344,7 @@ module gse_tb;
     string folder;
     int    reads;
     folder = {case_root, "/", name, "/"};
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       case_counts[i] = 32'hffff_ffff;
     end
     $readmemh({folder, "counts.hex"}, case_counts);
@@ -1343,6 +1359,10 @@ module gse_tb;
     loaded_res_out = case_counts[4];
     loaded_reads = case_counts[5];
     loaded_tiles = case_counts[6];
+    loaded_plays = 1;
+    if (case_counts[7] !== 32'hffff_ffff && !$isunknown(case_counts[7])) begin
+      loaded_plays = case_counts[7];
+    end
     if (loaded_ring > RING_DEPTH || loaded_tile_in > TILE_DEPTH || loaded_det_in > DET_DEPTH ||
         loaded_tile_out > TILE_DEPTH || loaded_res_out > RES_DEPTH || loaded_reads > RING_DEPTH) begin
       sequence_error($sformatf("case %s does not fit the bench's memories", name));
@@ -1372,18 +1392,22 @@ module gse_tb;
     end
     $display("case %s: %0d tiles, %0d ring frames, %0d tile_in, %0d det_in, %0d res_out beats", name,
              loaded_tiles, loaded_ring, loaded_tile_in, loaded_det_in, loaded_res_out);
+    if (loaded_plays > 1) begin
+      $display("case %s: tile and detection streams played %0d times", name, loaded_plays);
+    end
   endtask
 
   // Fresh run of the loaded case, with every driver and monitor starting over
   task automatic start_case(bit tile_now);
     epoch <= epoch + 1;
     ring_total <= loaded_ring;
-    tile_in_total <= loaded_tile_in;
-    det_in_total <= loaded_det_in;
-    tile_out_total <= loaded_tile_out;
-    res_out_total <= loaded_res_out;
+    tile_in_total <= loaded_tile_in * loaded_plays;
+    det_in_total <= loaded_det_in * loaded_plays;
+    tile_out_total <= loaded_tile_out * loaded_plays;
+    res_out_total <= loaded_res_out * loaded_plays;
     ring_read_total <= loaded_reads;
-    case_tiles <= loaded_tiles;
+    case_tiles <= loaded_tiles * loaded_plays;
+    case_plays <= loaded_plays;
     det_prefix_total <= det_prefix_build;
     det_prefix_build = 0;
     streams_on <= 1'b1;
@@ -1775,6 +1799,7 @@ module gse_tb;
     loaded_tile_in = TILE_BEATS;
     loaded_tile_out = TILE_BEATS;
     loaded_tiles = 1;
+    loaded_plays = 1;
 
     detections = 1 + pick(4);
     det_lines[0] = {24'h0, 4'h0, 2'b00, 1'b0, 1'b1, 16'(pick(65536)), pick(32'hffff_ffff), number};
@@ -1937,6 +1962,7 @@ module gse_tb;
     loaded_tile_out = 0;
     loaded_res_out = 0;
     loaded_tiles = 0;
+    loaded_plays = 1;
   endfunction
 
   // Both resets, asserted and released at unrelated times, on a state left
