@@ -82,7 +82,8 @@
       "+test=both_reset +case=ties +stall=25 +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=random_start +case=matching +seed=11",
-      "+test=case +case=ranking +stall=30 +seed=12"
+      "+test=case +case=ranking +stall=30 +seed=12",
+      "+test=case +case=flagged +seed=13 +budget=800000"
     ],
     "timescale": "1ns/1ps"
   },

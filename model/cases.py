@@ -750,7 +750,31 @@ def ranking():
     return case
 
 
-CASES = (workload, edges, ties, matching, malformed, kernel, ranking)
+def flagged():
+    case = Case("flagged", "One tile with one target and 256 detections, each within one bin of "
+                "one of its images, played 128 times so that FLAGGED reaches 32,768 and sets "
+                "its bit 15 (threshold 8000, SR 3, SD 2, NTX 4).", seed=808)
+    sr, sd, ntx = 3, 2, 4
+    case.setup(8000, sr, sd, ntx)
+    rng = case.rng
+    r, d = 40, 20
+    case.tile(0x4000, render([(r, d, amplitude(rng, 12000), 4, 4)]))
+    near_images = sorted({(row + dr, (column + dd) % BINS)
+                          for places in images(r, d, sr, sd, ntx).values()
+                          for row, column in places
+                          for dr in (-1, 0, 1) for dd in (-1, 0, 1)})
+    case.packet(0x4000, [rng.choice(near_images) for _ in range(gse.MAX_DETECTIONS)])
+    case.repeat(128)
+    case.finish()
+
+    expected = case.expect()
+    assert all(len(report.targets) == 1 and all(any(flags) for flags in report.flags)
+               for report in expected.tiles)
+    assert expected.counters["FLAGGED"] == 32768
+    return case
+
+
+CASES = (workload, edges, ties, matching, malformed, kernel, ranking, flagged)
 
 
 # Output files
