@@ -26,6 +26,11 @@ r09c  222176a --only exceptions on r08
 r10   bff647d placement, placer's buffers out  +71.4     0                               59.0% of a 43,768 um2 core
 r11   222176a synthesis to GDS, rebuild of r08 +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
 r12   d67e7e1 make signoff: SIGNOFF PASS       +223.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
+r13   7657e3a --only goals, drc and mutants                                        0     die 45,602 um2 (goal 45,610)
+              draws on r12
+r14   4fe1d7a timing models against r12
+r15   4fe1d7a synthesis to GDS, rebuild of r08 +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
+r16   36ceace --only mutants draws, new tests
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -48,4 +53,10 @@ Records:
 * ``r10-placer-repairs.rst``: placement without the timing-driven placer's own buffering
 * ``r11-rebuild.rst``: the whole flow rebuilt from the commit with the hand-off views, equal to r08
 * ``r12-signoff-pass.rst``: ``make signoff`` from a rebuild, ending in SIGNOFF PASS
+* ``r13-second-draws.rst``: the outline goal, and two further draws of DRC windows and mutants
+* ``r14-timing-models.rst``: the hand-off timing models against timing on the routed database,
+  and the derates put into their clock arcs
+* ``r15-scan-enable-timing.rst``: ``scan_en`` from the port to every scan enable against the
+  test controller's rule, and a rebuild equal to r08
+* ``r16-mutant-draws.rst``: the mutant draws again after the new tests
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input

@@ -41,7 +41,7 @@ those of a single period. Against the rule:
 Figure, SS with the derates                   Rule            Measured
 ============================================= =============== ===============
 stable before the next clock edge, at the pin 9.5 ns          288 ps needed
-slack in eight core periods, 500 ps budget   not negative    +8,801.6 ps
+slack in eight core periods, 500 ps budget    not negative    +8,801.6 ps
 change after the last edge of the old mode    at or after it  hold +107.8 ps
                                                               (FF), +169.2 ps
                                                               (SS)
