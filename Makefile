@@ -230,8 +230,8 @@ scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=
 	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
 
 # Whole sign-off from committed files: layout to GDS, the project's own checks and reports, the
-# hand-off views, then the command
-SIGNOFF_ARGS ?= -j 8
+# hand-off views and their check, then the command with the release bars
+SIGNOFF_ARGS ?= -j 8 --release
 signoff: final
 	$(MAKE) trunk-report
 	$(MAKE) scan-shift NETLIST=build/final/gse.v
