@@ -25,9 +25,15 @@ keep-out in the LEF abstract    the abstract of the r08 layout with the M3      
                                 obstruction cut to half the height, and with the    233.928, 100.0), not by the whole
                                 M5 obstruction taken out                            outline`` and ``no whole-outline
                                                                                     obstruction on M5``, exit 1 each
+timing model comparison         the models as first written, with underated clock   ``model check: FAIL, 24 of 34 arcs
+                                arcs, and a model with 500 ps added to the setup    differ`` on the first at SS; the second
+                                arcs of ``tile_in_tdata[0]``, at both corners, made fails on its setup row; ``model faults:
+                                by ``tests/cases/model_faults.py``                  pass, every fault caught``
 =============================== =================================================== ==========================================
 
 The hold buffer count and the LEF keep-out step were run on their bad inputs by
-hand, on the routed netlist and the abstract of the layout of run r08.
+hand, on the routed netlist and the abstract of the layout of run r08. The
+timing model comparison runs on its bad inputs with ``make
+check-views-faults``, which was run on the layout of r12 (run r14).
 
 The flow check's supply and macro items were not run on a faulted input.

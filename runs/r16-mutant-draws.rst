@@ -58,4 +58,6 @@ Bench and coverage passed in the same run (17 of 17 items, lines 100%,
 branches 99.3%), with the tile time unchanged at 30,959 cycles. The 13 runs
 take 10.0 s in the simulator on the RTL, against 9.8 s for 11 runs before;
 run 13 alone takes about 3 s for its 624,863 core cycles. All 13 runs also
-pass in the four-state simulator with the same cycle counts.
+pass in the four-state simulator with the same cycle counts, and
+``--only gatesim`` on the synthesized and final netlists of r12 passed 26 of
+26 items, with run 13 taking 28 to 44 s a start at gate level.
