@@ -82,8 +82,7 @@
       "+test=both_reset +case=ties +stall=25 +seed=9",
       "+test=reset_sweep +seed=10",
       "+test=random_start +case=matching +seed=11",
-      "+test=case +case=ranking +stall=30 +seed=12",
-      "+test=case +case=flagged +seed=13 +budget=800000"
+      "+test=case +case=ranking +stall=30 +seed=12 +then=flagged +budget=1200000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -138,6 +138,7 @@ module gse_tb;
   // Run options
   string  test_name = "case";
   string  case_name = "";
+  string  then_name = "";
   string  case_root = "tests/cases";
   int     seed = 1;
   int     stall_percent = 0;
@@ -210,6 +211,7 @@ module gse_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
@@ -2046,6 +2048,13 @@ module gse_tb;
         finish_case($sformatf("case %s", case_name));
       end
     endcase
+
+    // Second case of the run, after both resets at their minimum length
+    if (then_name != "") begin
+      load_case(then_name);
+      pulse_reset(1'b1, 1'b1, reset_length(1'b0), 1'b0, 1'b1, 1'b0);
+      finish_case($sformatf("case %s after both resets", then_name));
+    end
 
     if (test_name == "workload") begin
       $display("FIGURE tile_cycles %0d", tile_max_cycles);
