@@ -31,6 +31,9 @@ r13   7657e3a --only goals, drc and mutants                                     
 r14   4fe1d7a timing models against r12
 r15   4fe1d7a synthesis to GDS, rebuild of r08 +190.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
 r16   36ceace --only mutants draws, new tests
+r17   18e9d2a make signoff --release: design   +223.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
+              check fails (13 bench runs)
+r18   0b12867 --only design, bench, mutants
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -59,4 +62,6 @@ Records:
 * ``r15-scan-enable-timing.rst``: ``scan_en`` from the port to every scan enable against the
   test controller's rule, and a rebuild equal to r08
 * ``r16-mutant-draws.rst``: the mutant draws again after the new tests
+* ``r17-release-attempt.rst``: the first release run, failed on the number of bench runs, and
+  the draws again with 12 runs (r18)
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input

@@ -61,3 +61,7 @@ run 13 alone takes about 3 s for its 624,863 core cycles. All 13 runs also
 pass in the four-state simulator with the same cycle counts, and
 ``--only gatesim`` on the synthesized and final netlists of r12 passed 26 of
 26 items, with run 13 taking 28 to 44 s a start at gate level.
+
+The design check, which was not part of these runs, allows at most 12 bench
+runs. The first release run (r17) failed on it, and runs 12 and 13 became one
+run with two cases (r18).
