@@ -73,26 +73,26 @@ database.
 File                            Corner, mode What it holds                    Checked against, and by which run
 =============================== ============ ================================ ===================================
 ``gse.gds``                     all          the routed block with fill       the kit's DRC deck and LVS by metal
-                                                                              tracing, in the sign-off (r12)
+                                                                              tracing, in the sign-off (r12, r19)
 ``gse.lef``                     all          outline, signal pins by side,    the view step, which fails where
                                              supply pins on M9, obstructions  the obstructions leave part of the
-                                             on every layer in use but the    outline open (r12)
+                                             on every layer in use but the    outline open (r12, r19)
                                              keep-out below M8
 ``gse.v``                       all          gate-level netlist, scan chains  the scan shift of all 17 chains
-                                             stitched, no fill or taps        (r12); the sign-off's netlist
+                                             stitched, no fill or taps        (r12, r19); the sign-off's netlist
                                                                               checks ran on the same database
 ``gse_slow.lib``                SS, func     timing model with the Grade 1    ``report_checks`` on the routed
-                                             derates                          database at sample ports (r14)
-``gse_fast.lib``                FF, func     timing model                     the same at FF (r14)
-``gse_slow.spef``,              SS, FF       parasitics extracted by the      timed in the final stage (r15);
+                                             derates                          database at sample ports (r14, r19)
+``gse_fast.lib``                FF, func     timing model                     the same at FF (r14, r19)
+``gse_slow.spef``,              SS, FF       parasitics extracted by the      timed in the final stage (r15, r19);
 ``gse_fast.spef``                            flow                             not compared with the sign-off's
                                                                               own extraction
 ``gse_func_slow.sdc``,          SS, FF, func the block's constraints written  written from the files that passed
 ``gse_func_fast.sdc``                        out with every clock, budget,    the sign-off's constraint checks
-                                             exception and derate resolved    (r12); not checked themselves
+                                             exception and derate resolved    (r12, r19); not checked themselves
 ``gse_shift_slow.sdc``          SS, shift    the same for scan shift          as above
 ``gse_clock_trunks.rpt``        all          clock trunk wire by layer on     no trunk segment below M6 longer
-                                             the routed database              than 3 um outside pin access (r12)
+                                             the routed database              than 3 um outside pin access (r12, r19)
 =============================== ============ ================================ ===================================
 
 Each timing model is written in a session that loads only its own corner, so

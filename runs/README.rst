@@ -34,6 +34,8 @@ r16   36ceace --only mutants draws, new tests
 r17   18e9d2a make signoff --release: design   +223.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
               check fails (13 bench runs)
 r18   0b12867 --only design, bench, mutants
+r19   0b12867 release 1.0: make signoff        +223.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
+              --release, SIGNOFF PASS
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -64,4 +66,6 @@ Records:
 * ``r16-mutant-draws.rst``: the mutant draws again after the new tests
 * ``r17-release-attempt.rst``: the first release run, failed on the number of bench runs, and
   the draws again with 12 runs (r18)
+* ``r19-release.rst``: release 1.0, ``make signoff`` with the release bars from a clean clone,
+  ending in SIGNOFF PASS
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input
