@@ -5,7 +5,8 @@ Release 1.0 hands the block ``gse`` to chip integration: the range-Doppler
 ghost suppressor, closed flat in ASAP7 at 800 MHz on the Grade 1 setup, with
 two subtract lanes and eleven SRAM macros. It is built from commit
 ``0b12867``. Run r19 rebuilt it there from a clean checkout into
-an empty build folder with ``make signoff SIGNOFF_ARGS="-j 8 --release"``:
+an empty build folder with ``make signoff``, whose sign-off runs with
+``-j 8 --release``:
 synthesis to GDS, the project's own checks, the hand-off views and one whole
 sign-off run with the release bars, which ended in SIGNOFF PASS. The routed
 layout is the one signed off in run r12.
