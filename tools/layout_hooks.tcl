@@ -6,3 +6,8 @@ proc hook_clock_layers {trunk_nets trunk_layers leaf_nets leaf_layers} {
   set_net_routing -layers $trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
   set_net_routing -layers $leaf_layers [get_nets [lmap net $leaf_nets {$net getName}]]
 }
+
+# Estimates forecast the extraction from its rules, in place of the platform's one wire value.
+proc hook_estimates {rules} {
+  set_extraction_rules_file $rules
+}
