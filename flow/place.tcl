@@ -16,6 +16,7 @@ read_db build/floorplan/gse.odb
 set ::scan_en_free 1
 read_sdc constraints/gse_func.sdc
 source $platform/setRC.tcl
+layout_hook estimates $extraction_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Cells barred from repair
@@ -29,7 +30,9 @@ foreach cell [get_lib_cells $dont_use] {
 set_dont_use $barred
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# The placer keeps none of its own repairs. Made on half-spread cells, they bought a quarter more
+# cell area in buffers for wires that the final placement does not have.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Scan chains
 source flow/scan_stitch.tcl

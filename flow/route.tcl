@@ -21,6 +21,7 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc constraints/gse_func.sdc
 source $platform/setRC.tcl
+layout_hook estimates $extraction_rules
 
 set barred {}
 foreach cell [get_lib_cells $dont_use] {

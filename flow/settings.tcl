@@ -15,6 +15,10 @@ proc layout_hook {point args} {
     ::hook_$point {*}$args
   }
 }
+# Wire estimates of the repairs follow the extraction rules where the layout tool can read them.
+# With the platform's single wire value alone, routed slack came out some 200 ps better than the
+# estimate at every stage, and repair bought buffers for paths that had met.
+set extraction_rules $platform/rcx_patterns.rules
 set thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 set site asap7sc7p5t
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -72,6 +76,7 @@ set trunk_buffer BUFx24_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_lead 50.0
 set clock_buffers [lmap drive {4 6f 8 12f 16f} {string cat BUFx $drive _ASAP7_75t_L}]
 set clock_cluster_size 24
 set clock_cluster_diameter 20
@@ -98,4 +103,3 @@ set fill_cells [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5
 set klayout_tech $platform/KLayout/asap7.lyt
 set cell_gds [lmap vt {L R SL} {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
 set gds_empty_cells {fakeram.*}
-set extraction_rules $platform/rcx_patterns.rules
