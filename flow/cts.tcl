@@ -21,6 +21,7 @@ set ::scan_en_free 1
 read_sdc constraints/gse_func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
+layout_hook estimates $extraction_rules
 set_routing_layers -signal $signal_layers -clock [join $grade1_clock_trunk_layers -]
 
 set barred {}
@@ -319,7 +320,6 @@ foreach root [concat $tap_nets $gated_nets] {
   }
 }
 set macro_buffers {}
-set macro_parents {}
 dict for {name clock} $macro_clocks {
   set term [[$block findInst $name] findITerm clk]
   lassign [term_location $term] macro_x macro_y
@@ -344,13 +344,69 @@ dict for {name clock} $macro_clocks {
   [$buffer findITerm Y] connect $net
   $term connect $net
   lappend macro_buffers $buffer
-  dict set macro_parents [$parent getName] $parent
   puts [format "cts: %s beside %s, whose registers lie %.1f um away" $name [$leaf_buffer getName] $nearest]
 }
 
-# The nets above take the macro buffers as extra loads, so their drivers get the largest size.
+# Macro clocks ahead of their registers
+# Every SRAM input needs 55 ps of hold at the fast corner (50 ps and the typical view's derate),
+# which the registers beside it miss by some 40 ps when both share a clock arrival. Each macro's
+# buffer therefore moves up its branch, a level at a time, until the macro's clock leads the earliest
+# clock of the registers that launch into it by macro_clock_lead at that corner. The lead comes
+# out of the setup slack into the macros, which is several hundred ps, and adds to that out of them.
+# A branch ends at its tap or gate, so a macro behind a gate stays gated.
+proc clock_lead {macro} {
+  set name [$macro getName]
+  set inputs [lsearch -all -inline -not -glob [lmap pin [get_pins -filter "direction == input" "$name/*"] {get_full_name $pin}] */clk]
+  set earliest 1e9
+  foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
+    if {[get_property $pin direction] ne "input"} continue
+    set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+  }
+  return [expr {$earliest - [get_property [get_pins "$name/clk"] arrival_min_rise]}]
+}
+set branch_roots [concat $tap_nets $gated_nets]
+set macro_parents {}
+foreach buffer $macro_buffers {
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set macro [$load getInst]
+    }
+  }
+  estimate_parasitics -placement
+  set lead [clock_lead $macro]
+  set levels 0
+  while {$lead < $macro_clock_lead} {
+    set parent [[$buffer findITerm A] getNet]
+    if {[lsearch -exact $branch_roots $parent] >= 0} break
+    set above [[[$parent getFirstOutput] getInst] findITerm A]
+    if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [$above getNet]
+    estimate_parasitics -placement
+    set lead [clock_lead $macro]
+    incr levels
+  }
+  set parent [[$buffer findITerm A] getNet]
+  dict set macro_parents [$parent getName] $parent
+  puts [format "cts: %s %d levels up, on %s" [$macro getName] $levels [$parent getName]]
+}
+
+# The nets above take the macro buffers as extra loads, so their buffers get the largest size. A
+# gate at the root of a branch keeps its cell.
 dict for {name net} $macro_parents {
-  [[$net getFirstOutput] getInst] swapMaster [$db findMaster [lindex $clock_buffers end]]
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    $driver swapMaster [$db findMaster [lindex $clock_buffers end]]
+  }
+}
+estimate_parasitics -placement
+foreach buffer $macro_buffers {
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      puts [format "cts: %s clocked %.1f ps ahead of its earliest register at the fast corner" \
+        [[$load getInst] getName] [clock_lead [$load getInst]]]
+    }
+  }
 }
 detailed_placement
 
