@@ -159,9 +159,10 @@ trunk-report: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_sk
 	    grep -E "^clock" build/final/clock_$$corner.log; \
 	  done; exit $$status
 
-# Hold buffers of the routed netlist by the kind of pin that they delay
+# Hold buffers of the routed netlist by the kind of pin that they delay, held to a bound
+HOLD_CELLS_MAX ?= 3000
 hold-cells: build/final/gse.def scripts/hold_cells.py
-	python3 scripts/hold_cells.py --netlist build/final/gse.v
+	python3 scripts/hold_cells.py --netlist build/final/gse.v --max $(HOLD_CELLS_MAX)
 
 # Each faulted copy of the routed design must fail its clock report
 check-trunk-report-faults: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl tests/cases/trunk_faults.py
@@ -230,16 +231,19 @@ scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=
 	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
 
 # Whole sign-off from committed files: layout to GDS, the project's own checks and reports, the
-# hand-off views and their check, then the command with the release bars
+# hand-off views and their check, then the command with the release bars. A failing own check
+# does not keep the command from running; the call fails afterwards and names it.
 SIGNOFF_ARGS ?= -j 8 --release
+OWN_CHECKS := trunk-report scan-shift four-state-check hold-cells views check-views
 signoff: final
-	$(MAKE) trunk-report
-	$(MAKE) scan-shift NETLIST=build/final/gse.v
-	$(MAKE) four-state-check
-	$(MAKE) hold-cells
-	$(MAKE) views
-	$(MAKE) check-views
-	signoff run signoff/gse.toml $(SIGNOFF_ARGS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  extra=; [ $$check = scan-shift ] && extra=NETLIST=build/final/gse.v; \
+	  $(MAKE) $$check $$extra || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/gse.toml $(SIGNOFF_ARGS); status=$$?; \
+	if [ -n "$$failed" ]; then echo "make signoff: own checks failed:$$failed"; exit 1; fi; \
+	exit $$status
 
 # Routed picture committed with the documents
 doc/images/routed.png: build/final/gse.png

@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--prefix", default="hold")
+    parser.add_argument("--max", type=int, help="the most hold buffers allowed")
     args = parser.parse_args()
 
     outputs, cells, driven, loads = read_netlist(args.netlist)
@@ -78,6 +79,8 @@ def main():
         print(f"hold cells: {count:6d}  {kind}")
     if kinds["nothing"]:
         sys.exit("hold cells: some hold buffers reach no pin")
+    if args.max is not None and len(hold) > args.max:
+        sys.exit(f"hold cells: {len(hold)} hold buffers, above the most of {args.max}")
 
 
 if __name__ == "__main__":

@@ -65,3 +65,18 @@ reason = "each domain's clocked reset reaches the other domain as a level throug
 scheme = "qualified"
 from = ["u_ring.u_config_sender.bundle", "u_ring.u_kernel_sender.bundle", "u_link.u_status_sender.bundle"]
 reason = "held bundles, captured only under an enable that follows from the synchronized request of the same handshake"
+
+# Goals of release 1.1, beside the specification's limits: cells and standard-cell power that the
+# closure of release 1.0 spent (112,111 cells, 15.3 mW), and some setup margin left for the chip
+[[goal]]
+figure = "placed_cells"
+max = 90000
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 12.5
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.025
