@@ -222,11 +222,11 @@ four-state-check-fault:
 # Scan shift of every chain at once, in the four-state simulator, on the placed netlist unless
 # NETLIST names another. A netlist of the flow is brought up to date first.
 NETLIST ?= build/place/gse.v
-scan-shift: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
+scan-shift: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift
 
 # Each faulted copy of the netlist must fail the scan shift check, and the netlist itself must pass
-scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
+scan-shift-fault: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
 	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
 
 # Whole sign-off from committed files: layout to GDS, the project's own checks and reports, the

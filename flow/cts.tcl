@@ -394,3 +394,4 @@ report_design_area
 
 write_db build/cts/gse.odb
 write_def build/cts/gse.def
+write_verilog build/cts/gse.v
