@@ -66,7 +66,7 @@ build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 
 # Global placement, scan stitch, repair and detailed placement
 place: build/place/gse.def
-INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
 build/place/gse.def: $(SIGNATURES)/place.sig
 	@mkdir -p build/place
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
