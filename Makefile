@@ -72,13 +72,13 @@ build/place/gse.def: $(SIGNATURES)/place.sig
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
 	@grep -E "^(place|scan stitch):" build/place/place.log
 
-# Clock tree, scan_en tree and repair behind the tree
+# Clock tree, scan_en tree, scan chains along the tree and repair behind the tree
 cts: build/cts/gse.def
-INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl $(LAYOUT_SETTINGS)
+INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl flow/scan_common.tcl flow/scan_restitch.tcl $(LAYOUT_SETTINGS)
 build/cts/gse.def: $(SIGNATURES)/cts.sig
 	@mkdir -p build/cts
 	$(call run_layout,flow/cts.tcl) > build/cts/cts.log 2>&1 || (tail -30 build/cts/cts.log; exit 1)
-	@grep -E "^(cts|scan tree):" build/cts/cts.log
+	@grep -E "^(cts|scan tree|scan restitch):" build/cts/cts.log
 
 # Global and detailed routing, repair on global routes, fill
 route: build/route/gse.def

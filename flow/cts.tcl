@@ -360,6 +360,8 @@ foreach inst $trunk_cells {
 set_dont_touch [lmap inst $trunk_cells {get_cells [$inst getName]}]
 set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]
 
+source flow/scan_restitch.tcl
+
 # Constraints behind the tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
