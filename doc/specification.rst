@@ -542,9 +542,12 @@ The design is full scan, with the 17 chains of the interface document split by
 clock domain so that no shift path crosses between the clocks. At 10,000 to
 12,000 flops a core chain holds about 700. After the floorplan the flops are
 swapped to SDFH scan flops, and after the first global placement the chains are
-stitched by location. Because SDFH has only a QN output, each chain inverts at
-every stage, and the tester and the scan shift simulation expect the pattern
-inverted once for each flop passed.
+stitched by location. Once the clock tree is built they are stitched again in
+the order of a depth-first walk of each domain's tree, so that neighbours in a
+chain mostly hang on the same clock leaf and a shift path sees almost no skew.
+Because SDFH has only a QN output, each chain inverts at every stage, and the
+tester and the scan shift simulation expect the pattern inverted once for each
+flop passed.
 
 The two flops of each reset synchronizer stay off the chains because they have
 an asynchronous reset. No chain ends on the first stage of a synchronizer,

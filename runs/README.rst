@@ -36,6 +36,8 @@ r17   18e9d2a make signoff --release: design   +223.8    0         +8.6   21    
 r18   0b12867 --only design, bench, mutants
 r19   0b12867 release 1.0: make signoff        +223.8    0         +8.6   21       0     60.6% of a 43,768 um2 core
               --release, SIGNOFF PASS
+r20   f6265bf clock tree, chains along the     -10.2     -30.5                           59.8% of a 43,768 um2 core
+              tree
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -68,4 +70,6 @@ Records:
   the draws again with 12 runs (r18)
 * ``r19-release.rst``: release 1.0, ``make signoff`` with the release bars from a clean clone,
   ending in SIGNOFF PASS
+* ``r20-scan-restitch.rst``: the scan chains stitched again along the clock tree, and the hold
+  buffers at the clock-tree stage before and after
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input
