@@ -66,19 +66,19 @@ build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 
 # Global placement, scan stitch, repair and detailed placement
 place: build/place/gse.def
-INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
 build/place/gse.def: $(SIGNATURES)/place.sig
 	@mkdir -p build/place
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
 	@grep -E "^(place|scan stitch):" build/place/place.log
 
-# Clock tree, scan_en tree and repair behind the tree
+# Clock tree, scan_en tree, scan chains along the tree and repair behind the tree
 cts: build/cts/gse.def
-INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl $(LAYOUT_SETTINGS)
+INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl flow/scan_common.tcl flow/scan_restitch.tcl $(LAYOUT_SETTINGS)
 build/cts/gse.def: $(SIGNATURES)/cts.sig
 	@mkdir -p build/cts
 	$(call run_layout,flow/cts.tcl) > build/cts/cts.log 2>&1 || (tail -30 build/cts/cts.log; exit 1)
-	@grep -E "^(cts|scan tree):" build/cts/cts.log
+	@grep -E "^(cts|scan tree|scan restitch):" build/cts/cts.log
 
 # Global and detailed routing, repair on global routes, fill
 route: build/route/gse.def
@@ -223,11 +223,11 @@ four-state-check-fault:
 # Scan shift of every chain at once, in the four-state simulator, on the placed netlist unless
 # NETLIST names another. A netlist of the flow is brought up to date first.
 NETLIST ?= build/place/gse.v
-scan-shift: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
+scan-shift: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift
 
 # Each faulted copy of the netlist must fail the scan shift check, and the netlist itself must pass
-scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
+scan-shift-fault: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
 	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
 
 # Whole sign-off from committed files: layout to GDS, the project's own checks and reports, the

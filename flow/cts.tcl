@@ -416,6 +416,8 @@ foreach inst $trunk_cells {
 set_dont_touch [lmap inst $trunk_cells {get_cells [$inst getName]}]
 set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]
 
+source flow/scan_restitch.tcl
+
 # Constraints behind the tree
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -450,3 +452,4 @@ report_design_area
 
 write_db build/cts/gse.odb
 write_def build/cts/gse.def
+write_verilog build/cts/gse.v
