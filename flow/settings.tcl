@@ -91,7 +91,9 @@ set scan_tree_buffers [lmap drive {16f 16f 16f 12f 12f 12f 12f 4f} {string cat B
 set scan_tree_held_levels {0 1 2 3 4 5 6}
 
 # Repair behind the tree and on global routes
-set setup_margin 10.0
+# The estimates now follow extraction closely, so the margin is what the block leaves the chip:
+# 10 ps left 23.9 ps at SS in the sign-off, under the 25 ps that the integration notes promise.
+set setup_margin 40.0
 set hold_margin 5.0
 
 # Routing
