@@ -25,6 +25,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates from register enables
+# The gate is the cell that the clock-tree stage sizes every gate to, so that the area and the
+# enable's setup here are those of the layout. A group of fewer than eight bits keeps its
+# multiplexers, since a gate and the tree behind it cost more than they would save there.
+set clock_gate ICGx4_ASAP7_75t_L
+unset_dont_use $clock_gate
+set_clock_gating -cells $clock_gate -min_bits 8
+
 # Every module kept in place, for the report of cells by unit only
 if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
   set_keep_hierarchy -all -in_place
@@ -36,6 +44,14 @@ read_rtl -top gse $rtl_files
 set ::env(DESIGN_DIR) [file dirname [file normalize build/grade1/grade1.tcl]]
 read_sdc -read_dir /opt/signoff constraints/gse_func.sdc
 
+# Crossing bounds
+# These bounds start at every register of a clock, and synthesis takes them to cover every enable
+# that such registers feed, so no enable would get a gate. They are dropped for synthesis alone.
+# With ideal clocks of eight core periods to a ring period, the nearest edges give the same
+# 1250 ps, and hold is not timed here.
+unset_path_exceptions -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+unset_path_exceptions -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
+
 # Speed goal: the default builds ripple adders in the magnitude and lane sums, which miss the
 # core clock by up to 160 ps before layout.
 synthesize -goal speed -stages $out_dir/stages
@@ -45,3 +61,4 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 write_netlist $out_dir/gse.v
 write_register_record $out_dir/registers.txt
+write_hints $out_dir/hints
