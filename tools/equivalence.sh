@@ -4,7 +4,7 @@ set -euo pipefail
 
 job_dir=$1
 netlist=${NETLIST:-build/place/gse.v}
-stages=${STAGES:-build/synth/stages}
+hints=${HINTS:-build/synth/hints}
 rtl=${RTL_DIR:-build/synth/rtl}
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs
@@ -40,8 +40,8 @@ head = re.sub(r",\s*scan_out\b", "", head)
 body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
 open(sys.argv[2], "w").write(head + ";" + body)
 EOF
-rm -rf "$job_dir/in/stages"
-cp -r "$stages" "$job_dir/in/stages"
+rm -rf "$job_dir/in/stages" "$job_dir/in/hints"
+cp -r "$hints" "$job_dir/in/hints"
 
 # Where the reference holds x (a read past the end of a buffer), any value of the netlist may stand.
 golden_x=free
@@ -51,6 +51,8 @@ fi
 
 # Job
 # Two clocks, so the rule against new pulses on clocks is off; scan is held in functional mode.
+# The hints of the synthesis lead the search through its stages and the clock gates that it
+# inferred, which stand for the enables that they replace (the key that hints.lec asks for).
 cat > "$job_dir/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -64,7 +66,8 @@ coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+clock_gates: as_enables
+hints: ['in/hints']
 threads: ${NUM_THREADS:-4}
 budget_wall_s: 3600
 report_json: 'report.json'
