@@ -27,5 +27,25 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Test enables of the inferred clock gates
+# Synthesis ties the test enable of the gates it adds low, since functional mode holds scan_en
+# low there. Shift must open every gate, as the instantiated gates do, so each tied or open SE
+# goes to scan_en. A gate held open by a high tie would already pass the clock and is left alone.
+set test_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set term [$inst findITerm SE]
+  set net [$term getNet]
+  if {$net ne "NULL"} {
+    if {$net eq $scan_enable} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+    $term disconnect
+  }
+  $term connect $scan_enable
+  incr test_enables
+}
+
 global_connect
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $test_enables clock gate test enables on scan_en"
