@@ -148,27 +148,61 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates by region
-# A unit's gate is copied into every other region that holds some of its registers, so that the
-# trees of the regions stay apart below the taps. The copies share the enable and the test enable.
+# A gate is copied into every other region that holds some of its loads, so that the trees of the
+# regions stay apart below the taps. The copies share the clock, the enable and the test enable.
+# Synthesis hangs gates of its own on the units' gates, so the gates are taken level by level,
+# innermost first. The copies of an inner gate then hang on the outer gate's net, and the outer
+# gate's copies take them over by the region that they serve.
 set core_clock [[$block findBTerm core_clk] getNet]
 set ring_clock [[$block findBTerm ring_clk] getNet]
-set gated_nets {}
-set gate_copies {}
-foreach term [$core_clock getITerms] {
-  set gate [$term getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
+
+proc gates_on {net} {
+  set gates {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Gates of each clock, level by level from the port
+set gate_levels [dict create]
+set gate_count 0
+foreach clock [list $core_clock $ring_clock] {
+  set level [gates_on $clock]
+  while {[llength $level]} {
+    dict lappend gate_levels [$clock getName] $level
+    incr gate_count [llength $level]
+    set level [concat {*}[lmap gate $level {gates_on [[$gate findITerm GCLK] getNet]}]]
+  }
+}
+set all_gates [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
+if {$gate_count != $all_gates} {
+  error "cts: [expr {$all_gates - $gate_count}] of $all_gates clock gates are not below a clock port through gates"
+}
+set outer_count [llength [concat [gates_on $core_clock] [gates_on $ring_clock]]]
+
+proc copy_by_region {gate} {
   set output [$gate findITerm GCLK]
+  set net [$output getNet]
   set by_region [dict create]
-  foreach load [[$output getNet] getITerms] {
-    if {$load ne $output} {
+  foreach load [$net getITerms] {
+    if {$load eq $output} continue
+    set name [[$load getInst] getName]
+    if {[dict exists $::gate_region $name]} {
+      dict lappend by_region [dict get $::gate_region $name] $load
+    } else {
       dict lappend by_region [region_of [lindex [term_location $load] 0]] $load
     }
   }
-  set kept [region_of [lindex [term_location $term] 0]]
+  set kept [region_of [lindex [term_location [$gate findITerm CLK]] 0]]
   if {![dict exists $by_region $kept]} {
     set kept [lindex [dict keys $by_region] 0]
   }
-  lappend gated_nets [$output getNet]
+  dict set ::gate_region [$gate getName] $kept
+  set nets [list $net]
   dict for {region loads} $by_region {
     if {$region eq $kept} continue
     set x 0.0
@@ -179,27 +213,39 @@ foreach term [$core_clock getITerms] {
       set y [expr {$y + $load_y / [llength $loads]}]
     }
     set copy [add_cell "[$gate getName]_$region" [[$gate getMaster] getName] $x $y]
-    foreach pin {ENA SE} {
+    foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    [$copy findITerm CLK] connect $core_clock
-    set copy_net [add_net "[[$output getNet] getName]_$region"]
+    set copy_net [add_net "[$net getName]_$region"]
     [$copy findITerm GCLK] connect $copy_net
     foreach load $loads {
       $load disconnect
       $load connect $copy_net
     }
-    lappend gated_nets $copy_net
-    lappend gate_copies $copy
+    dict set ::gate_region [$copy getName] $region
+    lappend nets $copy_net
+    lappend ::gate_copies $copy
   }
+  return $nets
 }
-foreach term [$ring_clock getITerms] {
-  set gate [$term getInst]
-  if {[string match ICG* [[$gate getMaster] getName]]} {
-    lappend gated_nets [[$gate findITerm GCLK] getNet]
+
+# The ring clock has one tree without taps, so its gates stay single.
+set gate_region [dict create]
+set gate_copies {}
+set gated_levels {}
+set depths [tcl::mathfunc::max {*}[lmap {clock levels} $gate_levels {llength $levels}]]
+for {set depth [expr {$depths - 1}]} {$depth >= 0} {incr depth -1} {
+  set nets {}
+  foreach gate [lindex [dict get $gate_levels core_clk] $depth] {
+    lappend nets {*}[copy_by_region $gate]
   }
+  foreach gate [lindex [dict get $gate_levels ring_clk] $depth] {
+    lappend nets [[$gate findITerm GCLK] getNet]
+  }
+  lappend gated_levels $nets
 }
-puts "cts: [llength $gate_copies] clock gate copies"
+set gated_nets [concat {*}$gated_levels]
+puts "cts: $gate_count clock gates, [expr {$gate_count - $outer_count}] of them behind another gate, [llength $gate_copies] copies"
 
 # Every gate drives the root of a tree, which the synthesized x1 gate cannot do within the clock's slew limit.
 foreach net $gated_nets {
@@ -261,11 +307,14 @@ foreach inst $trunk_cells {
 
 # Leaf trees
 # The trees behind the gates come first, so that each tap's tree counts their delay when it is balanced.
+# Likewise the inner gates' trees are built a level ahead of those of the gates that they hang on.
 # The builder aims at a tighter slew than the constraints' limit, which holds again once they are read.
 set_max_transition -clock_path $clock_tree_slew [all_clocks]
 set tree_options [list -buf_list $clock_buffers -root_buf $tap_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none]
-clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] {*}$tree_options
+foreach nets $gated_levels {
+  clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] {*}$tree_options
+}
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $ring_clock]] {$net getName}] {*}$tree_options
 
 # Taps evened out
