@@ -124,7 +124,8 @@ set gap_y0 [expr {$core_y0 + $bank_height}]
 if {$core_height - 2 * $bank_height - $bank_row_gap >= $min_strip_height} {
   set gap_y1 [snap_up [expr {$gap_y0 + $bank_row_gap}] $row_height]
 } else {
-  set gap_y1 [expr {$core_y1 - $bank_height}]
+  # On a row, or placement rounds the bank up past the core's north edge
+  set gap_y1 [snap_down [expr {$core_y1 - $bank_height}] $row_height]
 }
 dict for {index inst} $banks {
   set column [expr {2 * ($index / 4) + $index % 2}]
