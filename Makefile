@@ -66,19 +66,19 @@ build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 
 # Global placement, scan stitch, repair and detailed placement
 place: build/place/gse.def
-INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
 build/place/gse.def: $(SIGNATURES)/place.sig
 	@mkdir -p build/place
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
 	@grep -E "^(place|scan stitch):" build/place/place.log
 
-# Clock tree, scan_en tree and repair behind the tree
+# Clock tree, scan_en tree, scan chains along the tree and repair behind the tree
 cts: build/cts/gse.def
-INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl $(LAYOUT_SETTINGS)
+INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl flow/scan_common.tcl flow/scan_restitch.tcl $(LAYOUT_SETTINGS)
 build/cts/gse.def: $(SIGNATURES)/cts.sig
 	@mkdir -p build/cts
 	$(call run_layout,flow/cts.tcl) > build/cts/cts.log 2>&1 || (tail -30 build/cts/cts.log; exit 1)
-	@grep -E "^(cts|scan tree):" build/cts/cts.log
+	@grep -E "^(cts|scan tree|scan restitch):" build/cts/cts.log
 
 # Global and detailed routing, repair on global routes, fill
 route: build/route/gse.def
@@ -159,9 +159,10 @@ trunk-report: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_sk
 	    grep -E "^clock" build/final/clock_$$corner.log; \
 	  done; exit $$status
 
-# Hold buffers of the routed netlist by the kind of pin that they delay
+# Hold buffers of the routed netlist by the kind of pin that they delay, held to a bound
+HOLD_CELLS_MAX ?= 3000
 hold-cells: build/final/gse.def scripts/hold_cells.py
-	python3 scripts/hold_cells.py --netlist build/final/gse.v
+	python3 scripts/hold_cells.py --netlist build/final/gse.v --max $(HOLD_CELLS_MAX)
 
 # Each faulted copy of the routed design must fail its clock report
 check-trunk-report-faults: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl tests/cases/trunk_faults.py
@@ -222,24 +223,27 @@ four-state-check-fault:
 # Scan shift of every chain at once, in the four-state simulator, on the placed netlist unless
 # NETLIST names another. A netlist of the flow is brought up to date first.
 NETLIST ?= build/place/gse.v
-scan-shift: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
+scan-shift: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift
 
 # Each faulted copy of the netlist must fail the scan shift check, and the netlist itself must pass
-scan-shift-fault: $(filter build/place/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
+scan-shift-fault: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
 	python3 tests/cases/scan_faults.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift/faults
 
 # Whole sign-off from committed files: layout to GDS, the project's own checks and reports, the
-# hand-off views and their check, then the command with the release bars
+# hand-off views and their check, then the command with the release bars. A failing own check
+# does not keep the command from running; the call fails afterwards and names it.
 SIGNOFF_ARGS ?= -j 8 --release
+OWN_CHECKS := trunk-report scan-shift four-state-check hold-cells views check-views
 signoff: final
-	$(MAKE) trunk-report
-	$(MAKE) scan-shift NETLIST=build/final/gse.v
-	$(MAKE) four-state-check
-	$(MAKE) hold-cells
-	$(MAKE) views
-	$(MAKE) check-views
-	signoff run signoff/gse.toml $(SIGNOFF_ARGS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  extra=; [ $$check = scan-shift ] && extra=NETLIST=build/final/gse.v; \
+	  $(MAKE) $$check $$extra || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/gse.toml $(SIGNOFF_ARGS); status=$$?; \
+	if [ -n "$$failed" ]; then echo "make signoff: own checks failed:$$failed"; exit 1; fi; \
+	exit $$status
 
 # Routed picture committed with the documents
 doc/images/routed.png: build/final/gse.png
