@@ -306,6 +306,46 @@ foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 
+# Gates that drive their registers themselves
+# An inferred gate holds one enable's 8 to 16 registers. Where these lie within a cluster's span,
+# the gate moves to their centre and drives them itself, at a larger size: a tree would put a
+# buffer of the tap's size under each of some 500 gates, clocked whenever the gate is open.
+set direct_nets {}
+foreach net [concat {*}$gated_levels] {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] > $clock_cluster_size} continue
+  set registers_only 1
+  foreach term $loads {
+    if {![$term isClocked] || [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} continue
+  set xs [lmap term $loads {lindex [term_location $term] 0}]
+  set ys [lmap term $loads {lindex [term_location $term] 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $clock_cluster_diameter} continue
+  set gate [[$net getFirstOutput] getInst]
+  $gate swapMaster [$db findMaster $direct_gate_cell]
+  $gate setLocation [dbu [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]}]] \
+    [dbu [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]}]]
+  lappend direct_nets $net
+}
+set tree_levels {}
+foreach nets $gated_levels {
+  set level [lmap net $nets {expr {[lsearch -exact $direct_nets $net] < 0 ? $net : [continue]}}]
+  if {[llength $level]} {
+    lappend tree_levels $level
+  }
+}
+detailed_placement
+puts "cts: [llength $direct_nets] gates drive their registers without a tree"
+
 # Leaf trees
 # The trees behind the gates come first, so that each tap's tree counts their delay when it is balanced.
 # Likewise the inner gates' trees are built a level ahead of those of the gates that they hang on.
@@ -313,10 +353,30 @@ foreach inst $trunk_cells {
 set_max_transition -clock_path $clock_tree_slew [all_clocks]
 set tree_options [list -buf_list $clock_buffers -root_buf $tap_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none]
-foreach nets $gated_levels {
+foreach nets $tree_levels {
   clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] {*}$tree_options
 }
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $ring_clock]] {$net getName}] {*}$tree_options
+
+# A gate whose registers see more than direct_gate_slew gets a tree after all. Its net is short,
+# so routing adds little to the estimate, and the limit is 40 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_nets {}
+foreach net $direct_nets {
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $direct_gate_slew} {
+      lappend slow_nets $net
+      break
+    }
+  }
+}
+if {[llength $slow_nets]} {
+  clock_tree_synthesis -clk_nets [lmap net $slow_nets {$net getName}] {*}$tree_options
+}
+puts "cts: [llength $slow_nets] of them given a tree for their slew"
 
 # Taps evened out
 # Each tap's tree is balanced on its own. A tap whose registers are early on the latest tap gets as

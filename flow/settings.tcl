@@ -75,6 +75,8 @@ set clock_estimate_layer M5
 set trunk_buffer BUFx24_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set clock_gate_cell ICGx4_ASAP7_75t_L
+set direct_gate_cell ICGx5_ASAP7_75t_L
+set direct_gate_slew 35.0
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 50.0
 set clock_buffers [lmap drive {4 6f 8 12f 16f} {string cat BUFx $drive _ASAP7_75t_L}]
