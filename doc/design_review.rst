@@ -205,3 +205,124 @@ routed layout. The sign-off of run r12 found a static drop of 1.67% on VDD and
 run a largest clock transition of 30.6 ps at SS and 24.7 ps at FF. The
 integration notes give the part of the 3% that the block's drop leaves to the
 chip's grid.
+
+Review of the area and power recovery
+-------------------------------------
+
+The plan of release 1.1, which recovers the cells and the standard-cell power
+that the closure of release 1.0 spent, was reviewed in two parts. A review of
+the job's plan, looking for faults at limits, mode changes and budgets, found
+five cases (g to k). The changes to the clocking and to scan were then given to
+one reviewer with only the requirements and the plan of the change, and that
+review found six more (l to q). The plan was fixed before the runs that carry
+it out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - g
+     - A goal of the job that stays missed stands open, and the release bars
+       fail on any open item. A failing own script would also stop
+       ``make signoff`` before the sign-off command runs.
+     - serious
+     - After three well-founded attempts a goal keeps its figure with no bound,
+       and the documents give target and best figure. ``make signoff`` runs
+       every own check, then the command, and fails afterwards naming the
+       checks that failed.
+     - ``make signoff`` of the release run; ``scripts/hold_cells.py`` seen to
+       fail on the 8,980 hold buffers of release 1.0 (r21)
+   * - h
+     - Inferred clock gates hang on the unit gates' gated nets, and the
+       clock-tree stage found gates only on the clock ports' nets, so the inner
+       gates would drive their registers with no tree, past the 40 ps
+       transition and the skew budget.
+     - serious
+     - The clock-tree stage traces gates through gates, copies and sizes the
+       inner ones by region, and builds their trees first. A gate whose
+       registers lie within a cluster's span drives them itself, sized up, and
+       gets a tree if its registers see more than the tree's slew aim.
+     - clock reports at SS and FF and the sign-off's clocks check (r23)
+   * - i
+     - The locked die goal leaves the outline 8 um2 to grow, and a 1% rise in
+       the floorplan's cell area derives a die of about 45,760 um2.
+     - moderate
+     - No fix that raises the floorplan's cell area by more than 1%; barring
+       the full adder (+9.4%) was rejected for it. The outline is derived
+       again only downward.
+     - floorplan log of r23 (9,356.4 um2 against 10,079.8), goals check
+   * - j
+     - Re-ordering the chains after the tree leaves CI's chain, equivalence and
+       scan shift checks on discarded chains, and a stitch after hold repair
+       would strand the hold buffers of the old links.
+     - moderate
+     - The placement keeps its stitch, the clock-tree stage stitches again
+       before hold repair, and ``make signoff`` runs the chain check and the
+       scan shift on the final netlist.
+     - r20, and the chain check and scan shift of the release run
+   * - k
+     - The figures move past runs/signoff.csv, and the record check fails them
+       in the release run.
+     - moderate
+     - One whole run with ``--record`` on the final layout, the renewed file
+       committed, then the release run from a clean clone of that commit.
+     - r24 and the release run r25
+   * - l
+     - A macro's lead measured against the mean clock of its launching
+       registers leaves a register under another leaf, 30 ps earlier, only
+       23 ps of lead against the 63 ps it needs.
+     - moderate
+     - The lead is measured against the earliest launching register.
+     - the clock-tree log (every macro's lead), hold buffers at SRAM inputs
+       (3,959 in release 1.0, 104 in r22)
+   * - m
+     - Moving the macro buffer a whole level at a time can overshoot the lead,
+       and the setup loss into the macro at SS has no budget.
+     - moderate
+     - The move stops at the first level that gives the lead, and never above
+       the tap's or the gate's own net. Setup into the macros is timed at SS
+       with the typical-view derate.
+     - sign-off slack at SS, macro input endpoints (r23)
+   * - n
+     - Sizing the driver of the net that a macro buffer ends on to the largest
+       clock buffer would replace a gate at the root of a branch by a buffer,
+       and lose the gating.
+     - serious
+     - Only buffers are sized. The lead is measured again after sizing and
+       printed for every macro.
+     - clock-tree log; equivalence of the final netlist in the sign-off run
+   * - o
+     - The new clock nets above the last buffer level (from a higher net to a
+       macro buffer, from an outer to an inner gate) get no layer rule if the
+       trunk nets are picked by name.
+     - moderate
+     - The routing stage and the trunk report pick the trunk nets by their
+       level in the tree, whatever their names, so these nets keep to M6 and
+       M7.
+     - trunk report of the release run
+   * - p
+     - An inferred gate's enable ends at the gate's clock pin, a tree level
+       earlier than the register it replaces, so the enable path loses time at
+       SS.
+     - moderate
+     - Clock gating checks are timed by the sign-off at SS and FF. Synthesis
+       keeps the multiplexer of an enable that is late.
+     - sign-off slack, clock gating checks (r23)
+   * - q
+     - Twelve thousand flops do not split into 17 chains of equal length with
+       one domain each.
+     - minor
+     - The 16 core chains differ by at most one flop, and the ring chain has
+       its own length.
+     - chain check of the final design
+
+The review found these consistent: the derates (1.12 late at SS, 0.95 early),
+the hold at the macro outputs after the lead (about +70 ps), the gated macros
+staying behind their own gate copies, scan_en on the test enable of every gate
+level, one domain per chain, and the inversion of each chain, which depends on
+its length alone.

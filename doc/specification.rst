@@ -437,8 +437,17 @@ busy or its domain is in reset, with the test enable on ``scan_en``. The units
 behind closed gates therefore still see their synchronous reset. The gate
 latches its enable while the clock is low and pulses from the first edge after
 the clocked copy rises, which is the edge on which the flops behind it reset.
-The flops of the stream and ring handshakes sit on ungated clocks. Synthesis
-may infer further gates from register enables.
+The flops of the stream and ring handshakes sit on ungated clocks.
+
+Synthesis also turns register enables into clock gates, one gate for each
+group of 8 or more register bits that share an enable, which is 499 gates over
+7,320 of the 7,425 enable bits (release 1.1). ASAP7 has no flop with an enable,
+so each gate replaces the bits' hold multiplexers, and the bits are clocked
+only on the cycles that load them. Most such groups sit behind their unit's
+gate, so 488 of the inferred gates hang on a unit gate's gated clock, two gate
+levels below the tap. Each inferred gate takes ``scan_en`` on its test enable
+after the floorplan, like the instantiated ones. An enable that is late keeps
+its multiplexer.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -687,7 +696,21 @@ centre to the gap between the bank rows, and M6 branches run east and west
 along the gap to a tap for each channel, the centre, the west strip and the east
 region. The bank clock pins lie at the gap, next to the branches. Leaf trees
 below the last buffer level use M2 to M5. Clock nets above the last buffer
-level are routed on M6 and M7 only. The trunk report, written from the routed
+level are routed on M6 and M7 only. The clock-tree stage copies each gate,
+inner gates too, into every region that holds its registers and builds the
+trees of the inner gates first, so that the trees above them count their
+delay. A gate whose registers lie within one cluster's span (20 um, 24
+registers) drives them itself, at the ICGx5 size and placed at their centre,
+unless they would see more than 35 ps of transition, in which case it gets a
+tree. Every SRAM is clocked ahead of the registers that launch into it: its
+clock buffer moves up its branch until the macro's clock leads the earliest of
+those registers by 50 ps at FF, so that the 55 ps of hold at its inputs is met
+by the clock rather than by delay cells. The lead costs setup into the macros,
+whose launching registers sit beside them, and adds to the slack out of them. A
+macro behind a unit gate (detection store, target list) stays behind that
+gate's net, and its lead is smaller (13 and 30 ps).
+
+The trunk report, written from the routed
 database, shows the trunk wire by layer and must show no trunk segment below M6
 longer than 3 um outside pin access. Clock nets keep transitions under 40 ps at
 every corner.

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import re
 
 
@@ -56,6 +57,29 @@ def step_of(name, cell):
     if cell.startswith("ICG"):
         return "clock gate copies"
     return "other"
+
+
+def power_by_group(path):
+    """Standard-cell power by group from the sign-off's table of instance power, in mW."""
+    power = collections.Counter()
+    count = collections.Counter()
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            name, cell = row["instance"], row["cell"]
+            if cell.startswith(("FILL", "TAP", "DECAP", "fakeram")):
+                continue
+            if cell.startswith("ICG"):
+                group = "clock gates"
+            elif cell.startswith(("SDF", "DFF")):
+                group = "flops"
+            elif BUFFER.match(cell) and step_of(name, cell) in ("synthesis", "synthesis (named)"):
+                group = "synthesis buffers and inverters"
+            else:
+                group = step_of(name, cell)
+                group = "synthesis logic" if group in ("synthesis", "synthesis (named)") else group
+            power[group] += float(row["total_w"]) * 1e3
+            count[group] += 1
+    return power, count
 
 
 def read_locations(path):
@@ -129,6 +153,7 @@ def main():
     parser.add_argument("--routed-def", help="routed DEF, for the layers of the buffered nets")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--examples", type=int, default=0)
+    parser.add_argument("--power", help="the sign-off's instance power table (power/instances.tsv)")
     args = parser.parse_args()
 
     outputs, cells, drives, loads = read_netlist(args.netlist)
@@ -141,6 +166,12 @@ def main():
     print(f"census: {total} cells in {args.netlist}")
     for step, count in by_step.most_common():
         print(f"census: {count:7d}  {step}")
+
+    if args.power:
+        power, count = power_by_group(args.power)
+        print(f"census: standard-cell power {sum(power.values()):.2f} mW by group: cells, mW")
+        for group, value in power.most_common():
+            print(f"census: {count[group]:7d} {value:7.3f}  {group}")
 
     # Buffer trees: each repair buffer is traced up through buffers to the net of the cell or port
     # that drives its tree, and down to the pins that the tree feeds
