@@ -6,16 +6,17 @@ import collections
 import re
 import sys
 
-OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 
 
 def read_netlist(path):
+    """Cells, the nets that each cell drives, and the loads of each net; bus pins are split into bits."""
     text = open(path).read()
     outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+)", text, re.M))
     instance = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
     connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
     cells = {}
-    driven = {}
+    drives = collections.defaultdict(list)
     loads = collections.defaultdict(list)
     for cell, name, body in instance.findall(text):
         if cell in ("module", "input", "output", "wire", "assign"):
@@ -23,11 +24,13 @@ def read_netlist(path):
         cells[name] = cell
         for pin, nets in connection.findall(body):
             for net in (item.strip() for item in nets.strip("{}").split(",")):
-                if pin in OUTPUT_PINS or pin.startswith("rd_out"):
-                    driven[name] = net
+                if not net:
+                    continue
+                if pin in OUTPUT_PINS:
+                    drives[name].append(net)
                 else:
                     loads[net].append((name, pin))
-    return outputs, cells, driven, loads
+    return outputs, cells, drives, loads
 
 
 def pin_kind(cell, pin):
@@ -49,7 +52,7 @@ def main():
     parser.add_argument("--max", type=int, help="the most hold buffers allowed")
     args = parser.parse_args()
 
-    outputs, cells, driven, loads = read_netlist(args.netlist)
+    outputs, cells, drives, loads = read_netlist(args.netlist)
     hold = [name for name in cells if re.fullmatch(re.escape(args.prefix) + r"\d+", name)]
     if not hold:
         sys.exit(f"hold cells: no instance named {args.prefix}N in {args.netlist}")
@@ -58,7 +61,7 @@ def main():
     kinds = collections.Counter()
     for name in hold:
         reached = set()
-        pending = [driven.get(name)]
+        pending = list(drives.get(name, []))
         seen = set()
         while pending:
             net = pending.pop()
@@ -69,7 +72,7 @@ def main():
                 reached.add("output port")
             for load, pin in loads.get(net, []):
                 if cells[load].startswith(("BUF", "HB")):
-                    pending.append(driven.get(load))
+                    pending.extend(drives.get(load, []))
                 else:
                     reached.add(pin_kind(cells[load], pin))
         kinds[" and ".join(sorted(reached)) or "nothing"] += 1

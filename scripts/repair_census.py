@@ -6,6 +6,8 @@ import collections
 import csv
 import re
 
+from hold_cells import read_netlist
+
 
 # Instance names that each step gives its cells
 STEPS = [
@@ -19,33 +21,6 @@ STEPS = [
     ("scan_en tree buffers", r"scan_en_tree_.*"),
 ]
 BUFFER = re.compile(r"^(BUF|HB|INV)")
-OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
-
-
-def read_netlist(path):
-    """Cells, the nets that each cell drives, and the loads of each net; bus pins are split into bits."""
-    text = open(path).read()
-    outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+)", text, re.M))
-    instance = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
-    connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
-    cells = {}
-    drives = collections.defaultdict(list)
-    loads = collections.defaultdict(list)
-    for cell, name, body in instance.findall(text):
-        if cell in ("module", "input", "output", "wire", "assign"):
-            continue
-        cells[name] = cell
-        for pin, nets in connection.findall(body):
-            for net in (item.strip() for item in nets.strip("{}").split(",")):
-                if not net:
-                    continue
-                if pin in OUTPUT_PINS:
-                    drives[name].append(net)
-                else:
-                    loads[net].append((name, pin))
-    return outputs, cells, drives, loads
-
-
 def step_of(name, cell):
     if cell.startswith(("TAP", "FILL", "DECAP")):
         return None
