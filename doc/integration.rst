@@ -73,26 +73,26 @@ database.
 File                            Corner, mode What it holds                    Checked against, and by which run
 =============================== ============ ================================ ===================================
 ``gse.gds``                     all          the routed block with fill       the kit's DRC deck and LVS by metal
-                                                                              tracing, in the sign-off (r12, r19)
+                                                                              tracing, in the sign-off (r24, r25)
 ``gse.lef``                     all          outline, signal pins by side,    the view step, which fails where
                                              supply pins on M9, obstructions  the obstructions leave part of the
-                                             on every layer in use but the    outline open (r12, r19)
+                                             on every layer in use but the    outline open (r24, r25)
                                              keep-out below M8
 ``gse.v``                       all          gate-level netlist, scan chains  the scan shift of all 17 chains
-                                             stitched, no fill or taps        (r12, r19); the sign-off's netlist
+                                             stitched, no fill or taps        (r24, r25); the sign-off's netlist
                                                                               checks ran on the same database
 ``gse_slow.lib``                SS, func     timing model with the Grade 1    ``report_checks`` on the routed
-                                             derates                          database at sample ports (r14, r19)
-``gse_fast.lib``                FF, func     timing model                     the same at FF (r14, r19)
-``gse_slow.spef``,              SS, FF       parasitics extracted by the      timed in the final stage (r15, r19);
+                                             derates                          database at sample ports (r24, r25)
+``gse_fast.lib``                FF, func     timing model                     the same at FF (r24, r25)
+``gse_slow.spef``,              SS, FF       parasitics extracted by the      timed in the final stage (r24, r25);
 ``gse_fast.spef``                            flow                             not compared with the sign-off's
                                                                               own extraction
 ``gse_func_slow.sdc``,          SS, FF, func the block's constraints written  written from the files that passed
 ``gse_func_fast.sdc``                        out with every clock, budget,    the sign-off's constraint checks
-                                             exception and derate resolved    (r12, r19); not checked themselves
+                                             exception and derate resolved    (r24, r25); not checked themselves
 ``gse_shift_slow.sdc``          SS, shift    the same for scan shift          as above
 ``gse_clock_trunks.rpt``        all          clock trunk wire by layer on     no trunk segment below M6 longer
-                                             the routed database              than 3 um outside pin access (r12, r19)
+                                             the routed database              than 3 um outside pin access (r24, r25)
 =============================== ============ ================================ ===================================
 
 Each timing model is written in a session that loads only its own corner, so
@@ -102,16 +102,18 @@ runs (a BUFx4 driving every input, 10 fF on every output), and the port
 budgets. Clock uncertainty is left to the chip as well. The model writer puts
 the derates into the setup and hold arcs only, so the view step moves the
 clock insertion and clock-to-output arcs to the derated arrivals of the same
-session. Run r14 compares both models with ``report_checks`` at one input and
-one output of every stream and of the ring, and every arc agrees within 2 ps.
+session. ``make check-views`` compares both models with ``report_checks`` at one
+input and one output of every stream and of the ring, and in run r24 every arc
+agreed within 2 ps.
 
-The arcs count from the clock edge at the block's pin. In the models of run
-r14, ``tile_in_tdata[0]`` may arrive up to 117 ps after the edge at
-``core_clk`` at SS and must stay stable for 249 ps after it (171 ps at FF), and
-``tile_out_tdata[0]`` changes between 481 and 599 ps after the edge at SS and
-between 288 and 334 ps at FF, with no load. The clock insertion delay of
-``core_clk`` to the block's registers is 308 to 417 ps at SS and 196 to 253 ps
-at FF. Timing figures that rest on the SRAMs, including those in the timing
+The arcs count from the clock edge at the block's pin. In the models of
+release 1.1 (run r24), ``tile_in_tdata[0]`` may arrive up to 115 ps after the
+edge at ``core_clk`` at SS and must stay stable for 262 ps after it (175 ps at
+FF), and ``tile_out_tdata[0]`` changes between 486 and 611 ps after the edge at
+SS and between 290 and 336 ps at FF, with no load. The clock insertion delay of
+``core_clk`` is 222 to 505 ps at SS and 141 to 282 ps at FF. The SRAMs are
+clocked ahead of the registers, and the registers behind the inferred clock
+gates lie at the late end. Timing figures that rest on the SRAMs, including those in the timing
 models, are estimates, since the SRAMs have only typical views.
 
 What the chip gives the block
@@ -125,8 +127,8 @@ Drivers and loads   The ports were repaired for a BUFx4 driver at every input
                     pin's capacitance and the largest load it can drive.
 Port timing         The budgets of the pin table below, counted from the mean
                     clock arrival at the block's port registers.
-Supply drop         At most 1.33% of the supply (9.3 mV at 0.7 V) on VDD and
-                    1.42% (9.9 mV) on VSS from the chip's bumps to the block's
+Supply drop         At most 0.39% of the supply (2.7 mV at 0.7 V) on VDD and
+                    0.41% (2.9 mV) on VSS from the chip's bumps to the block's
                     M9 pins, as given under "Power and IR drop".
 ``scan_en``         Stable from 9.5 ns before the first shift edge and before
                     the capture edge, as given under "Scan".
@@ -162,21 +164,38 @@ A budget is the part of the cycle that lies outside the block, counted from the
 mean clock arrival at the block's port registers. The signal pins are on M4
 along the west edge and on M5 along the north and south edges.
 
+Crosstalk
+---------
+
+The specification and the sign-off check no crosstalk, and the block is not
+closed for it. The router's repair still buffers nets into set and reset pins
+and into the SRAMs against neighbours that could flip them, which came to 2
+nets in release 1.0, and we keep that, since it costs a few cells and guards
+the reset and macro inputs. The repair's other crosstalk cures, which go by
+timing windows, are not used. A chip that times crosstalk must add its own
+margin on the block's ports.
+
 Power and IR drop
 -----------------
 
 The supply pins are the block's M9 straps, and the chip's grid connects to
 them. The specification allows a static drop of 3% on each rail, and the
 drops of the chip's grid and of the block add. The block's own drop was
-measured in the sign-off of run r12 with ideal supplies on its M9 pins, each
-cube bank taken at 3 mW and each other SRAM at 1.5 mW.
+measured in the sign-off of run r24 (release 1.1) with ideal supplies on its
+M9 pins, each cube bank taken at 3 mW and each other SRAM at 1.5 mW.
 
 ====== ============================= ================================
-Rail   Block, from its M9 pins (r12) Left to the chip, up to those pins
+Rail   Block, from its M9 pins (r24) Left to the chip, up to those pins
 ====== ============================= ================================
-VDD    1.67% (11.7 mV)               1.33% (9.3 mV)
-VSS    1.58% (11.0 mV)               1.42% (9.9 mV)
+VDD    2.61% (18.3 mV)               0.39% (2.7 mV)
+VSS    2.59% (18.1 mV)               0.41% (2.9 mV)
 ====== ============================= ================================
+
+Release 1.0 dropped 1.67% and 1.58% (run r12). The worst point of release 1.1
+lies at the target list's SRAM in the south-east corner (219.8, 13.0 um). The
+grid script was not changed, and the cause of the rise on the smaller outline
+was not looked into before the release. The share left to the chip is small, so
+a chip that cannot keep its own drop under it needs the block's grid reworked.
 
 The figures are at the sign-off's supply of 0.7 V. The chip's grid must
 therefore drop no more than the right-hand column between its bumps and the
@@ -218,7 +237,8 @@ multicycle of eight core periods, which is one shift period of 10 ns, so the
 tree from the port may take up to 10 ns less the budget and the setup at the
 pin. The hold check stays at the launching edge, with no budget. Both sign-off
 modes hold ``scan_en`` by case analysis, so the final timing stage reports it
-separately. In run r15, at SS with the Grade 1 derates, ``scan_en`` reached its
-latest pin 437 ps after the port and needed to be stable only 288 ps before
-the core clock edge at the block's pin, so the rule leaves more than 9 ns to
-spare. The path even met a single core period, with 51.6 ps of slack.
+separately, at the 12,842 test enables of the flops and clock gates. In run
+r24, at SS with the Grade 1 derates, ``scan_en`` reached its latest core pin
+356 ps after the port and its latest ring pin 333 ps after it, so the rule
+leaves more than 9 ns to spare. The core path even met a single core period,
+with 51.5 ps of slack.

@@ -1,5 +1,96 @@
-Flesherton-GSE release 1.0
-==========================
+Flesherton-GSE releases
+=======================
+
+The block ``gse`` is the range-Doppler ghost suppressor, closed flat in ASAP7
+at 800 MHz on the Grade 1 setup, with two subtract lanes and eleven SRAM
+macros. Release 1.1 is the current hand-off. Release 1.0 stays as it was
+released, and the last section says how it is still rebuilt.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers the cells and the standard-cell power that the closure of
+release 1.0 spent, with the RTL, the function and every limit of the
+specification unchanged. It is built from commit ``f6ab722``. Run r25
+rebuilt it there from a clean checkout into an empty build folder with
+``make signoff``, whose sign-off runs with ``-j 8 --release``: synthesis to
+GDS, the project's own checks, the hand-off views and one whole sign-off run
+with the release bars, which ended in SIGNOFF PASS. The routed layout is that
+of runs r23e and r24, and run r24, a whole sign-off with ``--record`` on it,
+renewed ``runs/signoff.csv`` first.
+
+What changed, by run record:
+
+* ``r21``: the diagnosis of release 1.0's cells, hold buffers and power.
+* ``r22``: the repairs' wire estimates follow the extraction rules, the
+  placer keeps none of its own repairs, each SRAM is clocked 50 ps ahead of the
+  earliest register that launches into it, and the scan chains are stitched
+  again along the clock tree (``r20``).
+* ``r23``: synthesis infers clock gates from register enables, the clock-tree
+  stage builds the trees of gates behind gates, and a gate whose registers lie
+  close together drives them itself. The outline was derived again, to a die
+  of 230.364 by 191.970 um.
+
+=================================== ============================== ================= =================
+Target                              Specification or goal          Release 1.0 (r19) Release 1.1 (r25)
+=================================== ============================== ================= =================
+Setup at SS                         1.25 ns, 5% OCV, 7% aging;     +223.8 ps         +123.2 ps
+                                    goal of 1.1: +25 ps
+Setup at FF                                                        +399.8 ps         +373.9 ps
+Hold at SS and FF                   8 ps uncertainty               +14.3, +8.6 ps    +15.2, +8.6 ps
+Scan shift at 100 MHz, setup        both corners                   +812.1 ps         +858.3 ps
+Worst-case tile                     at most 39,062 cycles          30,959 cycles     30,959 cycles
+Clock transition, SS and FF         at most 40 ps                  30.6, 24.7 ps     37.0, 31.9 ps
+Clock trunk                         no segment below M6 over 3 um  0 segments        0 segments
+Placed cells                        goal of 1.1: at most 90,000    112,111           77,671
+Hold buffers                        goal of 1.1: at most 3,000     8,980             2,273
+Standard-cell power, TT, workload   goal of 1.1: 12.5 mW, missed   15.28 mW          13.32 mW
+Die                                 1.2 wide to tall, 52% start;   45,602 um2        44,223 um2
+                                    at most 45,610 um2
+Utilization after routing                                          60.6%             57.4%
+SLVT share                          at most 25%                    13.8%             17.8%
+Static IR drop, VDD and VSS         at most 3% per rail            1.67%, 1.58%      2.61%, 2.59%
+Sign-off                            SIGNOFF PASS                   SIGNOFF PASS      SIGNOFF PASS
+=================================== ============================== ================= =================
+
+Caveats
+~~~~~~~
+
+The sign-off's own notes state what the pass rests on, as for release 1.0:
+
+* The SRAMs have typical timing views only. Paths into and out of them carry
+  a 10% derate at every corner, and their timing and power are estimates. The
+  IR drop takes each cube bank at 3 mW and each other SRAM at 1.5 mW. The
+  SRAMs' clock lead rests on the same views.
+* The DRC deck runs on 96 of the die's 480 windows a draw, and one draw (the
+  default) was run on this layout. Markers in the rules that stock blocks
+  break too are not judged.
+* LVS traces the GDS's metal and vias to the cells' pins. No devices are
+  extracted, since the kit has no LVS deck here.
+* The static IR drop is computed with ideal supplies on the block's M9 pins.
+* The netlist check against the RTL proves most registers' next states and
+  checks the rest over random cycles.
+* The equivalence check of CI takes each inferred clock gate as the enable of
+  the flops behind it.
+
+Open items
+~~~~~~~~~~
+
+=================================== ===================== ==============================================
+Item                                Best figure           What limits it
+=================================== ===================== ==============================================
+Standard-cell power, goal 12.5 mW   13.32 mW (r23e)       flops without an enable clocked on every search
+                                                          cycle, clock buffers sized for the 40 ps limit
+                                                          (a 34 ps aim broke it, r23f), slew buffers on
+                                                          the busy adder outputs (r21, r23)
+Placed size against the plan's      77,671 placed cells   57,176 cells from synthesis, then about 14,600
+estimate of about 50,000                                  buffers for the 75 ps transition limit
+Static drop, share left to the chip 2.61% VDD, 2.59% VSS  not looked into; worst at the target list's SRAM
+                                    (1.0: 1.67%, 1.58%)   in the south-east corner, 0.39% left to the chip
+=================================== ===================== ==============================================
+
+Release 1.0
+-----------
 
 Release 1.0 hands the block ``gse`` to chip integration: the range-Doppler
 ghost suppressor, closed flat in ASAP7 at 800 MHz on the Grade 1 setup, with
@@ -11,8 +102,8 @@ synthesis to GDS, the project's own checks, the hand-off views and one whole
 sign-off run with the release bars, which ended in SIGNOFF PASS. The routed
 layout is the one signed off in run r12.
 
-Targets and results
--------------------
+Targets and results of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================== ============================== ====================================
 Target                              Specification                  Measured (r19 unless named)
@@ -34,8 +125,8 @@ Size                                about 50,000 placed instances  112,111 place
 Sign-off                            SIGNOFF PASS                   SIGNOFF PASS with the release bars
 =================================== ============================== ====================================
 
-Caveats
--------
+Caveats of 1.0
+~~~~~~~~~~~~~~
 
 The sign-off's own notes state what the pass rests on:
 
@@ -54,8 +145,8 @@ The sign-off's own notes state what the pass rests on:
 * The netlist check against the RTL proves most registers' next states and
   checks the rest (1,165 of 38,444 compare points) over 20,000 random cycles.
 
-Open items
-----------
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
 =================================== ===================== ==============================================
 Item                                Best figure           What limits it
@@ -70,6 +161,16 @@ Hold buffers at scan inputs         3,297 of 8,980        not foreseen by the pl
 
 Views and how to rebuild them
 -----------------------------
+
+Release 1.0 is rebuilt from its own commit, into an empty build folder::
+
+    git clone REPOSITORY gse-1.0 && cd gse-1.0 && git checkout 0b12867
+    make signoff
+
+It gives the layout of run r19 bit for bit, and its sign-off compares with the
+``runs/signoff.csv`` of that commit. Release 1.1 is rebuilt the same way from
+``f6ab722``.
+
 
 Every view is built from the committed files, and none is committed. From a
 clean checkout with the tools of ``tools/README.rst``::

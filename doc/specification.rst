@@ -793,33 +793,38 @@ four channels), the lanes' multipliers are split into byte products for the
 clock, and the Grade 1 transition limit of 75 ps makes placement add many
 buffers.
 
-=================================================== ================ ==========================
-Item                                                Plan estimate    Measured, 2 lanes
-=================================================== ================ ==========================
-synthesized cells                                   45,000           65,429
-flops                                               10,000 to 12,000 12,282
-standard-cell area at synthesis                     7,500 um2        8,908 um2
-standard-cell area with scan, at the floorplan      7,500 um2        10,080 um2
-placed standard cells (taps aside)                  50,000 to 55,000 103,591
-routed standard cells with hold buffers (run r09)                    112,111
-macros                                              11, 12,660 um2   11, 12,660 um2
-core                                                216 by 180 um    229.608 by 190.620 um
-die                                                                  233.928 by 194.940 um
-utilization at the start and after placement        52%              52.0% and 58.9%
-utilization after routing (run r09)                                  60.6%
-scan chains                                         16 and 1         16 of 743 or 744 flops,
-                                                                     1 of 378
-worst-case tile                                     32,576 cycles    30,959 cycles
-=================================================== ================ ==========================
+=================================================== ================ ============= =============
+Item                                                Plan estimate    Release 1.0   Release 1.1
+=================================================== ================ ============= =============
+synthesized cells                                   45,000           65,429        57,176
+clock gates from synthesis                                           0             499
+flops                                               10,000 to 12,000 12,282        12,282
+standard-cell area at synthesis                     7,500 um2        8,908 um2     8,184 um2
+standard-cell area with scan, at the floorplan      7,500 um2        10,080 um2    9,356 um2
+placed standard cells (taps aside)                  50,000 to 55,000 103,591       72,987
+routed standard cells with hold buffers                              112,111       77,671
+hold buffers                                        1,300 to 4,000   8,980         2,273
+macros                                              11, 12,660 um2   11            11
+core                                                216 by 180 um    229.608 by    226.044 by
+                                                                     190.620 um    187.650 um
+die                                                                  233.928 by    230.364 by
+                                                                     194.940 um    191.970 um
+utilization at the start and after placement        52%              52.0%, 58.9%  51.9%, 56.0%
+utilization after routing                                            60.6%         57.4%
+scan chains, core and ring                          16 and 1         16 and 1      16 and 1
+worst-case tile                                     32,576 cycles    30,959 cycles 30,959 cycles
+=================================================== ================ ============= =============
+
+Release 1.0 is run r09 and r19, release 1.1 runs r23e and r25. The core
+chains hold 743 or 744 flops and the ring chain 378 in both.
 
 Hold buffers come with the clock tree and routing, so only the routed count
-holds them.
-The routed layout of run r08 has 8,980 of them (``make hold-cells`` sorts them
-by the pins they delay). 3,987 delay SRAM inputs, which the plan put at 1,300
-to 4,000. The plan did not count the rest: 3,297 delay scan inputs, where one
-flop's output feeds the next flop's scan input over a short wire, 1,125 delay
-flop data inputs, 289 delay output ports, whose minimum output delay is 0, and
-282 delay only the inputs of other logic.
+holds them (``make hold-cells`` sorts them by the pins they delay). In release
+1.0, 3,987 of the 8,980 delayed SRAM inputs and 3,297 scan inputs. Release 1.1
+clocks each SRAM ahead of the registers that launch into it and stitches the
+chains again along the clock tree, and of its 2,273 hold buffers 1,824 delay
+flop data inputs, 177 scan inputs, 126 output ports, whose minimum output delay
+is 0, and 90 other logic.
 
 RTL freeze
 ----------
@@ -829,14 +834,21 @@ The RTL is frozen at commit ``d8de582``, the last commit that changed
 review or a failing test, and each such change is listed in this section with
 that reason. None has been made since.
 
-The frozen outline follows from the synthesized area of that RTL and the
-starting utilization of 52%:
+The outline follows from the synthesized area and the starting utilization of
+52%. Release 1.1 keeps the RTL and lets synthesis infer clock gates, which
+removes the enable multiplexers, so the floorplan's cell area fell from
+10,079.8 to 9,356.4 um2 (7.2%). The outline was therefore derived again by the
+same rule, and the floorplan script laid the regions out on it. The core of
+187.65 um leaves no room for the north strip, so the top bank row starts on the
+highest row that keeps it inside the core.
 
-============================ =========================================
-Item                         Frozen value
-============================ =========================================
-die                          233.928 by 194.940 um, 45,601.9 um2
-core                         229.608 by 190.620 um, 43,767.9 um2
-ratio of width to height     1.2000 (core)
-starting utilization         52.0% of the core
-============================ =========================================
+============================ ================================ ================================
+Item                         Release 1.0                      Release 1.1
+============================ ================================ ================================
+die                          233.928 by 194.940 um, 45,601.9  230.364 by 191.970 um, 44,223.0
+                             um2                              um2
+core                         229.608 by 190.620 um, 43,767.9  226.044 by 187.650 um, 42,417.2
+                             um2                              um2
+ratio of width to height     1.2000 (die)                     1.2000 (die)
+starting utilization         52.0% of the core                51.9% of the core
+============================ ================================ ================================

@@ -38,6 +38,24 @@ r19   0b12867 release 1.0: make signoff        +223.8    0         +8.6   21    
               --release, SIGNOFF PASS
 r20   f6265bf clock tree, chains along the     -10.2     -30.5                           59.8% of a 43,768 um2 core
               tree
+r21   272afee census of release 1.0, trial                                                   82,265 cells placed (exp2)
+              placements
+r22a  fc913a5 routed, extracted at SS          +86.4     0         +9.8   634      0     92,618 cells
+r22b  9e9e95e routed, chains along the tree    +16.6     0         +10.8  731      0     88,415 cells
+r22c  2694d47 routed, setup margin 40 ps       +82.3     0         +10.3           0     89,084 cells
+r23a  f8f1c34 routed, inferred clock gates     +156.2    0         +9.9   57       0     78,311 cells, 44,223 um2 die
+r23b  ccb798e routed, setup margin 40 ps       +144.9    0         +9.4   32       0     78,300 cells
+r23c  ccb798e routed, gates without a tree     +148.5    0         +9.1            0     78,101 cells
+              (30 ps)
+r23d  ccb798e routed, gates without a tree     +120.0    0         +8.8   53       0     77,682 cells
+              (35 ps)
+r23e  4115be1 routed, r23d at 8 threads        +120.0    0         +8.8   53       0     77,682 cells, same layout
+r23f  4115be1 routed, tree aim 34 ps           +182.5    0         +8.4   53       0     77,040 cells; clock slew
+                                                                                         44.0 ps, not taken
+r24   e0a3c67 whole sign-off with --record on  +123.2    0         +8.6            0     57.4% of a 42,417 um2 core
+              r23e: SIGNOFF PASS
+r25   f6ab722 release 1.1: make signoff        +123.2    0         +8.6            0     57.4% of a 42,417 um2 core
+              --release, SIGNOFF PASS
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -70,6 +88,13 @@ Records:
   the draws again with 12 runs (r18)
 * ``r19-release.rst``: release 1.0, ``make signoff`` with the release bars from a clean clone,
   ending in SIGNOFF PASS
+* ``r21-cell-and-power-diagnosis.rst``: where release 1.0 spent its cells and power, and the plan of fixes
+* ``r22-repairs-and-macro-clocks.rst``: repairs on forecast wires, the SRAM clocks ahead of their registers,
+  the chains along the tree (r22a to r22c)
+* ``r23-clock-gating.rst``: inferred clock gates, gates that drive their registers, and the power goal
+  (r23a to r23f)
+* ``r24-record-run.rst``: the whole sign-off of release 1.1's layout with the figures recorded
+* ``r25-release.rst``: release 1.1, ``make signoff`` from a clean clone
 * ``r20-scan-restitch.rst``: the scan chains stitched again along the clock tree, and the hold
   buffers at the clock-tree stage before and after
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input
