@@ -248,7 +248,8 @@ for {set depth [expr {$depths - 1}]} {$depth >= 0} {incr depth -1} {
 set gated_nets [concat {*}$gated_levels]
 puts "cts: $gate_count clock gates, [expr {$gate_count - $outer_count}] of them behind another gate, [llength $gate_copies] copies"
 
-# Every gate drives the root of a tree, which the synthesized x1 gate cannot do within the clock's slew limit.
+# Every gate is sized to drive the root of a tree, which the synthesized x1 gate cannot do within the
+# clock's slew limit. A gate that drives its registers itself is sized again below.
 foreach net $gated_nets {
   [[$net getFirstOutput] getInst] swapMaster [$db findMaster $clock_gate_cell]
 }
@@ -428,7 +429,7 @@ foreach root [concat $tap_nets $gated_nets] {
     dict set leaf_nets $clock [$term getNet] 1
   }
 }
-set macro_buffers {}
+set macro_buffers [dict create]
 dict for {name clock} $macro_clocks {
   set term [[$block findInst $name] findITerm clk]
   lassign [term_location $term] macro_x macro_y
@@ -447,12 +448,12 @@ dict for {name clock} $macro_clocks {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [add_cell "clkbuf_macro_[llength $macro_buffers]" $macro_clock_buffer $macro_x $macro_y]
-  set net [add_net "clknet_macro_[llength $macro_buffers]"]
+  set buffer [add_cell "clkbuf_macro_[dict size $macro_buffers]" $macro_clock_buffer $macro_x $macro_y]
+  set net [add_net "clknet_macro_[dict size $macro_buffers]"]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $term connect $net
-  lappend macro_buffers $buffer
+  dict set macro_buffers $name $buffer
   puts [format "cts: %s beside %s, whose registers lie %.1f um away" $name [$leaf_buffer getName] $nearest]
 }
 
@@ -475,12 +476,8 @@ proc clock_lead {macro} {
 }
 set branch_roots [concat $tap_nets $gated_nets]
 set macro_parents {}
-foreach buffer $macro_buffers {
-  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[[[$load getInst] getMaster] isBlock]} {
-      set macro [$load getInst]
-    }
-  }
+dict for {name buffer} $macro_buffers {
+  set macro [$block findInst $name]
   estimate_parasitics -placement
   set lead [clock_lead $macro]
   set levels 0
@@ -509,13 +506,9 @@ dict for {name net} $macro_parents {
   }
 }
 estimate_parasitics -placement
-foreach buffer $macro_buffers {
-  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[[[$load getInst] getMaster] isBlock]} {
-      puts [format "cts: %s clocked %.1f ps ahead of its earliest register at the fast corner" \
-        [[$load getInst] getName] [clock_lead [$load getInst]]]
-    }
-  }
+dict for {name buffer} $macro_buffers {
+  puts [format "cts: %s clocked %.1f ps ahead of its earliest register at the fast corner" \
+    $name [clock_lead [$block findInst $name]]]
 }
 detailed_placement
 

@@ -29,7 +29,11 @@ those of the transition limit (``r21``).
 Without the placer's buffers, the cells after placement are packed closer in
 the centre, and global routing leaves 634 to 731 gcell edges over the adjusted
 capacity, against 21 before. Detailed routing took 129 s instead of 15 and
-ended with no marker, so we kept the placement as it is.
+ended with no marker, so we kept the placement as it is. Two trial placements
+(exp5 and exp6, not kept) let the placer keep the repairs of its later pass
+(``-keep_resize_below_overflow 0.25``, the second also routability driven):
+both left only 28 edges over capacity, but the placer added 20.9% of area
+again and the placement had 101,354 cells, so they were not taken.
 
 The SRAM clocks. The clock-tree log gives each macro's lead::
 

@@ -72,6 +72,11 @@ those of ``scripts/clock_skew_report.tcl`` on the extracted layout. Run r23a
 was also given to the sign-off (``--only slack,clocks,electrical,power``): all
 passed, setup +162.0 ps at SS, hold +9.6 ps.
 
+A trial of power recovery on the global routes of r22b (``repair_timing
+-recover_power 100`` with the 40 ps setup margin, exp7, not kept) ended with
+98,734 instances against 96,227 before it and setup at -32.2 ps on the
+estimates, so it was not pursued.
+
 Run r23f met the power goal but broke the clock transition limit, at 44.0 ps
 on the clock pin of a gate copy at SS, so it is not taken. The layout of the
 release is r23e.

@@ -57,54 +57,49 @@ def power_by_group(path):
     return power, count
 
 
-def read_locations(path):
-    locations = {}
-    inside = False
+def section(path, name):
+    """The lines of one section of a DEF, between its head and its END line."""
     with open(path) as handle:
         for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
+            if line.startswith(name):
                 break
-            if inside:
-                match = re.match(r"\s*- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    locations[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+        for line in handle:
+            if line.startswith("END " + name):
+                return
+            yield line
+
+
+def read_locations(path):
+    locations = {}
+    for line in section(path, "COMPONENTS"):
+        match = re.match(r"\s*- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \)", line)
+        if match:
+            locations[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
     return locations
 
 
 def read_layers(path):
     """Routed length by layer of every net of a routed DEF, in DEF units."""
     lengths = collections.defaultdict(collections.Counter)
-    inside = False
     net = None
     point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS"):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            start = re.match(r"\s*- (\S+)", line)
-            if start:
-                net = start.group(1).replace("\\", "")
-            wire = re.search(r"(?:ROUTED|NEW)\s+(M\d)\s+(.*)", line)
-            if wire and net:
-                points = point.findall(wire.group(2))
-                previous = None
-                for x, y in points:
-                    if previous is not None:
-                        px, py = previous
-                        x = px if x == "*" else int(x)
-                        y = py if y == "*" else int(y)
-                        lengths[net][wire.group(1)] += abs(x - px) + abs(y - py)
-                    else:
-                        x, y = int(x), int(y)
-                    previous = (x, y)
+    for line in section(path, "NETS"):
+        start = re.match(r"\s*- (\S+)", line)
+        if start:
+            net = start.group(1).replace("\\", "")
+        wire = re.search(r"(?:ROUTED|NEW)\s+(M\d)\s+(.*)", line)
+        if wire and net:
+            points = point.findall(wire.group(2))
+            previous = None
+            for x, y in points:
+                if previous is not None:
+                    px, py = previous
+                    x = px if x == "*" else int(x)
+                    y = py if y == "*" else int(y)
+                    lengths[net][wire.group(1)] += abs(x - px) + abs(y - py)
+                else:
+                    x, y = int(x), int(y)
+                previous = (x, y)
     return lengths
 
 
