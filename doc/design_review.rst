@@ -326,3 +326,70 @@ the hold at the macro outputs after the lead (about +70 ps), the gated macros
 staying behind their own gate copies, scan_en on the test enable of every gate
 level, one domain per chain, and the inversion of each chain, which depends on
 its length alone.
+
+Review of ECO 1
+---------------
+
+Release 1.2 adds the TDM images of three transmitters and a new ``ID`` as an
+ECO on the routed database of release 1.1, as the specification describes
+under "ECO 1, from release 1.2". A review of the job's plan found five cases
+(r to v), and each fix is now in that section of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - r
+     - The plan generated the 1.1 cases again from their seeds. Once the
+       generator draws spots for the new images, every later draw of the
+       kernel case's seeded generator shifts, and that case's inputs and
+       expected outputs change far beyond the words that the ECO may change.
+     - serious
+     - The committed 1.1 cases stay. The regression replays their inputs
+       through the patched model and compares the expected outputs word by
+       word. Only ``ID`` words and the kernel case's new TDM flags and
+       flagged counts may differ.
+     - replay script in CI, and its fault test
+   * - s
+     - The plan unlocked the base cells after placing the new ones. The
+       legalization of the repair round could then move, flip or resize base
+       cells, and the frozen placement check and the cells-moved goal would
+       fail.
+     - serious
+     - Every unchanged base cell stays ``LOCKED`` and ``dont_touch`` through
+       each legalization of the ECO stage. A base cell that must be resized
+       is named, with its reason, in the frozen exceptions.
+     - frozen check of ``gse_eco1``, goal ``cells_moved``
+   * - t
+     - Synthesis turns register enables into clock gates. A new flop hung on
+       a neighbour's clock leaf or on the ungated clock would load on every
+       edge, and the equivalence check, which proves each gate as the enable
+       of its flops, would fail.
+     - moderate
+     - A new flop takes the nearest copy of the gate that the new synthesis
+       gives its enable. A new gate is a listed exception.
+     - equivalence check of ``gse_eco1``, ECO report
+   * - u
+     - The first plan changed ``rtl/``, ``tb/``, the cases and the sign-off
+       configuration in place. That breaks the rule that an ECO keeps the
+       frozen design's RTL and scripts and carries its changes as patches on
+       a copy, with a configuration of its own, and the build would no longer
+       make release 1.1.
+     - moderate
+     - The changes are patches under ``eco/eco1/``, applied to a copy of the
+       sources. The ECO has its own configuration, ``gse_eco1``, whose locked
+       limits equal those of ``gse``. The lock of the testbench and the cases
+       is kept.
+     - lock check, rebuild of release 1.1 bit for bit
+   * - v
+     - The DRC deck checks a sample of windows in each draw, so three draws
+       need not look at the patch at all.
+     - minor
+     - Draws are run until the windows of the patch are covered, and the
+       draws that cover them are recorded.
+     - DRC draws of release 1.2, run ``rXX`` (not yet run)

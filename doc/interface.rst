@@ -242,10 +242,12 @@ registers change nothing. The ring never stalls.
 ======= ================== ====== ============ =====================================================
 Address Register           Access Reset value  Fields
 ======= ================== ====== ============ =====================================================
-0x00    ``ID``             RO     0x47534501   block identity and version
+0x00    ``ID``             RO     0x47534502   block identity and version, from release 1.2
+                                               (0x47534501 in release 1.1)
 0x01    ``THRESHOLD``      RW     0            15:0 stop threshold on the winning magnitude
 0x02    ``SIDELOBE``       RW     0            6:0 range sidelobe offset SR, 13:8 Doppler offset SD
-0x03    ``TDM``            RW     1            2:0 transmitter count NTX (2 or 4; other values act as 1)
+0x03    ``TDM``            RW     1            2:0 transmitter count NTX (2, 3 or 4, other values
+                                               act as 1), NTX 3 from release 1.2 (as 1 in 1.1)
 0x04    ``KERNEL_ADDR``    RW     0            6:0 kernel word address
 0x05    ``KERNEL_LOW``     RW     0            31:0 low half of the kernel word
 0x06    ``KERNEL_HIGH``    RW     0            31:0 high half; a write starts the kernel write
@@ -257,6 +259,11 @@ Address Register           Access Reset value  Fields
                                                23:16 detections dropped, 31:24 tiles with
                                                detections missing
 ======= ================== ====== ============ =====================================================
+
+From release 1.2, ``NTX = 3`` gives two TDM images of each of the 16 strongest
+targets, 21 and 43 Doppler bins past the target. ``NTX`` 2 and 4 give the same
+images as in release 1.1. The images are given in the specification, under
+"Ghost images and flags" and "ECO 1, from release 1.2".
 
 Counters wrap, except the 8-bit fields of ``ERRORS`` and ``KERNEL_STATUS``,
 which stop at 255. The status registers 0x08 to 0x0B show the core's counters

@@ -17,7 +17,9 @@ Algorithm
 ---------
 
 The reference model in ``model/`` implements this section and is the judge of
-every result at the ports.
+every result at the ports. It holds the algorithm of release 1.1. From release
+1.2 the judge is the ECO's patched copy of the model, which adds the TDM images
+of ``NTX = 3`` (see "ECO 1, from release 1.2").
 
 Tile storage
 ~~~~~~~~~~~~
@@ -128,7 +130,12 @@ range sidelobe      ``(r + SR, d)`` and ``(r - SR, d)``            ``SR != 0``, 
 Doppler sidelobe    ``(r, (d + SD) % 64)``, ``(r, (d - SD) % 64)`` ``SD != 0``
 TDM ambiguity       ``(r, (d + q * 64 / NTX) % 64)``, ``q`` from   ``NTX`` is 2 or 4
                     1 to ``NTX - 1``
+TDM ambiguity       ``(r, (d + 21) % 64)``, ``(r, (d + 43) % 64)`` ``NTX`` is 3, from
+                                                                   release 1.2
 =================== ============================================== =========================
+
+Every other ``NTX`` (0, 1, 5, 6 and 7) acts as 1 and gives no TDM image. In
+release 1.1, ``NTX = 3`` acts as 1 as well.
 
 A detection at ``(rd, dd)`` lies within one bin of an image at ``(ri, di)``
 when ``|rd - ri| <= 1`` and the circular Doppler distance
@@ -832,7 +839,24 @@ RTL freeze
 The RTL is frozen at commit ``d8de582``, the last commit that changed
 ``rtl/``. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and each such change is listed in this section with
-that reason. None has been made since.
+that reason. None was made for release 1.1. Release 1.2 makes one change,
+which leaves ``rtl/`` as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.2
+     - ECO 1: TDM images for ``NTX = 3`` in the ghost checker
+       (``gse_ghost_check``), and ``ID`` 0x47534502 in the ring node
+       (``gse_ring_node``)
+     - A late change of function. The routed database of release 1.1 is
+       signed off, so the change is made as an ECO on that database. The
+       frozen sources stay as they are, and the change is a patch that the
+       build applies to a copy (see "ECO 1, from release 1.2").
 
 The outline follows from the synthesized area and the starting utilization of
 52%. Release 1.1 keeps the RTL and lets synthesis infer clock gates, which
@@ -852,3 +876,128 @@ core                         229.608 by 190.620 um, 43,767.9  226.044 by 187.650
 ratio of width to height     1.2000 (die)                     1.2000 (die)
 starting utilization         52.0% of the core                51.9% of the core
 ============================ ================================ ================================
+
+ECO 1, from release 1.2
+-----------------------
+
+Release 1.2 adds the TDM ambiguity images of three transmitters and a new
+version in ``ID``. Because release 1.1 is signed off, the change is made as an
+ECO on its routed database rather than by a new layout. Everything not named in
+this section is as in release 1.1.
+
+Function
+~~~~~~~~
+
+The ``TDM`` register keeps its 3-bit field NTX and its reset value 1. From
+release 1.2, ``NTX = 3`` gives two TDM images of each of the 16 strongest
+targets, at the Doppler bins nearest to 64/3 and 128/3 past the target. The
+image of a target at ``(r, d)`` with offset ``c`` lies at
+``(r, (d + c) % 64)``.
+
+============= =============== ==========================
+NTX           Offsets, bins   Release
+============= =============== ==========================
+2             32              1.1 and 1.2
+3             21 and 43       1.2 (none in release 1.1)
+4             16, 32 and 48   1.1 and 1.2
+0, 1, 5 to 7  none            1.1 and 1.2
+============= =============== ==========================
+
+Note that the offsets of ``NTX = 3`` are rounded to the nearest bin. An integer
+division ``q * 64 / NTX`` would give 42 for the second image, not 43. The
+within-one-bin rule, the double bounce and sidelobe images and the three flags
+are unchanged.
+
+For example, take a target at ``(40, 50)`` with ``NTX = 3``. Its images lie at
+``(40, 7)`` and ``(40, 29)``, since ``50 + 21 = 71`` and ``50 + 43 = 93`` wrap
+to 7 and 29. With this target alone, the TDM flag is set for a detection in
+rows 39 to 41 at Doppler bins 6 to 8 or 28 to 30, such as ``(41, 8)``, and not
+for ``(40, 9)`` or ``(42, 7)``. With ``NTX = 2`` the same target has one image,
+at bin 18, and with ``NTX = 4`` three, at bins 2, 18 and 34.
+
+From release 1.2, ``ID`` reads 0x47534502 (0x47534501 in release 1.1).
+
+The ports, streams, register map, reset values, cycle counts and every timing
+budget stay as in release 1.1. The ghost check still runs inside the drain and
+never adds to the tile time. For every ``NTX`` other than 3, each flag is
+exactly as in release 1.1.
+
+Ghost checker
+~~~~~~~~~~~~~
+
+The RTL change lies in the ghost checker and in the ``ID`` constant of the ring
+node. At the start of each check, the checker registers the image modes beside
+the sidelobe images. Release 1.1 has one mode bit for ``NTX`` 2 or 4 (the image
+at 32) and one for ``NTX = 4`` (the images at 16 and 48), and release 1.2 adds a
+third for ``NTX = 3``.
+
+In release 1.1, stage B compares the detection's Doppler bin ``dd`` with each
+target's image bins (``d ^ 32``, ``d + 16`` and ``d + 48``). From release 1.2,
+stage B takes the detection's Doppler offset from each target once,
+``o = (dd - d) % 64``, and compares it with the image offsets of the modes that
+are set (32 for ``NTX`` 2 or 4, 16 and 48 for 4, 21 and 43 for 3). The
+detection is within one bin of the image with offset ``c`` when
+``(o - c) % 64`` is 0, 1 or 63. The TDM flag is then formed as before, from
+these compares and the row compare of the same target.
+
+Because ``(dd - (d + c)) % 64`` equals ``(o - c) % 64``, both forms give the
+same flags for ``NTX`` 2 and 4. We chose the offset form because it is small.
+The subtraction is made once for each target and shared by all five image
+offsets, and each offset is a constant, so each compare reduces to a decode of
+three values of ``o``. The RTL adds one register bit, the new mode bit. Two
+more image bins for each target in the old form would need two more
+subtractions for each target, and registering those bins at the start would
+add 192 flops. Every cell of the change must be placed into the finished
+layout around the locked cells of release 1.1, so we keep the change as small
+as this.
+
+Build
+~~~~~
+
+The frozen design keeps its RTL, testbench, cases, model, constraints, flow
+scripts and sign-off configuration, so the build still makes release 1.1 bit
+for bit. The RTL change and the test change are patches under ``eco/eco1/``,
+and the build applies them to a copy of the sources.
+
+The ECO stage synthesizes the patched RTL with the synthesis script and
+settings of the release flow. It compares the new netlist with the base's
+register by register, since register names match between the two and gate and
+net names do not. The fan-in cones of the registers and outputs whose logic
+changed are copied into the base database, and base cells that no longer drive
+anything are removed. The new cells are placed with every unchanged base cell
+locked. The stage then routes incrementally, repairs the touched paths, fills
+and writes the GDS.
+
+Every unchanged base cell stays ``LOCKED`` and ``dont_touch`` through each
+legalization of the stage, the repair round's included. A base cell that must
+be resized is named, with its reason, in the frozen exceptions of the
+sign-off.
+
+A new flop takes the nearest copy of the clock gate that the new synthesis
+gives its enable, and a place in the nearest scan chain of its clock domain. A
+flop hung on a neighbour's clock leaf or on the ungated clock would load on
+every edge, and the equivalence check, which proves each gate as the enable of
+its flops, would fail. The new mode bit loads with the other image registers at
+the start of the check. A new clock gate is listed among the frozen
+exceptions.
+
+The ECO is signed off by its own configuration (``gse_eco1``), whose locked
+limits equal those of ``gse``. Its frozen table keeps the ports, pins, pin
+order, outline, placement and clock tree of the rebuilt base. The DRC deck
+checks a sample of windows in each draw, so draws are run until every window
+that the patch touches has been checked, and the draws and their windows are
+recorded.
+
+Regression
+~~~~~~~~~~
+
+The cases of release 1.1 are not generated again from their seeds. Drawing
+spots for the new images would shift every later draw of the kernel case's
+generator, and its inputs and outputs would change far beyond the words that
+the ECO may change. A replay instead runs the inputs of each committed 1.1 case
+through the patched model and compares the expected outputs word by word. Only
+the ``ID`` words may differ and, in the kernel case, the TDM flags of its tiles
+with ``NTX = 3`` and the flagged counts that follow from them. The lock of the
+testbench and the cases is kept.
+
+No run of ECO 1 has been recorded yet, so this section gives no figures.
