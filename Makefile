@@ -355,7 +355,7 @@ eco1-timing: eco1-root
 	@grep -h -E "^final:" $(ECO1)/final/timing_slow.log $(ECO1)/final/timing_fast.log
 
 # Each own check of the base, on the ECO's layout and the patched sources
-ECO1_CHECKS := trunk-report scan-shift four-state-check hold-cells views check-views check-floorplan-final equivalence
+ECO1_CHECKS := trunk-report scan-shift four-state-check hold-cells views check-views check-floorplan-final
 eco1-checks: eco1-timing
 	@failed=""; \
 	for check in $(ECO1_CHECKS); do \
@@ -363,8 +363,6 @@ eco1-checks: eco1-timing
 	    scan-shift) $(ECO1_MAKE) scan-shift NETLIST=build/final/gse.v || failed="$$failed $$check";; \
 	    check-floorplan-final) python3 scripts/check_floorplan.py --def $(ECO1)/final/gse.def --settings flow/settings.tcl \
 	      || failed="$$failed $$check";; \
-	    equivalence) $(ECO1_MAKE) -o build/place/gse.def equivalence NETLIST=build/final/gse.v HINTS=build/synth/hints \
-	      RTL_DIR=build/synth/rtl || failed="$$failed $$check";; \
 	    *) $(ECO1_MAKE) $$check || failed="$$failed $$check";; \
 	  esac; \
 	done; \

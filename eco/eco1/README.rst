@@ -71,7 +71,8 @@ Own checks
 
 ``make eco1-checks`` runs the base's own checks on the ECO's layout: the trunk report, the scan
 shift of every chain, the four-state check on the patched RTL, the hold-cell count, the views and
-their check, the floorplan and scan check and the equivalence with the patched RTL. The frozen
+their check, and the floorplan and scan check. The equivalence of the final netlist with the new
+synthesis and with the patched RTL is the sign-off's own (``equiv`` and ``rtl``). The frozen
 scripts read ``build/final`` and the sources at the top of the tree, so these run in
 ``build/eco1/root``, whose ``build/final`` is the ECO's layout and whose sources are the patched
 copy.
