@@ -393,3 +393,76 @@ under "ECO 1, from release 1.2". A review of the job's plan found five cases
      - Draws are run until the windows of the patch are covered, and the
        draws that cover them are recorded.
      - DRC draws of release 1.2, run ``rXX`` (not yet run)
+
+A review of the RTL change and of the ECO method, by a reviewer who saw only the
+requirements and the plan of the change, found no fault in the RTL and six in
+the method (w to ab). Each was fixed in the ECO stage before its second run,
+except where the fix column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - w
+     - The sweep of dead base cells took the wires of the nets that lost a
+       load only where the endpoint itself had been on them. Net
+       ``_017813_`` lost pins A2 and A3 with base cell ``_082676_``, yet
+       kept its old wires, and the router kept the old guides of 320 such
+       nets. The report counted 1,167 rerouted nets.
+     - moderate
+     - Every input net of a removed cell that still drives other logic has
+       its wires destroyed and is routed again, and the report counts it
+       (1,530 nets).
+     - run r26b, ECO report
+   * - x
+     - The new flop joined the chain of the nearest flop whatever its length,
+       so chain 11 grew to 745 flops while four chains held 743, against
+       the specification's chains of 743 or 744 flops.
+     - minor
+     - The new flop joins one of the shortest chains of its clock domain,
+       behind the nearest flop of those chains.
+     - floorplan and scan check on the ECO's layout (chains of 743 and 744),
+       scan shift of all 17 chains
+   * - y
+     - The new flop's clock was chosen among the 14 registers of its own
+       synthesized gate, before legalization. It took a leaf 12.3 um away
+       while a leaf of the same enable stood 1.5 um from its legal place.
+       A new flop behind a gate of new flops alone would have stopped the
+       stage.
+     - minor
+     - The partners are every base register on the same clock with the
+       same enable (451 registers), and the leaf nearest the legal place is
+       taken. A new flop whose enable no base register has stops the stage
+       and is named, since it would need a new gate. ECO 1 has none.
+     - ECO report (``clockgate$_97``), ``equiv`` of ``gse_eco1``
+   * - z
+     - The check of the base covered the DEF, netlist and GDS, but the stage
+       reads the database, which could be stale beside a correct DEF.
+     - minor
+     - The stage writes the DEF of the database it read and stops unless
+       that DEF has the base's sum.
+     - every run of the ECO stage
+   * - aa
+     - ``make signoff`` ran only ``gse``, and nothing rebuilt or compared the
+       frozen exceptions, which would go stale without notice.
+     - moderate
+     - ``make signoff`` goes on to the ECO, its own checks and the sign-off
+       of ``gse_eco1``. The stage writes the frozen exceptions from its
+       report and fails unless the committed table is the same.
+     - release run of 1.2
+   * - ab
+     - The functional compare of the two syntheses could not see a change
+       of a flop's asynchronous pins or of a macro's clock gate, and took an
+       ungated new flop's partners from either clock. A new flop of a cell
+       without a scan twin would have stopped the stage with a script error.
+     - minor
+     - Reset and set pins and the macros' clock enables are compared, a
+       register's clock port is part of its enable, and a new flop of a cell
+       without a scan twin stops the comparison and is named. None of these
+       arises in ECO 1.
+     - run r26b (the same 18 changed registers and one new one)
