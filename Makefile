@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco1-sources eco1-frozen-check eco1-base-check eco1-base-check-fault eco1-synth eco eco1-root eco1-timing eco1-checks signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco1-sources eco1-replay eco1-frozen-check eco1-base-check eco1-base-check-fault eco1-synth eco eco1-root eco1-timing eco1-checks signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -266,6 +266,10 @@ $(ECO1)/src/applied: $(SIGNATURES)/eco1-sources.sig
 	cd $(ECO1)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1/rtl.patch
 	if [ -f eco/eco1/test.patch ]; then cd $(ECO1)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1/test.patch; fi
 	@touch $@
+
+# Replay of the 1.1 cases through the patched model, into the patched copy's cases
+eco1-replay: $(ECO1)/src/applied
+	python3 eco/eco1/replay.py
 
 # The base must be release 1.1 bit for bit: routed DEF, final netlist and GDS
 eco1-base-check: build/final/gse.gds

@@ -22,11 +22,38 @@ File                Contents
 ``picture.tcl``     The layout picture with the added cells marked
 ``frozen_except.py`` Writes the frozen exceptions of ``gse_eco1`` from the stage's report
 ``base.sha256``     The sums of release 1.1's routed DEF, netlist and GDS
+``drc_windows.py``  Lists the DRC windows of sign-off draws that hold added cells
 =================== ==========================================================================
 
 The frozen sources stay as they are. ``make eco1-sources`` copies ``rtl``, ``tb``, ``model``,
 ``sim`` and ``tests`` to ``build/eco1/src`` and applies both patches there, and everything of the
 ECO reads that copy.
+
+Regression
+----------
+
+``replay.py`` runs the inputs of each committed 1.1 case (``ring.hex``, ``tile_in.hex``,
+``det_in.hex`` and ``counts.hex``) through the patched model and writes the expected outputs into
+the patched copy's cases, where the ECO's testbench reads them. It then compares every output word
+with the committed 1.1 file and allows only these differences:
+
+============ ===================================================================================
+Class        Allowed difference
+============ ===================================================================================
+``ID``       a read of address 0x00 in ``ring_expect.hex``, 0x47534501 to 0x47534502
+flag         in the case that programs ``NTX = 3``, the TDM flag (bit 50) of a detection record
+             of a tile with ``NTX = 3``, where the detection lies within one bin of an image at
+             +21 or +43 of one of the tile's 16 strongest targets
+``FLAGGED``  in that case, a read of 0x0A that grows by exactly the number of such records that
+             had no flag before, over every play
+============ ===================================================================================
+
+Results headers count targets and detections, not flags, so none may differ. The script names each
+differing word with its file, line and class and fails on any other difference. It also holds every
+compared ``ID`` read to 0x47534502, and the TDM flag of every tile with ``NTX = 3`` to the image
+rule, both written from the specification apart from the model. ``tests/cases/replay_faults.py``
+plants 16 disallowed differences in copies and requires the replay to fail on each and to pass on
+the clean copy.
 
 The stage
 ---------
