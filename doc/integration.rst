@@ -116,6 +116,30 @@ clocked ahead of the registers, and the registers behind the inferred clock
 gates lie at the late end. Timing figures that rest on the SRAMs, including those in the timing
 models, are estimates, since the SRAMs have only typical views.
 
+Clock skew
+----------
+
+In release 1.1 the flops of ``core_clk`` see their clock over a spread of
+72.6 ps at SS (51.6 ps at TT, 42.0 ps at FF), against 34.2 ps in release 1.0.
+The figure is the sign-off's clock skew, taken midway between early and late
+arrival, and it leaves out the SRAMs and the clock gates, so the SRAMs' clock
+lead is no part of it. It comes from the number of clock gates above a flop.
+The earliest flops hang on the subtract unit's gate copy in the centre, one
+gate below the tap (358 ps at SS), and the latest on inferred gates under the
+channel B copies of the search and cube units' gates, two gates below the tap
+(up to 431 ps). Release 1.0 had no inferred gates. No path joins the two ends,
+and over the worst hold path into each flop the launch and capture arrivals
+differ by 6.8 ps in the median at SS (run r27).
+
+The chip sees the spread only through the port registers. These lie within
+23.7 ps of the mean arrival at SS, and the timing models carry each port's own
+clock arrival, so the chip needs no margin of its own for the spread. Inside
+the block the hold is closed. Of the 1,824 hold buffers on flop D pins, about
+half delay the inputs, whose minimum delay of 0 counts from the mean arrival,
+and most of the others sit between flops on different gates, where the
+derates on the clock branches below the tap get no credit. Run r27 counts them
+by launching and capturing gate.
+
 What the chip gives the block
 -----------------------------
 
@@ -191,11 +215,27 @@ VDD    2.61% (18.3 mV)               0.39% (2.7 mV)
 VSS    2.59% (18.1 mV)               0.41% (2.9 mV)
 ====== ============================= ================================
 
-Release 1.0 dropped 1.67% and 1.58% (run r12). The worst point of release 1.1
-lies at the target list's SRAM in the south-east corner (219.8, 13.0 um). The
-grid script was not changed, and the cause of the rise on the smaller outline
-was not looked into before the release. The share left to the chip is small, so
-a chip that cannot keep its own drop under it needs the block's grid reworked.
+Release 1.0 dropped 1.67% and 1.58% (run r12), with its worst point at the
+kernel memory. The worst point of release 1.1 lies at the target list's SRAM in
+the south-east corner (219.8, 13.0 um), and run r27 found why. The grid is the
+same in both releases, and its M7 straps are laid in pairs every 43.2 um from
+the core's west edge. On the narrower core of release 1.1 the sixth pair, which
+stood over the target list's SRAM at x = 229 to 230 um in release 1.0, no
+longer fits, so the last M7 pair stands at x = 186 um. The M8 and M9 straps
+east of it have no M7 to reach down through, and the south-east corner is fed
+along the thin M6 straps from 41 um away. The drop at that SRAM rose from 5.8
+to 18.3 mV, while the rest of the block moved by about 1 mV.
+
+A later release can add one M7 pair set 10.8 um inside the core's east edge,
+as the first pair is inside its west edge. In a trial build of release 1.1 with
+that pair (r27), the block dropped 1.82% on VDD and 1.72% on VSS, with the
+worst point back at the kernel memory, which would leave the chip 1.18%
+(8.3 mV) and 1.28% (9.0 mV). The pair takes about 26 of the core's 3,532 M7
+tracks over 162 um of the east region, below the keep-out, and the trial still
+routed with no router markers and met timing in the flow's reports. The trial
+was not signed off, so the figures of the table above hold until a release
+carries the change. A chip that cannot keep its own drop within 0.39% until
+then needs that change in the block.
 
 The figures are at the sign-off's supply of 0.7 V. The chip's grid must
 therefore drop no more than the right-hand column between its bumps and the
