@@ -334,6 +334,10 @@ $(ECO1)/final/gse.png: $(SIGNATURES)/eco-picture.sig
 	convert $(ECO1)/final/gse_base.png -fill red -stroke red -draw "$$(cat $(ECO1)/final/marks.txt)" $@
 	convert $@ -resize 40% $(ECO1)/final/gse_small.png
 
+# ECO picture committed with the documents
+doc/images/eco1.png: $(ECO1)/final/gse.png
+	cp $(ECO1)/final/gse_small.png $@
+
 # Own checks of the ECO's layout
 # The frozen scripts read the layout from build/final and the sources from rtl/, tb/ and sim/.
 # The ECO's own checks run them unchanged in a folder whose build/final is the ECO's layout, whose
