@@ -56,6 +56,17 @@ r24   e0a3c67 whole sign-off with --record on  +123.2    0         +8.6         
               r23e: SIGNOFF PASS
 r25   f6ab722 release 1.1: make signoff        +123.2    0         +8.6            0     57.4% of a 42,417 um2 core
               --release, SIGNOFF PASS
+r26a  (none)  ECO 1 stage, first version;     +123.4    0         +8.6            0     78,313 cells; 2 slew
+              --only logic,timing,layout                                                 misses, 77.7 ps
+r26b  95a0953 ECO 1 stage after its review;    +123.2    0         +8.6            0     977 cells added, 293
+              --only electrical,slack,frozen,                                            removed, 0 moved
+              clocks
+r27   c72d764 IR drop and clock skew of 1.0                                              drop 1.67% (1.0),
+              and 1.1, east M7 pair trial                                                2.61% (1.1), 1.82% (trial)
+r28   3734910 whole sign-off of gse_eco1 with  +123.2    0         +8.6            0     78,355 cells, 57.6% of a
+              --record: SIGNOFF PASS                                                     42,417 um2 core
+r29   3734910 DRC draws over ECO 1's patch                                         0     19 of 19 patch windows
+              (default, seeds 2, 3, 4, 8)                                                in five draws
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -98,3 +109,10 @@ Records:
 * ``r20-scan-restitch.rst``: the scan chains stitched again along the clock tree, and the hold
   buffers at the clock-tree stage before and after
 * ``checks.rst``: the project's own checks, each seen to fail on a bad input
+* ``r26-eco1-stage.rst``: the ECO 1 stage on the rebuilt base, the functional compare of the two
+  syntheses, the first run's slew misses and the second run after the review (r26a, r26b)
+* ``r27-ir-drop-and-clock-skew.rst``: why the static drop and the clock skew rose from 1.0 to 1.1,
+  and a trial of one more M7 strap pair
+* ``r28-eco1-record.rst``: the whole sign-off of ECO 1 with the figures recorded
+* ``r29-eco1-drc-draws.rst``: five DRC draws on ECO 1's layout until every window of the patch was
+  checked

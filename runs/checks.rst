@@ -29,6 +29,16 @@ timing model comparison         the models as first written, with underated cloc
                                 arcs, and a model with 500 ps added to the setup    differ`` on the first at SS; the second
                                 arcs of ``tile_in_tdata[0]``, at both corners, made fails on its setup row; ``model faults:
                                 by ``tests/cases/model_faults.py``                  pass, every fault caught``
+ECO 1 base check                a copy of release 1.1's DEF, GDS and netlist with   ``build/final/gse.v: FAILED``; the fault
+                                one space added to the netlist's second line        target prints ``the changed netlist
+                                (``make eco1-base-check-fault``)                    failed the base check, as it must``
+ECO 1 frozen exceptions         a committed table with one removed cell renamed     ``the frozen exceptions differ from
+                                                                                    signoff/gse_eco1_frozen.toml``, exit 2
+ECO 1 replay                    16 planted differences in copies of the 1.1 cases   each caught and named by file, line and
+                                or of the patched model, made by                    class; ``replay faults: pass, the clean
+                                ``tests/cases/replay_faults.py``                    copy passes and all 16 faults are
+                                                                                    caught``
+ECO 1 DRC windows               the default draw alone on the ECO's layout          ``10 not checked``, exit 1
 =============================== =================================================== ==========================================
 
 The hold buffer count and the LEF keep-out step were run on their bad inputs by
@@ -37,3 +47,7 @@ timing model comparison runs on its bad inputs with ``make
 check-views-faults``, which was run on the layout of r12 (run r14).
 
 The flow check's supply and macro items were not run on a faulted input.
+
+The ECO 1 base check, the frozen exceptions and the DRC windows were run on
+their bad inputs by hand on the layout of r26b. The replay's fault test runs in
+CI.

@@ -15,3 +15,19 @@ gse,standard_cell_power_mw,13.3226
 gse,synth_cells,57165
 gse,timed_endpoints,53414
 gse,wire_length_um,584703
+gse_eco1,bench_cycles,75648
+gse_eco1,bench_tile_cycles,30959
+gse_eco1,cell_area_um2,11522.2
+gse_eco1,core_area_um2,42417.2
+gse_eco1,die_area_um2,44223
+gse_eco1,excepted_endpoints,872
+gse_eco1,exceptions,14
+gse_eco1,hold_slack_ns,0.008595
+gse_eco1,max_delays_ns,1.25
+gse_eco1,period_ns,1.25
+gse_eco1,power_mw,63.2995
+gse_eco1,setup_slack_ns,0.12316
+gse_eco1,standard_cell_power_mw,13.3257
+gse_eco1,synth_cells,57257
+gse_eco1,timed_endpoints,53418
+gse_eco1,wire_length_um,589095
