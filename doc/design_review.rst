@@ -392,7 +392,7 @@ under "ECO 1, from release 1.2". A review of the job's plan found five cases
      - minor
      - Draws are run until the windows of the patch are covered, and the
        draws that cover them are recorded.
-     - DRC draws of release 1.2, run ``rXX`` (not yet run)
+     - DRC draws of release 1.2, run r29 (five draws, all 19 windows of the patch)
 
 A review of the RTL change and of the ECO method, by a reviewer who saw only the
 requirements and the plan of the change, found no fault in the RTL and six in

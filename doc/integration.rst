@@ -61,11 +61,28 @@ matched by number, the sources can resume with whole packets and need not know
 where the reset fell. The register ring keeps forwarding frames through a core
 reset.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1. For the chip, the only differences are
+in function: ``TDM`` accepts ``NTX = 3`` (images at 21 and 43 Doppler bins),
+and ``ID`` reads 0x47534502, so software can tell the releases apart. The
+ports, pins and their order, the outline, the supply pins, the placement of
+every base cell and the clock tree are those of release 1.1, as the frozen
+check of the sign-off holds them (run r28). The timing models of 1.2 were
+written from the ECO's layout and agree with those of 1.1 at the sample ports:
+``tile_in_tdata[0]`` may arrive up to 115 ps after the edge at SS and must stay
+stable for 262 ps, and ``tile_out_tdata[0]`` changes between 486 and 611 ps
+after the edge at SS (run r26b). The static drop is that of release 1.1,
+since the ECO keeps the grid, so the share left to the chip below stands.
+
 Hand-off views
 --------------
 
-The views come from the flow's routed database. ``make views`` builds all of
-them into ``build/views/``, with ``SHA256SUMS``, a list of their checksums, and
+The views come from the flow's routed database. For release 1.2 they are those
+of the ECO's layout, which ``make eco1-checks`` builds into
+``build/eco1/root/build/views/`` in the same way. ``make views`` builds the
+views of the base into ``build/views/``, with ``SHA256SUMS``, a list of their checksums, and
 ``make check-views`` holds the timing models against timing on the routed
 database.
 

@@ -3,8 +3,98 @@ Flesherton-GSE releases
 
 The block ``gse`` is the range-Doppler ghost suppressor, closed flat in ASAP7
 at 800 MHz on the Grade 1 setup, with two subtract lanes and eleven SRAM
-macros. Release 1.1 is the current hand-off. Release 1.0 stays as it was
-released, and the last section says how it is still rebuilt.
+macros. Release 1.2 is the current hand-off. Releases 1.1 and 1.0 stay as
+they were released, and the last section says how they are still rebuilt.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the TDM images of three transmitters (``NTX = 3``, images at
+21 and 43 Doppler bins past each of the 16 strongest targets) and reads
+0x47534502 in ``ID``. Ports, streams, register map, reset values, cycle counts
+and every timing budget stay as in release 1.1. The change is made as an ECO on
+the routed database of release 1.1 (the specification's section "ECO 1, from
+release 1.2", and ``eco/eco1/README.rst``), so the layout of 1.1 stays apart
+from the cells that the change needs.
+
+It is built from commit ``dd245c3``. ``make signoff`` there rebuilds release
+1.1 bit for bit (the ECO stage stops unless its DEF, netlist and GDS have the
+sums of release 1.1), signs it off as ``gse``, applies ECO 1, runs the project's
+own checks on the ECO's layout and signs it off as ``gse_eco1`` with the same
+limits and a frozen table whose start is the rebuilt base. Run r28, a whole
+sign-off of ``gse_eco1`` with ``--record`` on the ECO's layout, renewed
+``runs/signoff.csv`` first and ended in SIGNOFF PASS.
+
+What changed, by run record:
+
+* ``r26``: the ECO stage. The two syntheses are compared by function (18
+  changed registers and one new flop), their cones copied into the database
+  with the base locked (977 cells added, 293 removed, none moved or resized),
+  1,530 nets routed again, and the stage mended after its review.
+* ``r27``: the causes of the static drop and the clock skew of release 1.1,
+  with no change to the base.
+* ``r28``: the whole sign-off of ``gse_eco1`` with the figures recorded.
+* ``r29``: five DRC draws on the ECO's layout, until every window that holds
+  an added cell had been checked.
+
+=================================== ============================== ================= ================= =================
+Target                              Specification or goal          Release 1.0 (r19) Release 1.1 (r25) Release 1.2 (r28)
+=================================== ============================== ================= ================= =================
+Setup at SS                         1.25 ns, 5% OCV, 7% aging;     +223.8 ps         +123.2 ps         +123.2 ps
+                                    goal: +25 ps
+Setup at FF                                                        +399.8 ps         +373.9 ps         +373.6 ps
+Hold at SS and FF                   8 ps uncertainty               +14.3, +8.6 ps    +15.2, +8.6 ps    +15.2, +8.6 ps
+Scan shift at 100 MHz, setup        both corners                   +812.1 ps         +858.3 ps         +858.3 ps
+Worst-case tile                     at most 39,062 cycles          30,959 cycles     30,959 cycles     30,959 cycles
+Clock transition, SS and FF         at most 40 ps                  30.6, 24.7 ps     37.0, 31.9 ps     37.0, 31.9 ps
+Clock trunk                         no segment below M6 over 3 um  0 segments        0 segments        0 segments
+Placed cells                        goal: at most 90,000           112,111           77,671            78,355
+Cells added, moved by the ECO       goals of 1.2: at most 1,500,                                       977, 0
+                                    at most 0
+Hold buffers                        goal: at most 3,000            8,980             2,273             2,281
+Standard-cell power, TT, workload   goal of 1.1: 12.5 mW, missed   15.28 mW          13.32 mW          13.33 mW
+Die                                 1.2 wide to tall, 52% start;   45,602 um2        44,223 um2        44,223 um2
+                                    at most 45,610 um2
+Utilization after routing                                          60.6%             57.4%             57.6%
+SLVT share                          at most 25%                    13.8%             17.8%             17.9%
+Static IR drop, VDD and VSS         at most 3% per rail            1.67%, 1.58%      2.61%, 2.59%      2.61%, 2.59%
+DRC draws, judged markers           none                           3 draws, 0        1 draw, 0         5 draws, 0
+Sign-off                            SIGNOFF PASS                   SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+=================================== ============================== ================= ================= =================
+
+The hold-buffer count, the clock transitions and the trunk report of 1.2 are
+the project's own checks on the ECO's layout (run r26b), and the views of that
+layout passed their check, with all 34 model arcs within 2 ps at SS and FF.
+
+Caveats of 1.2
+~~~~~~~~~~~~~~
+
+Those of release 1.1 below hold, with these changes:
+
+* Five DRC draws ran on the layout of 1.2 (the default and seeds 2, 3, 4 and
+  8), and together they checked all 19 windows that hold added cells (run
+  r29).
+* The sign-off's equivalence compares the final netlist with the new
+  synthesis, and its RTL check compares it with the patched RTL. The
+  project's own equivalence script serves the placed netlist of the base and
+  gave no answer on the ECO's routed netlist, so it is not among the ECO's
+  own checks.
+* CI takes about 25 minutes with the ECO's steps (1,496 s on ``3734910``).
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+=================================== ===================== ==============================================
+Item                                Best figure           What limits it
+=================================== ===================== ==============================================
+Standard-cell power, goal 12.5 mW   13.32 mW (r23e);      as in release 1.1; the ECO adds 0.01 mW
+                                    13.33 mW in 1.2
+Placed size against the plan's      78,355 placed cells   as in release 1.1
+estimate of about 50,000
+Static drop, share left to the chip 2.61% VDD, 2.59% VSS  the M7 pair lost over the south-east corner
+                                                          (r27); one more pair gives 1.82% in a trial,
+                                                          for a release that may change the grid
+=================================== ===================== ==============================================
 
 Release 1.1
 -----------
@@ -85,8 +175,9 @@ Standard-cell power, goal 12.5 mW   13.32 mW (r23e)       flops without an enabl
                                                           the busy adder outputs (r21, r23)
 Placed size against the plan's      77,671 placed cells   57,176 cells from synthesis, then about 14,600
 estimate of about 50,000                                  buffers for the 75 ps transition limit
-Static drop, share left to the chip 2.61% VDD, 2.59% VSS  not looked into; worst at the target list's SRAM
-                                    (1.0: 1.67%, 1.58%)   in the south-east corner, 0.39% left to the chip
+Static drop, share left to the chip 2.61% VDD, 2.59% VSS  not looked into at the release; worst at the
+                                    (1.0: 1.67%, 1.58%)   target list's SRAM, 0.39% left to the chip; run
+                                                          r27 later found the cause
 =================================== ===================== ==============================================
 
 Release 1.0
@@ -169,7 +260,8 @@ Release 1.0 is rebuilt from its own commit, into an empty build folder::
 
 It gives the layout of run r19 bit for bit, and its sign-off compares with the
 ``runs/signoff.csv`` of that commit. Release 1.1 is rebuilt the same way from
-``f6ab722``.
+``f6ab722``, and also by every later ``make signoff``, which builds it as the
+base of ECO 1. Release 1.2 is rebuilt from ``dd245c3`` with ``make signoff``.
 
 
 Every view is built from the committed files, and none is committed. From a
@@ -182,5 +274,7 @@ GDS, the LEF abstract, the timing models at SS with the Grade 1 derates and at
 FF, the netlist, SPEF at both corners, the SDC of each mode, the clock-trunk
 report and ``SHA256SUMS``. ``make check-views`` then compares the timing
 models with timing on the routed database, and ``make signoff`` does all of
-this and runs the whole sign-off. The integration notes describe each view and
-what the chip must give the block.
+this and runs the whole sign-off. The views of release 1.2 are those of the
+ECO's layout, which ``make eco1-checks`` writes into
+``build/eco1/root/build/views`` and checks the same way. The integration notes
+describe each view and what the chip must give the block.

@@ -1000,4 +1000,11 @@ the ``ID`` words may differ and, in the kernel case, the TDM flags of its tiles
 with ``NTX = 3`` and the flagged counts that follow from them. The lock of the
 testbench and the cases is kept.
 
-No run of ECO 1 has been recorded yet, so this section gives no figures.
+Run r26 made the stage. The two syntheses differ in 18 registers (``b_tdm``
+of the checker and bits 1 and 0 of the ring's read data) and in the new mode
+bit. The patch added 977 cells, 648 of them from the new cones and 329 by
+repair, removed 293 base cells that drove nothing afterwards, and moved or
+resized none. The new mode bit hangs on a leaf of ``clockgate$_97``, whose
+enable is that of the other image registers, and joins a chain of 743 flops.
+The whole sign-off of ``gse_eco1`` passed (run r28), with the setup slack at
+SS and the hold slack at FF of release 1.1 (+123.2 and +8.6 ps).

@@ -38,3 +38,25 @@ The mutant draw's three control survivors are those of release 1.1
 (``request_enable`` of banks 7 and 2, ``stage_active``), none in the two
 changed modules. The hold-buffer goal is held by the project's script in
 ``make eco1-checks``: 2,281 against at most 3,000 (r26b).
+
+Tests of the changed modules
+----------------------------
+
+Coverage in this run is that of the whole RTL: lines 100% (1,069 of 1,069) and
+branches 99.3% (452 of 455), the three open branches lying outside the two
+changed modules. The default mutant draw put no mutant on a changed line, so
+while the test patch was written two more checks were made in a scratch folder,
+outside the repository. Twenty-five mutants of the changed lines, made by hand
+(the new mode bit, the offsets 21 and 43, the offset subtraction, the compares
+of ``NTX`` 2 and 4 in their new form and the ``ID`` constant), were all caught,
+those of the +43 image only by the new cases. Draws of the sign-off's mutants
+confined to the ghost checker, the ring node, the top and the stream unit (the
+default and seeds 1 to 3, on a copy of the configuration) left survivors
+around the TDM compares and the list entries, and the test patch gained cases
+for each. What still survives there is release 1.1's logic that no output can
+show (clock gate enables stuck open, stage C loaded every cycle, the check
+ending a cycle early), a reset of the checker's idle flops that only a random
+start state shows, one scan and one stream-unit mutant, and two ring-side
+timing windows that the model refuses to predict. Neither the hand-made mutants
+nor the confined configuration is committed, so these figures cannot be
+repeated from the repository.
