@@ -23,7 +23,11 @@ sums of release 1.1), signs it off as ``gse``, applies ECO 1, runs the project's
 own checks on the ECO's layout and signs it off as ``gse_eco1`` with the same
 limits and a frozen table whose start is the rebuilt base. Run r28, a whole
 sign-off of ``gse_eco1`` with ``--record`` on the ECO's layout, renewed
-``runs/signoff.csv`` first and ended in SIGNOFF PASS.
+``runs/signoff.csv`` first and ended in SIGNOFF PASS. Run r30 then ran ``make
+signoff`` at that commit from a clean clone into an empty build folder: both
+``gse`` and ``gse_eco1`` ended in SIGNOFF PASS with the release bars, on the
+layouts of release 1.1 and of run r28 bit for bit, and every own check
+passed.
 
 What changed, by run record:
 
@@ -36,6 +40,7 @@ What changed, by run record:
 * ``r28``: the whole sign-off of ``gse_eco1`` with the figures recorded.
 * ``r29``: five DRC draws on the ECO's layout, until every window that holds
   an added cell had been checked.
+* ``r30``: the release run.
 
 =================================== ============================== ================= ================= =================
 Target                              Specification or goal          Release 1.0 (r19) Release 1.1 (r25) Release 1.2 (r28)
@@ -79,7 +84,8 @@ Those of release 1.1 below hold, with these changes:
   project's own equivalence script serves the placed netlist of the base and
   gave no answer on the ECO's routed netlist, so it is not among the ECO's
   own checks.
-* CI takes about 25 minutes with the ECO's steps (1,496 s on ``3734910``).
+* CI takes 21 to 25 minutes with the ECO's steps (1,496 s on ``3734910``,
+  1,233 s on ``008b850``).
 
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~

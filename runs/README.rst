@@ -67,6 +67,9 @@ r28   3734910 whole sign-off of gse_eco1 with  +123.2    0         +8.6         
               --record: SIGNOFF PASS                                                     42,417 um2 core
 r29   3734910 DRC draws over ECO 1's patch                                         0     19 of 19 patch windows
               (default, seeds 2, 3, 4, 8)                                                in five draws
+r30   dd245c3 release 1.2: make signoff        +123.2    0         +8.6            0     78,355 cells; gse and
+              --release, SIGNOFF PASS for gse                                            gse_eco1 both pass
+              and gse_eco1
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -116,3 +119,5 @@ Records:
 * ``r28-eco1-record.rst``: the whole sign-off of ECO 1 with the figures recorded
 * ``r29-eco1-drc-draws.rst``: five DRC draws on ECO 1's layout until every window of the patch was
   checked
+* ``r30-release.rst``: release 1.2, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``
+  and ``gse_eco1``
