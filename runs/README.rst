@@ -56,7 +56,7 @@ r24   e0a3c67 whole sign-off with --record on  +123.2    0         +8.6         
               r23e: SIGNOFF PASS
 r25   f6ab722 release 1.1: make signoff        +123.2    0         +8.6            0     57.4% of a 42,417 um2 core
               --release, SIGNOFF PASS
-r26a  (none)  ECO 1 stage, first version;     +123.4    0         +8.6            0     78,313 cells; 2 slew
+r26a  -       ECO 1 stage, first version;      +123.4    0         +8.6            0     78,313 cells; 2 slew
               --only logic,timing,layout                                                 misses, 77.7 ps
 r26b  95a0953 ECO 1 stage after its review;    +123.2    0         +8.6            0     977 cells added, 293
               --only electrical,slack,frozen,                                            removed, 0 moved
