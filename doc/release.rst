@@ -84,8 +84,9 @@ Those of release 1.1 below hold, with these changes:
   project's own equivalence script serves the placed netlist of the base and
   gave no answer on the ECO's routed netlist, so it is not among the ECO's
   own checks.
-* CI takes 21 to 25 minutes with the ECO's steps (1,496 s on ``3734910``,
-  1,233 s on ``008b850``).
+* CI with the ECO's steps took 1,008 s on ``5856f73`` with the machine
+  otherwise idle, and 1,233 to 1,496 s on earlier commits while other runs
+  shared it.
 
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
