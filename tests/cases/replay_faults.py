@@ -172,6 +172,16 @@ def replay(out, cases, model, names):
     return subprocess.run(command, capture_output=True, text=True)
 
 
+def judged(label, result, marker):
+    """A fault is caught when the replay fails and names the planted word."""
+    caught = result.returncode == 1 and marker in result.stdout
+    print(f"replay faults: {label}: {'caught' if caught else 'MISSED'}, exit {result.returncode}, "
+          f"{'named' if marker in result.stdout else 'not named'}: {marker}")
+    if not caught:
+        print(result.stdout[-3000:] + result.stderr[-2000:])
+    return caught
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--out", required=True, help="scratch folder, emptied first")
@@ -200,12 +210,7 @@ def main():
         case, file, line, kind = fault(folder / name)
         marker = f"{case}/{file}:{line}: {kind} (NOT ALLOWED)"
         result = replay(out / fault.__name__ / "replayed", folder, model, [name])
-        caught = result.returncode == 1 and marker in result.stdout
-        failures += not caught
-        print(f"replay faults: {fault.__name__}: {'caught' if caught else 'MISSED'}, exit {result.returncode}, "
-              f"{'named' if marker in result.stdout else 'not named'}: {marker}")
-        if not caught:
-            print(result.stdout[-3000:] + result.stderr[-2000:])
+        failures += not judged(fault.__name__, result, marker)
 
     for name, names, text, replacement, marker in MODEL_FAULTS:
         copy = out / name / "model"
@@ -217,12 +222,7 @@ def main():
             continue
         (copy / "gse_model.py").write_text(source.replace(text, replacement))
         result = replay(out / name / "replayed", clean, copy, list(names))
-        caught = result.returncode == 1 and marker in result.stdout
-        failures += not caught
-        print(f"replay faults: {name} (model {text!r} -> {replacement!r}): {'caught' if caught else 'MISSED'}, "
-              f"exit {result.returncode}, {'named' if marker in result.stdout else 'not named'}: {marker}")
-        if not caught:
-            print(result.stdout[-3000:] + result.stderr[-2000:])
+        failures += not judged(f"{name} (model {text!r} -> {replacement!r})", result, marker)
 
     if failures:
         print(f"replay faults: FAIL, {failures} of {1 + len(FILE_FAULTS) + len(MODEL_FAULTS)} checks went wrong")
