@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco1-sources eco1-replay eco1-frozen-check eco1-base-check eco1-base-check-fault eco1-synth eco eco1-root eco1-timing eco1-checks signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -242,9 +242,6 @@ signoff: final
 	  $(MAKE) $$check $$extra || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/gse.toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) eco1-base-check eco1-replay eco || failed="$$failed eco"; \
-	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
-	signoff run signoff/gse_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$$failed" ]; then echo "make signoff: own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
 
@@ -252,129 +249,6 @@ signoff: final
 doc/images/routed.png: build/final/gse.png
 	@mkdir -p doc/images
 	cp build/final/gse_small.png $@
-
-# ECO 1 on the routed database of release 1.1
-# The frozen sources stay as they are. The ECO's RTL and test changes are patches, applied here to
-# a copy of the sources under build/eco1/src, and its regression replays the 1.1 cases there.
-ECO1 := build/eco1
-ECO1_SOURCES := rtl tb model sim tests
-INPUTS_eco1-sources := $(shell find $(ECO1_SOURCES) -type f | sort) eco/eco1/rtl.patch $(wildcard eco/eco1/test.patch)
-eco1-sources: $(ECO1)/src/applied
-$(ECO1)/src/applied: $(SIGNATURES)/eco1-sources.sig
-	@rm -rf $(ECO1)/src && mkdir -p $(ECO1)/src
-	cp -r $(ECO1_SOURCES) $(ECO1)/src/
-	cd $(ECO1)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1/rtl.patch
-	if [ -f eco/eco1/test.patch ]; then cd $(ECO1)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco1/test.patch; fi
-	@touch $@
-
-# Replay of the 1.1 cases through the patched model, into the patched copy's cases
-eco1-replay: $(ECO1)/src/applied
-	python3 eco/eco1/replay.py
-
-# The base must be release 1.1 bit for bit: routed DEF, final netlist and GDS
-eco1-base-check: build/final/gse.gds
-	sha256sum --check --strict eco/eco1/base.sha256
-
-# The same check on a copy of the base with one changed byte in its netlist must fail
-eco1-base-check-fault: build/final/gse.gds
-	@rm -rf $(ECO1)/base-fault && mkdir -p $(ECO1)/base-fault/build/final
-	cp build/final/gse.def build/final/gse.gds $(ECO1)/base-fault/build/final/
-	sed '2s/^/ /' build/final/gse.v > $(ECO1)/base-fault/build/final/gse.v
-	@if (cd $(ECO1)/base-fault && sha256sum --check --strict --quiet $(CURDIR)/eco/eco1/base.sha256); then \
-	  echo "eco1-base-check-fault: a changed netlist passed the base check"; exit 1; \
-	else echo "eco1-base-check-fault: the changed netlist failed the base check, as it must"; fi
-
-# Synthesis of the patched RTL, with the release flow's script and settings
-INPUTS_eco1-synth := $(ECO1)/src/applied $(CONSTRAINTS) tools/synth.tcl $(GRADE1) $(addprefix $(ECO1)/src/,$(RTL_FILES))
-$(SIGNATURES)/eco1-synth.sig: $(ECO1)/src/applied
-eco1-synth: $(ECO1)/synth/gse.v
-$(ECO1)/synth/gse.v: $(SIGNATURES)/eco1-synth.sig
-	@rm -rf $(ECO1)/synth && mkdir -p $(ECO1)/synth/rtl
-	cp $(addprefix $(ECO1)/src/,$(RTL_FILES)) $(ECO1)/synth/rtl/
-	$(call run_synthesis,$(ECO1)/synth,$(addprefix $(ECO1)/synth/rtl/,$(notdir $(RTL_FILES)))) > $(ECO1)/synth/synth.log 2>&1 || (tail -20 $(ECO1)/synth/synth.log; exit 1)
-	@grep -E "^(cells|registers|area|worst slack)" $(ECO1)/synth/synth.log
-
-# Cones of the registers and outputs whose logic changed, against the base's synthesis
-LIBERTY_SS = $(shell echo 'source $(GRADE1); puts [concat $$grade1_libs(SS) [lmap name $$grade1_macros {set grade1_macro_lib($$name)}]]' | tclsh)
-INPUTS_eco1-patch := build/synth/gse.v $(ECO1)/synth/gse.v eco/eco1/cones.py eco/eco1/netlist.py
-$(SIGNATURES)/eco1-patch.sig: build/synth/gse.v $(ECO1)/synth/gse.v
-$(ECO1)/patch/patch.txt: $(SIGNATURES)/eco1-patch.sig
-	@mkdir -p $(ECO1)/patch
-	python3 eco/eco1/cones.py --base build/synth/gse.v --new $(ECO1)/synth/gse.v --liberty $(LIBERTY_SS) \
-	  --patch $@ > $(ECO1)/patch/cones.log || (cat $(ECO1)/patch/cones.log; exit 1)
-	@grep -E "^cones: [0-9]" $(ECO1)/patch/cones.log
-
-# The ECO stage on the routed database: patch, legalization with the base locked, repair,
-# incremental routing, fill, GDS and picture
-eco: $(ECO1)/final/gse.gds $(ECO1)/final/gse.png eco1-frozen-check
-INPUTS_eco := build/final/gse.def $(ECO1)/patch/patch.txt eco/eco1/eco.tcl eco/eco1/base.sha256 flow/scan_common.tcl \
-  $(LAYOUT_SETTINGS)
-$(SIGNATURES)/eco.sig: build/final/gse.gds $(ECO1)/patch/patch.txt
-$(ECO1)/final/gse.def: $(SIGNATURES)/eco.sig
-	sha256sum --check --strict --quiet eco/eco1/base.sha256
-	@mkdir -p $(ECO1)/layout
-	$(call run_layout,eco/eco1/eco.tcl) > $(ECO1)/layout/eco.log 2>&1 || (tail -30 $(ECO1)/layout/eco.log; exit 1)
-	@grep -E "^eco:" $(ECO1)/layout/eco.log
-
-# The committed frozen exceptions must be those of this run's report
-eco1-frozen-check: $(ECO1)/final/gse.def eco/eco1/frozen_except.py
-	python3 eco/eco1/frozen_except.py --report $(ECO1)/final/eco_report.txt --out $(ECO1)/final/frozen.toml
-	@cmp -s $(ECO1)/final/frozen.toml signoff/gse_eco1_frozen.toml || \
-	  { echo "eco: the frozen exceptions differ from signoff/gse_eco1_frozen.toml"; \
-	    diff $(ECO1)/final/frozen.toml signoff/gse_eco1_frozen.toml | head; exit 1; }
-INPUTS_eco-gds := $(ECO1)/final/gse.def scripts/gds_merge.py flow/settings.tcl
-$(SIGNATURES)/eco-gds.sig: $(ECO1)/final/gse.def
-$(ECO1)/final/gse.gds: $(SIGNATURES)/eco-gds.sig
-	$(call run_gds,$(ECO1)/final/gse.def,$(ECO1)/final/gse.gds) > $(ECO1)/final/gds.log 2>&1 || (tail -20 $(ECO1)/final/gds.log; exit 1)
-	@grep -E "^gds:" $(ECO1)/final/gds.log
-INPUTS_eco-picture := $(ECO1)/final/gse.def eco/eco1/picture.tcl
-$(SIGNATURES)/eco-picture.sig: $(ECO1)/final/gse.def
-$(ECO1)/final/gse.png: $(SIGNATURES)/eco-picture.sig
-	$(call run_picture,eco/eco1/picture.tcl) > $(ECO1)/final/picture.log 2>&1 || (tail -20 $(ECO1)/final/picture.log; exit 1)
-	convert $(ECO1)/final/gse_base.png -fill red -stroke red -draw "$$(cat $(ECO1)/final/marks.txt)" $@
-	convert $@ -resize 40% $(ECO1)/final/gse_small.png
-
-# ECO picture committed with the documents
-doc/images/eco1.png: $(ECO1)/final/gse.png
-	cp $(ECO1)/final/gse_small.png $@
-
-# Own checks of the ECO's layout
-# The frozen scripts read the layout from build/final and the sources from rtl/, tb/ and sim/.
-# The ECO's own checks run them unchanged in a folder whose build/final is the ECO's layout, whose
-# build/synth is its synthesis and whose sources are the patched copy. Make is told not to remake
-# those, since the base's flow would build them.
-ECO1_ROOT := $(ECO1)/root
-ECO1_MAKE = $(MAKE) -C $(ECO1_ROOT) -o build/final/gse.def -o build/final/gse.gds -o build/grade1/grade1.tcl \
-  -o build/synth/gse.v
-eco1-root: $(ECO1)/final/gse.def $(ECO1)/src/applied
-	@rm -rf $(ECO1_ROOT) && mkdir -p $(ECO1_ROOT)/build
-	@for item in Makefile flow scripts constraints tools eco signoff design.json designs; do \
-	  ln -s $(CURDIR)/$$item $(ECO1_ROOT)/$$item; done
-	@for item in rtl tb model sim tests; do ln -s $(CURDIR)/$(ECO1)/src/$$item $(ECO1_ROOT)/$$item; done
-	@for item in final synth; do ln -s $(CURDIR)/$(ECO1)/$$item $(ECO1_ROOT)/build/$$item; done
-	@ln -s $(CURDIR)/build/grade1 $(ECO1_ROOT)/build/grade1
-
-# Timing of the ECO's layout after extraction at each corner, as the base's final stage times its own
-eco1-timing: eco1-root
-	@for corner in slow fast; do \
-	  (cd $(ECO1_ROOT) && TIMING_CORNER=$$corner $(call run_layout,flow/final_timing.tcl)) > $(ECO1)/final/timing_$$corner.log 2>&1 \
-	    || (tail -30 $(ECO1)/final/timing_$$corner.log; exit 1); \
-	done
-	@grep -h -E "^final:" $(ECO1)/final/timing_slow.log $(ECO1)/final/timing_fast.log
-
-# Each own check of the base, on the ECO's layout and the patched sources
-ECO1_CHECKS := trunk-report scan-shift four-state-check hold-cells views check-views check-floorplan-final
-eco1-checks: eco1-timing
-	@failed=""; \
-	for check in $(ECO1_CHECKS); do \
-	  case $$check in \
-	    scan-shift) $(ECO1_MAKE) scan-shift NETLIST=build/final/gse.v || failed="$$failed $$check";; \
-	    check-floorplan-final) python3 scripts/check_floorplan.py --def $(ECO1)/final/gse.def --settings flow/settings.tcl \
-	      || failed="$$failed $$check";; \
-	    *) $(ECO1_MAKE) $$check || failed="$$failed $$check";; \
-	  esac; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/cts build/route build/final build/equivalence build/tests

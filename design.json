@@ -72,14 +72,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=case +case=edges +stall=30 +seed=2",
+      "+test=case +case=edges +stall=30 +seed=2 +then=tdm_images",
       "+test=case +case=ties +stall=30 +seed=3",
       "+test=case +case=matching +stall=20 +seed=4",
-      "+test=case +case=malformed +stall=30 +seed=5",
+      "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values",
       "+test=case +case=kernel +stall=30 +seed=6",
-      "+test=core_reset +stall=25 +seed=7",
-      "+test=ring_reset +case=malformed +seed=8",
-      "+test=both_reset +case=ties +stall=25 +seed=9",
+      "+test=core_reset +stall=25 +seed=7 +then=core_reset:tdm_reset",
+      "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset",
+      "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000",
       "+test=reset_sweep +seed=10",
       "+test=random_start +case=matching +seed=11",
       "+test=case +case=ranking +stall=30 +seed=12 +then=flagged +budget=1200000"

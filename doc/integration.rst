@@ -80,8 +80,8 @@ Hand-off views
 --------------
 
 The views come from the flow's routed database. For release 1.2 they are those
-of the ECO's layout, which ``make eco1-checks`` builds into
-``build/eco1/root/build/views/`` in the same way. ``make views`` builds the
+of the ECO's layout, which ``make eco1-checks`` at commit ``dd245c3`` builds
+into ``build/eco1/root/build/views/`` in the same way. ``make views`` builds the
 views of the base into ``build/views/``, with ``SHA256SUMS``, a list of their checksums, and
 ``make check-views`` holds the timing models against timing on the routed
 database.

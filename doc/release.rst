@@ -268,7 +268,11 @@ Release 1.0 is rebuilt from its own commit, into an empty build folder::
 It gives the layout of run r19 bit for bit, and its sign-off compares with the
 ``runs/signoff.csv`` of that commit. Release 1.1 is rebuilt the same way from
 ``f6ab722``, and also by every later ``make signoff``, which builds it as the
-base of ECO 1. Release 1.2 is rebuilt from ``dd245c3`` with ``make signoff``.
+base of ECO 1, up to commit ``f150e03``. Release 1.2 is rebuilt from ``dd245c3``
+with ``make signoff``, which rebuilds 1.1, applies ECO 1 and signs off both.
+From the commit that put ECO 1 into the source, the lock holds release 1.2's
+testbench and cases, and an older release is rebuilt from its own commit
+alone, where that lock does not apply.
 
 
 Every view is built from the committed files, and none is committed. From a
@@ -282,6 +286,6 @@ FF, the netlist, SPEF at both corners, the SDC of each mode, the clock-trunk
 report and ``SHA256SUMS``. ``make check-views`` then compares the timing
 models with timing on the routed database, and ``make signoff`` does all of
 this and runs the whole sign-off. The views of release 1.2 are those of the
-ECO's layout, which ``make eco1-checks`` writes into
+ECO's layout, which ``make eco1-checks`` at ``dd245c3`` writes into
 ``build/eco1/root/build/views`` and checks the same way. The integration notes
 describe each view and what the chip must give the block.

@@ -836,11 +836,13 @@ is 0, and 90 other logic.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d8de582``, the last commit that changed
-``rtl/``. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and each such change is listed in this section with
-that reason. None was made for release 1.1. Release 1.2 makes one change,
-which leaves ``rtl/`` as it is.
+The RTL was frozen at commit ``d8de582``, the last commit that changed
+``rtl/`` before release 1.0. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, and each such change is listed in
+this section with that reason. None was made for release 1.1. Release 1.2 made
+one change, as a patch that left ``rtl/`` as it was. From release 2.0 the base
+is ``d8de582`` with ECO 1 applied in ``rtl/``, and every later change is listed
+below with the report that called for it.
 
 .. list-table::
    :header-rows: 1
@@ -857,6 +859,11 @@ which leaves ``rtl/`` as it is.
        signed off, so the change is made as an ECO on that database. The
        frozen sources stay as they are, and the change is a patch that the
        build applies to a copy (see "ECO 1, from release 1.2").
+   * - 2.0
+     - ECO 1 applied in ``rtl/``, with its testbench, model and cases
+     - Release 2.0 is a new database, so the change of release 1.2 becomes
+       part of the source. The RTL then equals the patched copy that release
+       1.2 signed off.
 
 The outline follows from the synthesized area and the starting utilization of
 52%. Release 1.1 keeps the RTL and lets synthesis infer clock gates, which
@@ -954,10 +961,13 @@ as this.
 Build
 ~~~~~
 
-The frozen design keeps its RTL, testbench, cases, model, constraints, flow
-scripts and sign-off configuration, so the build still makes release 1.1 bit
-for bit. The RTL change and the test change are patches under ``eco/eco1/``,
-and the build applies them to a copy of the sources.
+In release 1.2 the frozen design kept its RTL, testbench, cases, model,
+constraints, flow scripts and sign-off configuration, so the build still made
+release 1.1 bit for bit. The RTL change and the test change were patches under
+``eco/eco1/``, and the build applied them to a copy of the sources. From
+release 2.0 both patches are applied in the source, and the ECO's folder,
+stage and configuration are kept only at release 1.2's commit ``dd245c3``. The
+description below is that of release 1.2.
 
 The ECO stage synthesizes the patched RTL with the synthesis script and
 settings of the release flow. It compares the new netlist with the base's

@@ -95,8 +95,7 @@ def images(r, d, sr, sd, ntx):
         spots["sidelobe"] += [(r + sr, d), (r - sr, d)]
     if sd:
         spots["sidelobe"] += [(r, (d + sd) % BINS), (r, (d - sd) % BINS)]
-    count = gse.transmitters(ntx)
-    spots["tdm"] += [(r, (d + q * BINS // count) % BINS) for q in range(1, count)]
+    spots["tdm"] += [(r, (d + offset) % BINS) for offset in gse.tdm_offsets(ntx)]
     for kind in spots:
         spots[kind] = [(row, d) for row, d in spots[kind] if 0 <= row < ROWS]
     return spots
@@ -192,6 +191,50 @@ class Case:
         return self.expected
 
 
+# Summaries of the cases of release 1.1, which the replay keeps and the README lists
+SUMMARIES = {
+    "workload": ("Two worst-case tiles back to back at full rate: about 40 point targets each "
+                 "plus ghost echoes and noise, threshold 0 so that both run 64 iterations, and "
+                 "detection packets with double-bounce, sidelobe and TDM images of the strong "
+                 "targets (SR 5, SD 3, NTX 4)."),
+    "edges": ("Targets at range 0, 1, 3, 126 and 127 and at Doppler 0 and 63, so that the windows "
+              "are cut by the range edges and wrap in Doppler, over three tiles that stop after a "
+              "few iterations, with detections where an image row would fall outside 0 to 127 "
+              "(threshold 1500, SR 2, SD 4, NTX 2)."),
+    "ties": ("Equal magnitudes from different (I, Q) values in one search cycle (other bank, "
+             "other lane), in different cycles and in the winner's neighbours, more than 16 "
+             "targets of one magnitude, a peak exactly at the threshold, neighbours that put 8s "
+             "exactly on a step of the ladder, an all-zero tile and a tile of -32768 samples that "
+             "saturates (threshold 12000, no sidelobe or TDM images)."),
+    "matching": ("Detection packets matched by tile number across the 65535 to 0 wrap: a "
+                 "detection beat before any header, a packet ended by the next header, stale "
+                 "packets, a packet of 300 detections, a later tile's packet first, a header-only "
+                 "packet, a packet held past the deadline, and tile_in tuser that changes after "
+                 "the first beat."),
+    "malformed": ("Tile packets of 1000, 2100, 2047 and 2049 beats, then a well-formed tile, each "
+                  "with its detection packet (threshold 2000, SR 4, SD 4, NTX 2)."),
+    "kernel": ("Kernel writes back to back while a loop runs (the second is dropped and counted, "
+               "the first is used from the next tile), a third write during the next loop, "
+               "KERNEL_STATUS read back, writes to read-only registers, and configuration changes "
+               "between tiles (threshold, SR, SD, NTX 4, 2 and 3). Two more tiles test the list "
+               "of the 16 strongest targets, one with 11 targets and one with 17, in which a "
+               "sample hidden behind the twelfth target rises above the eleventh once the twelfth "
+               "is removed (threshold 5000, SR 3, SD 6, NTX 2)."),
+    "ranking": ("Peaks exactly at the threshold in every bank and lane, then the list of the 16 "
+                "strongest targets: six targets of one magnitude, a target that rises to place 4 "
+                "once its cover is removed, a first target that sinks to place 16 and is then "
+                "pushed out by a rise only 100 stronger, and 16 targets near range 0 with "
+                "detections where their low sidelobe images would wrap to range 120 and above. "
+                "Every entry of the list flags a detection that no other entry flags. The first "
+                "tile's header-only packet is held until the tile starts, and the last tile's "
+                "packet ends after its drain has begun (threshold 12000, SR 8, no Doppler "
+                "sidelobe or TDM images)."),
+    "flagged": ("One tile with one target and 256 detections, each within one bin of one of its "
+                "images, played 128 times so that FLAGGED reaches 32,768 and sets its bit 15 "
+                "(threshold 8000, SR 3, SD 2, NTX 4)."),
+}
+
+
 # Scenes
 
 def separated(position, taken, spacing):
@@ -225,10 +268,7 @@ def strength(point):
 
 
 def workload():
-    case = Case("workload", "Two worst-case tiles back to back at full rate: about 40 point "
-                "targets each plus ghost echoes and noise, threshold 0 so that both run 64 "
-                "iterations, and detection packets with double-bounce, sidelobe and TDM "
-                "images of the strong targets (SR 5, SD 3, NTX 4).", seed=101)
+    case = Case("workload", SUMMARIES["workload"], seed=101)
     sr, sd, ntx = 5, 3, 4
     case.setup(0, sr, sd, ntx)
     for number in (0x2A10, 0x2A11):
@@ -258,10 +298,7 @@ def workload():
 
 
 def edges():
-    case = Case("edges", "Targets at range 0, 1, 3, 126 and 127 and at Doppler 0 and 63, so that "
-                "the windows are cut by the range edges and wrap in Doppler, over three tiles "
-                "that stop after a few iterations, with detections where an image row would "
-                "fall outside 0 to 127 (threshold 1500, SR 2, SD 4, NTX 2).", seed=202)
+    case = Case("edges", SUMMARIES["edges"], seed=202)
     sr, sd, ntx = 2, 4, 2
     case.setup(1500, sr, sd, ntx)
     layouts = [
@@ -327,12 +364,7 @@ def ties_tile():
 
 
 def ties():
-    case = Case("ties", "Equal magnitudes from different (I, Q) values in one search cycle "
-                "(other bank, other lane), in different cycles and in the winner's "
-                "neighbours, more than 16 targets of one magnitude, a peak exactly at the "
-                "threshold, neighbours that put 8s exactly on a step of the ladder, an "
-                "all-zero tile and a tile of -32768 samples that saturates (threshold "
-                "12000, no sidelobe or TDM images).", seed=303)
+    case = Case("ties", SUMMARIES["ties"], seed=303)
     threshold = 12000
     case.setup(threshold, 0, 0, 1)
     tile = ties_tile()
@@ -377,11 +409,7 @@ def spots_for(points, sr, sd, ntx, rng):
 
 
 def matching():
-    case = Case("matching", "Detection packets matched by tile number across the 65535 to 0 "
-                "wrap: a detection beat before any header, a packet ended by the next header, "
-                "stale packets, a packet of 300 detections, a later tile's packet first, a "
-                "header-only packet, a packet held past the deadline, and tile_in tuser that "
-                "changes after the first beat.", seed=404)
+    case = Case("matching", SUMMARIES["matching"], seed=404)
     sr, sd, ntx = 3, 2, 4
     case.setup(2500, sr, sd, ntx)
     rng = case.rng
@@ -419,9 +447,7 @@ def matching():
 
 
 def malformed():
-    case = Case("malformed", "Tile packets of 1000, 2100, 2047 and 2049 beats, then a "
-                "well-formed tile, each with its detection packet (threshold 2000, SR 4, SD 4, "
-                "NTX 2).", seed=505)
+    case = Case("malformed", SUMMARIES["malformed"], seed=505)
     sr, sd, ntx = 4, 4, 2
     case.setup(2000, sr, sd, ntx)
     rng = case.rng
@@ -496,14 +522,7 @@ def changed_word(address, factor=None, taps=None):
 
 
 def kernel():
-    case = Case("kernel", "Kernel writes back to back while a loop runs (the second is "
-                "dropped and counted, the first is used from the next tile), a third write "
-                "during the next loop, KERNEL_STATUS read back, writes to read-only "
-                "registers, and configuration changes between tiles (threshold, SR, SD, NTX "
-                "4, 2 and 3). Two more tiles test the list of the 16 strongest targets, one "
-                "with 11 targets and one with 17, in which a sample hidden behind the twelfth "
-                "target rises above the eleventh once the twelfth is removed (threshold "
-                "5000, SR 3, SD 6, NTX 2).", seed=606)
+    case = Case("kernel", SUMMARIES["kernel"], seed=606)
     case.setup(3000, 4, 2, 4)
     rng = case.rng
     first = 64 * 0 + 8 * 5 + 3
@@ -676,15 +695,7 @@ EDGE_PLACES = ([(1, d) for d in range(2, 64, 8)] + [(4, d) for d in range(6, 64,
 
 
 def ranking():
-    case = Case("ranking", "Peaks exactly at the threshold in every bank and lane, then the "
-                "list of the 16 strongest targets: six targets of one magnitude, a target that "
-                "rises to place 4 once its cover is removed, a first target that sinks to place "
-                "16 and is then pushed out by a rise only 100 stronger, and 16 targets near "
-                "range 0 with detections where their low sidelobe images would wrap to range "
-                "120 and above. Every entry of the list flags a detection that no other entry "
-                "flags. The first tile's header-only packet is held until the tile starts, and "
-                "the last tile's packet ends after its drain has begun (threshold 12000, SR 8, "
-                "no Doppler sidelobe or TDM images).", seed=707)
+    case = Case("ranking", SUMMARIES["ranking"], seed=707)
     threshold, sr, sd, ntx = 12000, 8, 0, 1
     case.setup(threshold, sr, sd, ntx)
     rng = case.rng
@@ -751,9 +762,7 @@ def ranking():
 
 
 def flagged():
-    case = Case("flagged", "One tile with one target and 256 detections, each within one bin of "
-                "one of its images, played 128 times so that FLAGGED reaches 32,768 and sets "
-                "its bit 15 (threshold 8000, SR 3, SD 2, NTX 4).", seed=808)
+    case = Case("flagged", SUMMARIES["flagged"], seed=808)
     sr, sd, ntx = 3, 2, 4
     case.setup(8000, sr, sd, ntx)
     rng = case.rng
@@ -774,7 +783,358 @@ def flagged():
     return case
 
 
+# ECO 1 (release 1.2): TDM images of three transmitters
+#
+# The cases below use code-4 targets of exact magnitudes, which cover 3 by 3 bins
+# and are removed exactly, so every tile makes one iteration more than it has
+# targets. Each case reads ID first, so that wherever the bench starts it after a
+# reset, the first frame after that reset reads the version.
+
+NEAR = [(dr, dd) for dr in (-1, 0, 1) for dd in (-1, 0, 1)]
+FAR = [(-2, 0), (2, 0), (0, -2), (0, 2)]
+
+
+def exact_points(rng, layout):
+    return [(r, d, exact_sample(size, rng.uniform(0, 2 * math.pi)), 4, 4) for r, d, size in layout]
+
+
+def around(spot, steps):
+    """Positions at the given (range, Doppler) steps from a spot, inside the tile."""
+    r, d = spot
+    return [(r + dr, (d + dd) % BINS) for dr, dd in steps if 0 <= r + dr < ROWS]
+
+
+def near_offset(spot, targets, offsets):
+    """True when the spot lies within one bin of (r, d + c) of a target, for c in offsets.
+
+    Written from the specification's rule, apart from the model, as a check of it."""
+    rd, dd = spot
+    return any(abs(rd - r) <= 1 and min((dd - d - c) % BINS, (d + c - dd) % BINS) <= 1
+               for r, d in targets for c in offsets)
+
+
+def ntx_tile(case, tiles_before, threshold, sr, sd, ntx, value=None):
+    """Configuration for the next tile, written once the previous tile is loaded, and read back."""
+    case.config(threshold, sr, sd, ntx if value is None else value, wait=3,
+                argument=tiles_before * TILE_BEATS)
+    case.read(SIDELOBE)
+    case.read(TDM)
+
+
+# Tile 1 of tdm_images (r, d, magnitude): targets at range 0 and 127, and images
+# that wrap past bin 63 (50 + 21, 50 + 43, 30 + 43, 42 + 43, 21 + 43, 63 + 21 and
+# 63 + 43), with images at 63 and 0 themselves (42 + 21 and 21 + 43)
+EDGE_TDM = [(0, 50, 16000), (127, 30, 15000), (64, 42, 14000), (90, 21, 13000), (30, 0, 12000),
+            (100, 63, 11000)]
+# Offsets of the images of NTX 2 and 4, which NTX 3 must not flag
+OTHER_OFFSETS = (16, 32, 48)
+
+# Tiles 2 to 4 of tdm_images: 17 targets, each in rows of its own. (0, 21) has its
+# double bounce (0, 42) on its +21 image and, with SD 22, its Doppler sidelobes
+# (0, 43) and (0, 63) beside its images (0, 42) and (0, 0). (3, 0) has its double
+# bounce on its range sidelobe (SR 3). The last target is the 17th, whose images
+# must flag nothing.
+SEVENTEEN_TDM = [(0, 21), (3, 0), (10, 5), (20, 40), (27, 12), (35, 55), (42, 30), (50, 3),
+                 (57, 47), (66, 20), (73, 60), (81, 35), (88, 8), (96, 50), (104, 25), (112, 58),
+                 (120, 12)]
+COINCIDENT = [(0, 42), (0, 0), (1, 41), (0, 1), (0, 44), (0, 62), (6, 0), (3, 21), (20, 10),
+              (10, 26), (10, 25), (10, 48), (10, 49), (10, 46)]
+# Tile 3 of tdm_images: 17 targets in rows 0 to 48, three rows apart, so that every
+# entry of the 16 strongest has a double-bounce image, each in a row of its own. Each
+# entry's Doppler bin is the complement of that entry's in tile 4, so that over the
+# two tiles every bit of every entry's bin is both 0 and 1 beside a Doppler sidelobe.
+LOW_TDM = [(3 * k, 63 - d) for k, (_, d) in enumerate(SEVENTEEN_TDM)]
+# Tile 5 of tdm_images: 16 targets eight rows apart. In every entry's rows, detections
+# one and two rows off each TDM image, and beside and off its high range sidelobe (SR 3)
+SPREAD_TDM = [(4 + 8 * k, (29 * k + 7) % BINS) for k in range(16)]
+ROW_STEPS = [(-2, 0), (-1, 0), (1, 0), (2, 0)]
+SIDELOBE_STEPS = [(0, -1), (0, 1), (-1, 0), (1, 0)]
+# Every Doppler offset of a TDM image of NTX 2, 3 or 4
+TDM_OFFSETS_ALL = (16, 21, 32, 43, 48)
+
+
+def entry_spots(r, d, offsets):
+    """Detections in a target's row: the target itself, each image of offsets and the bins
+    beside it, two bins off the first image, and the offsets of the other counts' images."""
+    spots = [(r, d)]
+    for c in TDM_OFFSETS_ALL:
+        image = (d + c) % BINS
+        if c in offsets:
+            steps = (-2, -1, 0, 1, 2) if c == offsets[0] else (-1, 0, 1)
+            spots += [(r, (image + step) % BINS) for step in steps]
+        else:
+            spots.append((r, image))
+    return spots
+
+
+def tdm_images():
+    case = Case("tdm_images", "TDM images of three transmitters (ECO 1), over five tiles with "
+                "NTX 3, 4, 2, 3 and 3, written between the tiles and read back. Tile 1 has targets at "
+                "range 0 and 127 and images that wrap past bin 63, with detections at 0 and 1 bin "
+                "in range and Doppler from each image at +21 and +43 (flagged) and at 2 bins (not "
+                "flagged), and at +16, +32 and +48 (not flagged). Tiles 2 to 4 have 17 targets in "
+                "rows of their own, with NTX 4, 2 and 3: in the row of each entry of the 16 "
+                "strongest, detections at and one bin beside each image of the tile's NTX, two "
+                "bins off one of them, and at the other counts' offsets, which only that entry "
+                "can flag, detections on each entry's double-bounce and sidelobe images, and the "
+                "images of the 17th target, which flag nothing. Tile 3 (SR 2, SD 9) has all its "
+                "targets in rows 0 to 48, so that every entry has a double bounce. Tile 4 (SR 3, "
+                "SD 22) has double-bounce and sidelobe images on and beside the TDM images of the "
+                "same targets, so that every mix of the three flags occurs. Tiles 3 and 4 also "
+                "have a detection in a range sidelobe row of each entry, 17 or 5 bins off its "
+                "Doppler bin, which must not flag. Tile 5 (SR 3) has 16 "
+                "targets eight rows apart, with detections one and two rows off each entry's TDM "
+                "images and beside and off its high range sidelobe. ID is read first (threshold "
+                "5000).",
+                seed=909)
+    threshold = 5000
+    case.read(ID)
+    case.setup(threshold, 0, 0, 3)
+    rng = case.rng
+    edge_tile = render(exact_points(rng, EDGE_TDM), rng, noise=8)
+    places = [(r, d) for r, d, _ in EDGE_TDM]
+    spots = []
+    for r, d in places:
+        spots.append((r, d))
+        for c in (21, 43):
+            image = (r, (d + c) % BINS)
+            spots += around(image, NEAR) + around(image, FAR)
+        spots += [(r, (d + c) % BINS) for c in OTHER_OFFSETS]
+    case.tile(0x0E00, edge_tile)
+    case.packet(0x0E00, sorted(set(spots)))
+
+    sizes = list(range(20000, 11500, -500))
+    seventeen_tile = render(exact_points(rng, [(r, d, size) for (r, d), size in
+                                               zip(SEVENTEEN_TDM, sizes)]), rng, noise=8)
+    low_tile = render(exact_points(rng, [(r, d, size) for (r, d), size in zip(LOW_TDM, sizes)]),
+                      rng, noise=8)
+    spread_tile = render(exact_points(rng, [(r, d, size) for (r, d), size in zip(SPREAD_TDM, sizes)]),
+                         rng, noise=8)
+    tiles = ((0x0E01, 0, 0, 4, SEVENTEEN_TDM, seventeen_tile), (0x0E02, 2, 9, 2, LOW_TDM, low_tile),
+             (0x0E03, 3, 22, 3, SEVENTEEN_TDM, seventeen_tile), (0x0E04, 3, 0, 3, SPREAD_TDM, spread_tile))
+    for k, (number, sr, sd, ntx, layout, tile) in enumerate(tiles):
+        ntx_tile(case, k + 1, threshold, sr, sd, ntx)
+        case.tile(number, tile)
+        chosen_places, last = layout[:gse.STRONGEST], layout[-1]
+        if number == 0x0E04:
+            spots = [spot for r, d in chosen_places
+                     for spot in around((r, (d + 21) % BINS), ROW_STEPS) + around((r, (d + 43) % BINS), ROW_STEPS)
+                     + around((r + sr, d), SIDELOBE_STEPS) + around((r - sr, d), SIDELOBE_STEPS)]
+            # The last entry's high sidelobe lies on row 127: range does not wrap to row 0
+            spots.append((0, chosen_places[-1][1]))
+            spots = sorted(set(spots))
+            assert len(spots) <= gse.MAX_DETECTIONS, (number, len(spots))
+            case.packet(number, spots)
+            continue
+        spots = [spot for r, d in chosen_places for spot in entry_spots(r, d, gse.tdm_offsets(ntx))]
+        spots += [(last[0], (last[1] + c) % BINS) for c in gse.tdm_offsets(ntx)]
+        # Each entry's double bounce and sidelobes
+        for r, d in chosen_places:
+            for kind in ("double", "sidelobe"):
+                spots += images(r, d, sr, sd, ntx)[kind]
+        if ntx == 3:
+            # and the low sidelobe of (3, 0) lies on row 0: range does not wrap to row 127
+            spots += COINCIDENT + [(127, 0)]
+        # In a range sidelobe's row, Doppler bins well off the target's, which must not flag
+        # (17 and 5 bins differ from 1 in one bit, -1 and 0 in two or three)
+        bins = {2: 17, 3: 5}.get(sr)
+        if bins:
+            spots = sorted(set(spots))
+            targets = gse.strongest([gse.Target(n, r, d, (0, 0), 30000 - n, 4, 4)
+                                     for n, (r, d) in enumerate(layout)])
+            extra = []
+            for r, d in chosen_places:
+                for row in (r + sr, r - sr):
+                    spot = (row, (d + bins) % BINS)
+                    if 0 <= row < ROWS and spot not in spots + extra \
+                            and not any(gse.ghost_flags(spot, targets, sr, sd, ntx)):
+                        extra.append(spot)
+                        break
+            assert len(extra) >= 14, (number, len(extra))
+            spots += extra[:gse.MAX_DETECTIONS - len(spots)]
+        spots = sorted(set(spots))
+        assert len(spots) <= gse.MAX_DETECTIONS, (number, len(spots))
+        case.packet(number, spots)
+    case.finish()
+
+    reports = case.expect().tiles
+    assert [len(report.targets) for report in reports] == [6, 17, 17, 17, 16]
+    assert [report.config[1:] for report in reports] == [(0, 0, 3), (0, 0, 4), (2, 9, 2), (3, 22, 3),
+                                                         (3, 0, 3)]
+    first = reports[0]
+    assert [(t.range, t.doppler) for t in first.targets] == places
+    for data, flags in zip(first.detections, first.flags):
+        spot = gse.detection_position(data)
+        assert flags[2] == near_offset(spot, places, (21, 43)), spot
+    # Wrapped images flag across 63 and 0, range 0 and 127 flag one row in, not two
+    for spot in ((0, 7), (1, 6), (0, 29), (127, 9), (126, 8), (64, 0), (64, 62), (90, 63), (90, 1),
+                 (100, 20), (100, 42)):
+        assert flags_at(first, *spot)[2], spot
+    for spot in ((2, 7), (0, 31), (125, 51), (64, 1), (64, 61), (90, 62), (90, 2), (127, 46)):
+        assert not flags_at(first, *spot)[2], spot
+
+    # Tile 5: one row off an image flags, two rows off do not, and the same for the sidelobe,
+    # each from its own entry alone
+    report = reports[4]
+    chosen = gse.strongest(report.targets)
+    assert [(t.range, t.doppler) for t in chosen] == SPREAD_TDM
+    for entry, (r, d) in enumerate(SPREAD_TDM):
+        others = chosen[:entry] + chosen[entry + 1:]
+        for c in (21, 43):
+            for spot in around((r, (d + c) % BINS), ROW_STEPS):
+                assert flags_at(report, *spot)[2] == (abs(spot[0] - r) == 1), spot
+                assert not gse.ghost_flags(spot, others, 3, 0, 3)[2], spot
+        for side in (r + 3, r - 3):
+            for spot in around((side, d), SIDELOBE_STEPS):
+                assert flags_at(report, *spot)[1], spot
+                assert not gse.ghost_flags(spot, others, 3, 0, 3)[1], spot
+    assert SPREAD_TDM[-1][0] + 3 == 127 and not any(flags_at(report, 0, SPREAD_TDM[-1][1]))
+
+    # In tiles 2 to 4 each detection in an entry's row gets its TDM flag from that entry alone
+    for report, (*_, layout, _) in zip(reports[1:4], tiles):
+        _, sr, sd, ntx = report.config
+        chosen = gse.strongest(report.targets)
+        chosen_places, last = layout[:gse.STRONGEST], layout[-1]
+        assert [(t.range, t.doppler) for t in chosen] == chosen_places
+        for r, d in chosen_places:
+            for kind, bit in (("double", 0), ("sidelobe", 1)):
+                assert all(flags_at(report, *spot)[bit] for spot in images(r, d, sr, sd, ntx)[kind])
+        for entry, (r, d) in enumerate(chosen_places):
+            others = chosen[:entry] + chosen[entry + 1:]
+            for spot in entry_spots(r, d, gse.tdm_offsets(ntx)):
+                assert flags_at(report, *spot)[2] == near_offset(spot, [(r, d)], gse.tdm_offsets(ntx))
+                assert not gse.ghost_flags(spot, others, sr, sd, ntx)[2], (report.number, spot)
+        for c in gse.tdm_offsets(ntx):
+            assert not any(flags_at(report, last[0], (last[1] + c) % BINS))
+    last_report = reports[3]
+    assert not any(flags_at(last_report, 127, 0))
+    mixes = {sum(flag << bit for bit, flag in enumerate(flags)) for flags in last_report.flags}
+    assert mixes >= set(range(1, 8)), sorted(mixes)
+    assert flags_at(last_report, 0, 42) == (True, True, True)
+    return case
+
+
+# Layouts of tdm_values, one a tile (r, d, magnitude), with NTX and the value written
+VALUE_TILES = [
+    (0, 0x00000000, [(20, 10, 15000), (45, 40, 12000), (60, 60, 9000)]),
+    (1, 0x00000001, [(100, 20, 8000)]),
+    (5, 0x0000000D, [(40, 50, 13000), (80, 15, 10000), (120, 35, 7000)]),
+    (6, 0x7FFFFFFE, [(15, 25, 16000), (55, 45, 12500), (95, 5, 9500)]),
+    (7, 0xFFFFFFFF, [(33, 61, 15500), (77, 28, 11500), (127, 47, 8500)]),
+]
+VALUE_OFFSETS = (16, 21, 32, 43, 48)
+
+
+def tdm_values():
+    case = Case("tdm_values", "TDM values that act as 1 (ECO 1): five tiles with NTX 0, 1, 5, 6 "
+                "and 7, written between the tiles with other bits set (0xD, 0x7FFFFFFE, "
+                "0xFFFFFFFF) and read back, each with detections at and one bin beside the "
+                "Doppler offsets 16, 21, 32, 43 and 48 of its targets, none of which is flagged, "
+                "and at their double-bounce images, which are. The second tile has one target, "
+                "and detections at the double-bounce images of the first tile's three, which "
+                "must not flag. ID is read first, and the "
+                "set-up ends by writing kernel word 0 again, so that the kernel registers read "
+                "back other values than in the other cases (threshold 5000, no sidelobe images).",
+                seed=1010)
+    threshold = 5000
+    case.read(ID)
+    case.setup(threshold, 0, 0, 0)
+    # Word 0 written again with its own value, so that the closing reads of KERNEL_ADDR,
+    # KERNEL_LOW and KERNEL_HIGH give 0 and word 0's halves, where the set-up of every
+    # other case ends on word 127 (bit 22 of word 0's high half is clear, 127's set)
+    case.write(KERNEL_ADDR, 0, wait=5)
+    case.write(KERNEL_LOW, KERNELS[0] & 0xFFFFFFFF)
+    case.write(KERNEL_HIGH, KERNELS[0] >> 32)
+    case.read(KERNEL_STATUS, wait=5)
+    case.setup_lines = len(case.ring)
+    rng = case.rng
+    for k, (ntx, value, layout) in enumerate(VALUE_TILES):
+        if k:
+            ntx_tile(case, k, threshold, 0, 0, ntx, value)
+        case.tile(0x0F00 + ntx, render(exact_points(rng, layout), rng, noise=8))
+        spots = []
+        if k:
+            # The images of the previous tile's targets, which stay in the list's unused places
+            spots += [(2 * r, 2 * d % BINS) for r, d, _ in VALUE_TILES[k - 1][2] if 2 * r < ROWS]
+        for r, d, _ in layout:
+            spots.append((r, d))
+            for c in VALUE_OFFSETS:
+                spots += around((r, (d + c) % BINS), [(0, -1), (0, 0), (0, 1), (-1, 0), (1, 0)])
+            if 2 * r < ROWS:
+                spots.append((2 * r, 2 * d % BINS))
+        case.packet(0x0F00 + ntx, sorted(set(spots)))
+    case.finish()
+
+    expected = case.expect()
+    reports = expected.tiles
+    assert [report.config[3] for report in reports] == [ntx for ntx, _, _ in VALUE_TILES]
+    # ID, the set-up's two KERNEL_STATUS reads, then SIDELOBE and TDM after each write
+    assert expected.ring_out[0].data == gse.ID_VALUE
+    assert [read.data for read in expected.ring_out[4:12:2]] == [1, 5, 6, 7]
+    closing = [read.data for read in expected.ring_out[-5:-2]]
+    assert closing == [0, KERNELS[0] & 0xFFFFFFFF, KERNELS[0] >> 32]
+    assert not (KERNELS[0] >> 54) & 1 and (KERNELS[127] >> 54) & 1
+    for report, (ntx, _, layout) in zip(reports, VALUE_TILES):
+        assert len(report.targets) == len(layout)
+        doubles = {(2 * r, 2 * d % BINS) for r, d, _ in layout if 2 * r < ROWS}
+        for data, flags in zip(report.detections, report.flags):
+            spot = gse.detection_position(data)
+            assert not flags[1] and not flags[2], (ntx, spot)
+            assert flags[0] == any(gse.near(spot, image) for image in doubles), (ntx, spot)
+    return case
+
+
+# Layouts of tdm_reset (r, d, magnitude)
+RESET_TILES = [
+    (0x0D00, [(0, 60, 15000), (45, 22, 13000), (127, 43, 11000), (80, 5, 9000)]),
+    (0x0D01, [(1, 21, 14000), (63, 42, 12000), (126, 0, 10000)]),
+]
+
+
+def tdm_reset():
+    case = Case("tdm_reset", "TDM images of three transmitters (ECO 1) with one configuration "
+                "throughout, for the reset runs, which start the case again after each reset: two "
+                "tiles whose targets lie at range 0, 1, 126 and 127 and whose images wrap past bin "
+                "63, with detections at 0 and 1 bin from each image at +21 and +43 and at 2 bins, "
+                "and at the targets' double-bounce and sidelobe images. ID is read first "
+                "(threshold 5000, SR 2, SD 5, NTX 3).", seed=1111)
+    sr, sd, ntx = 2, 5, 3
+    case.read(ID)
+    case.setup(5000, sr, sd, ntx)
+    rng = case.rng
+    for number, layout in RESET_TILES:
+        case.tile(number, render(exact_points(rng, layout), rng, noise=8))
+        spots = []
+        for r, d, _ in layout:
+            for c in (21, 43):
+                image = (r, (d + c) % BINS)
+                spots += around(image, NEAR) + around(image, FAR)
+            for kind in ("double", "sidelobe"):
+                spots += images(r, d, sr, sd, ntx)[kind]
+        case.packet(number, sorted(set(spots)))
+    case.finish()
+
+    for report, (_, layout) in zip(case.expect().tiles, RESET_TILES):
+        places = [(r, d) for r, d, _ in layout]
+        assert [(t.range, t.doppler) for t in report.targets] == places
+        assert report.config == (5000, sr, sd, ntx)
+        for data, flags in zip(report.detections, report.flags):
+            spot = gse.detection_position(data)
+            assert flags[2] == near_offset(spot, places, (21, 43)), spot
+        for r, d, _ in layout:
+            for kind, bit in (("double", 0), ("sidelobe", 1)):
+                assert all(flags_at(report, *spot)[bit] for spot in images(r, d, sr, sd, ntx)[kind])
+    return case
+
+
+# The cases of release 1.1. Their inputs stay as committed then, and their
+# outputs are the replay of those inputs through the model of ECO 1, since
+# drawing spots for the new images of NTX 3 would shift every later draw of the
+# kernel case. Their generators stay as they were written.
 CASES = (workload, edges, ties, matching, malformed, kernel, ranking, flagged)
+
+# The cases that ECO 1 adds, which this generator writes
+ECO1_CASES = (tdm_images, tdm_values, tdm_reset)
 
 
 # Output files
@@ -835,35 +1195,40 @@ def first_play(lines, plays, skip=0):
     return lines[:size]
 
 
-def write_case(case, folder):
-    expected = case.expect()
-    if expected.unused_detection_beats:
-        raise gse.ModelError(f"{case.name}: {expected.unused_detection_beats} det_in beats "
-                             "are never taken")
-    plays = case.plays
+def case_files(ring, tile_in, det_in, expected, plays=1):
+    """Text of every file of a case, from its inputs over all plays and their expected outputs."""
     streams = {
-        "tile_in": first_play(case.tile_in, plays, skip=1),
-        "det_in": first_play(case.det_in, plays),
+        "tile_in": first_play(tile_in, plays, skip=1),
+        "det_in": first_play(det_in, plays),
         "tile_out": first_play(expected.tile_out, plays),
         "res_out": first_play(expected.res_out, plays),
     }
     files = {
-        "ring.hex": hex_lines(map(ring_word, case.ring), 18),
+        "ring.hex": hex_lines(map(ring_word, ring), 18),
         "tile_in.hex": hex_lines(map(tile_in_word, streams["tile_in"]), 44),
         "det_in.hex": hex_lines(map(det_in_word, streams["det_in"]), 24),
         "tile_out.hex": hex_lines(map(tile_out_word, streams["tile_out"]), 37),
         "res_out.hex": hex_lines(map(res_out_word, streams["res_out"]), 17),
         "ring_expect.hex": hex_lines(map(ring_expect_word, expected.ring_out), 9),
     }
-    reads = sum(1 for frame in case.ring if not frame.write)
+    reads = sum(1 for frame in ring if not frame.write)
     assert reads == len(expected.ring_out)
-    counts = [len(case.ring), len(streams["tile_in"]), len(streams["det_in"]),
+    counts = [len(ring), len(streams["tile_in"]), len(streams["det_in"]),
               len(streams["tile_out"]), len(streams["res_out"]), len(expected.ring_out),
-              case.tile_count // plays]
-    assert case.tile_count == len(expected.tiles)
+              len(expected.tiles) // plays]
     if plays > 1:
         counts.append(plays)
     files["counts.hex"] = hex_lines(counts, 8)
+    return files, counts
+
+
+def write_case(case, folder):
+    expected = case.expect()
+    if expected.unused_detection_beats:
+        raise gse.ModelError(f"{case.name}: {expected.unused_detection_beats} det_in beats "
+                             "are never taken")
+    assert case.tile_count == len(expected.tiles)
+    files, counts = case_files(case.ring, case.tile_in, case.det_in, expected, case.plays)
     os.makedirs(folder, exist_ok=True)
     for name, text in files.items():
         with open(os.path.join(folder, name), "w") as handle:
@@ -871,13 +1236,59 @@ def write_case(case, folder):
     return counts
 
 
+# Committed cases read back, for the model's tests and for a replay
+
+INPUT_FILES = ("ring.hex", "tile_in.hex", "det_in.hex")
+OUTPUT_FILES = ("tile_out.hex", "res_out.hex", "ring_expect.hex", "counts.hex")
+
+
+def read_words(folder, name):
+    with open(os.path.join(folder, name)) as handle:
+        return [int(line, 16) for line in handle]
+
+
+def field(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+def read_case(folder):
+    """Inputs of a case folder over all its plays: (ring, tile_in, det_in, plays)."""
+    counts = read_words(folder, "counts.hex")
+    plays = counts[7] if len(counts) > 7 else 1
+    ring = [RingFrame(bool(field(w, 40, 1)), field(w, 32, 8), field(w, 0, 32), field(w, 44, 4),
+                      field(w, 48, 24)) for w in read_words(folder, "ring.hex")]
+    tile_in = [TileBeat(field(w, 0, 128), field(w, 128, 16), bool(field(w, 144, 1)),
+                        field(w, 148, 4), field(w, 152, 24))
+               for w in read_words(folder, "tile_in.hex")]
+    det_in = [DetBeat(field(w, 0, 64), bool(field(w, 64, 1)), bool(field(w, 65, 1)),
+                      field(w, 68, 4), field(w, 72, 24)) for w in read_words(folder, "det_in.hex")]
+    if tile_in:
+        first = tile_in[0]
+        again = [TileBeat(first.data, first.user, first.last)] + tile_in[1:]
+        tile_in = tile_in + again * (plays - 1)
+    return ring, tile_in, det_in * plays, plays
+
+
+def replay(folder):
+    """The case's inputs through this model: (files, expected), files as case_files gives them."""
+    ring, tile_in, det_in, plays = read_case(folder)
+    expected = gse.Block(ring, tile_in, det_in).run()
+    if expected.unused_detection_beats:
+        raise gse.ModelError(f"{folder}: {expected.unused_detection_beats} det_in beats are "
+                             "never taken")
+    files, _ = case_files(ring, tile_in, det_in, expected, plays)
+    return files, expected
+
+
 README = """\
 Testbench cases
 ===============
 
-Every file in the folders below is generated by ``model/cases.py`` from the
-reference model, so no file here is edited by hand. To change a case, change
-the generator and run it again from the top of the repository::
+Every file in the folders below is written from the reference model, so no
+file here is edited by hand. The generator ``model/cases.py`` writes the cases
+that ECO 1 adds (``tdm_images``, ``tdm_values`` and ``tdm_reset``) and this
+file. To change one of them, change the generator and run it again from the top
+of the repository::
 
     python3 model/cases.py tests/cases
 
@@ -886,16 +1297,27 @@ refuses a case whose expected output would depend on the block's exact timing,
 such as a detection packet that ends close to its deadline or a kernel write
 during a tile load.
 
+The cases of release 1.1 (``workload`` to ``flagged``) are not generated again
+from their seeds, since drawing spots for the new images of ``NTX = 3`` would
+shift every later draw of the kernel case. Their inputs stay as committed in
+release 1.1. Their expected outputs are those inputs played through the model
+of ECO 1 (release 1.2), which changed 13 words against release 1.1's: the
+``ID`` reads, and in ``kernel``, whose third tile has ``NTX = 3``, the TDM flags
+of the detections within one bin of a +21 or +43 image and the ``FLAGGED`` read
+that counts them. ``model/test_model.py`` checks every committed output against
+the model.
+
 Cases
 -----
 
 {cases}
 
-Every case starts right after the testbench's initial reset. Its ``ring.hex``
-begins with the set-up: ``THRESHOLD``, ``SIDELOBE`` and ``TDM``, then the 128
-kernel words, each written as ``KERNEL_ADDR``, ``KERNEL_LOW`` and
-``KERNEL_HIGH``, with every ``KERNEL_ADDR`` line after the first waiting for
-the pending bit to clear. The set-up ends with a read of ``KERNEL_STATUS`` that
+Every case starts right after a reset of the testbench. Its ``ring.hex`` begins
+with the set-up (in the cases of ECO 1, after a read of ``ID``, so that the
+first frame after a reset reads the version): ``THRESHOLD``, ``SIDELOBE`` and
+``TDM``, then the 128 kernel words, each written as ``KERNEL_ADDR``,
+``KERNEL_LOW`` and ``KERNEL_HIGH``, with every ``KERNEL_ADDR`` line after the
+first waiting for the pending bit to clear. The set-up ends with a read of ``KERNEL_STATUS`` that
 waits in the same way, so the last kernel word has been written before the
 first tile. The first ``tile_in`` beat waits for the whole set-up. Every case
 ends with a read of every register, 64 ring cycles after the last expected
@@ -970,11 +1392,11 @@ Kind Wait
 """
 
 
-def case_list(cases):
+def case_list(entries):
     lines = []
-    for case in cases:
-        lines.append(f"``{case.name}`` ({case.tile_count} tiles)")
-        words, line = case.summary.split(), "   "
+    for name, tiles, summary in entries:
+        lines.append(f"``{name}`` ({tiles} tiles)")
+        words, line = summary.split(), "   "
         for word in words:
             if len(line) + len(word) > 78:
                 lines.append(line)
@@ -990,17 +1412,27 @@ def main(argv):
         print("usage: python3 model/cases.py OUTPUT_FOLDER", file=sys.stderr)
         return 2
     root = argv[1]
-    cases = []
+    entries = []
     for make in CASES:
+        # Replayed, not generated: the README takes their tile counts from their files
+        folder = os.path.join(root, make.__name__)
+        if not os.path.exists(os.path.join(folder, "counts.hex")):
+            print(f"cases: {folder} is missing; the cases of release 1.1 are committed "
+                  "with their replayed outputs, not generated", file=sys.stderr)
+            return 1
+        counts = read_words(folder, "counts.hex")
+        entries.append((make.__name__, counts[6] * (counts[7] if len(counts) > 7 else 1),
+                        SUMMARIES[make.__name__]))
+    for make in ECO1_CASES:
         case = make()
         counts = write_case(case, os.path.join(root, case.name))
         print(f"{case.name:10s} ring {counts[0]:4d}  tile_in {counts[1]:6d}  "
               f"det_in {counts[2]:4d}  tile_out {counts[3]:6d}  res_out {counts[4]:4d}  "
               f"reads {counts[5]:3d}  tiles {counts[6]}  "
               f"about {estimated_cycles(case):,} core cycles")
-        cases.append(case)
+        entries.append((case.name, case.tile_count, case.summary))
     with open(os.path.join(root, "README.rst"), "w") as handle:
-        handle.write(README.format(cases=case_list(cases)))
+        handle.write(README.format(cases=case_list(entries)))
     return 0
 
 

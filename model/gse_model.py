@@ -14,7 +14,7 @@ KERNEL_WORDS = 128
 DEADLINE = 1024
 LADDER = (-7, -5, -3, -1, 1, 3, 5)
 
-ID_VALUE = 0x47534501
+ID_VALUE = 0x47534502
 
 ID = 0x00
 THRESHOLD = 0x01
@@ -197,13 +197,21 @@ def strongest(targets):
     return ranked[:STRONGEST]
 
 
+# Doppler offsets of the TDM images for each transmitter count: the bins nearest
+# to q * 64 / NTX for q from 1 to NTX - 1 (21 and 43 for three transmitters)
+TDM_OFFSETS = {2: (32,), 3: (21, 43), 4: (16, 32, 48)}
+
+
 def transmitters(ntx):
-    return ntx if ntx in (2, 4) else 1
+    return ntx if ntx in TDM_OFFSETS else 1
+
+
+def tdm_offsets(ntx):
+    return TDM_OFFSETS.get(ntx, ())
 
 
 def ghost_images(targets, sr, sd, ntx):
     double, sidelobe, tdm = set(), set(), set()
-    count = transmitters(ntx)
     for target in targets:
         r, d = target.range, target.doppler
         if 2 * r < ROWS:
@@ -215,8 +223,8 @@ def ghost_images(targets, sr, sd, ntx):
         if sd:
             sidelobe.add((r, (d + sd) % BINS))
             sidelobe.add((r, (d - sd) % BINS))
-        for q in range(1, count):
-            tdm.add((r, (d + q * BINS // count) % BINS))
+        for offset in tdm_offsets(ntx):
+            tdm.add((r, (d + offset) % BINS))
     return double, sidelobe, tdm
 
 

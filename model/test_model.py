@@ -259,6 +259,103 @@ def test_tdm_images_follow_transmitter_count():
         assert gse.ghost_flags((7, 42), strong, 0, 0, ntx) == (False, False, False)
 
 
+# TDM images of three transmitters (ECO 1, release 1.2)
+
+TDM_FLAG = (False, False, True)
+NO_FLAG = (False, False, False)
+
+
+def test_tdm_offsets_are_the_nearest_bins():
+    assert gse.tdm_offsets(3) == (21, 43)
+    assert gse.tdm_offsets(2) == (32,) and gse.tdm_offsets(4) == (16, 32, 48)
+    for ntx in (2, 3, 4):
+        nearest = tuple(min(range(64), key=lambda bin: abs(bin - q * 64 / ntx))
+                        for q in range(1, ntx))
+        assert gse.tdm_offsets(ntx) == nearest
+    for ntx in (0, 1, 5, 6, 7):
+        assert gse.tdm_offsets(ntx) == () and gse.transmitters(ntx) == 1
+    assert [gse.transmitters(ntx) for ntx in (2, 3, 4)] == [2, 3, 4]
+
+
+def test_three_transmitters_make_images_at_21_and_43():
+    strong = [target(0, 70, 10, 900)]
+    assert gse.ghost_images(strong, 0, 0, 3) == (set(), set(), {(70, 31), (70, 53)})
+    for dr in (-1, 0, 1):
+        for dd in (-1, 0, 1):
+            assert gse.ghost_flags((70 + dr, 31 + dd), strong, 0, 0, 3) == TDM_FLAG
+            assert gse.ghost_flags((70 + dr, 53 + dd), strong, 0, 0, 3) == TDM_FLAG
+    for spot in ((70, 29), (70, 33), (68, 31), (72, 31), (70, 51), (70, 55), (68, 53), (72, 53),
+                 (71, 33), (72, 52)):
+        assert gse.ghost_flags(spot, strong, 0, 0, 3) == NO_FLAG
+    # The images of NTX 2 and 4, and the integer division's 42, are not those of 3
+    for bin in (26, 42, 58, 52 - 1):
+        assert gse.ghost_flags((70, bin), strong, 0, 0, 3) == NO_FLAG
+
+
+def test_three_transmitter_images_wrap_past_63():
+    # The specification's example: a target at (40, 50) has images at 7 and 29
+    strong = [target(0, 40, 50, 900)]
+    assert gse.ghost_images(strong, 0, 0, 3)[2] == {(40, 7), (40, 29)}
+    assert gse.ghost_flags((41, 8), strong, 0, 0, 3) == TDM_FLAG
+    assert gse.ghost_flags((40, 9), strong, 0, 0, 3) == NO_FLAG
+    assert gse.ghost_flags((42, 7), strong, 0, 0, 3) == NO_FLAG
+    assert gse.ghost_images(strong, 0, 0, 2)[2] == {(40, 18)}
+    assert gse.ghost_images(strong, 0, 0, 4)[2] == {(40, 2), (40, 18), (40, 34)}
+    # Images at 63 and 0, whose neighbours lie across the wrap
+    strong = [target(0, 64, 42, 900), target(1, 90, 21, 800)]
+    assert gse.ghost_images(strong, 0, 0, 3)[2] == {(64, 63), (64, 21), (90, 42), (90, 0)}
+    for spot in ((64, 0), (65, 0), (63, 62), (90, 63), (89, 63), (91, 1)):
+        assert gse.ghost_flags(spot, strong, 0, 0, 3) == TDM_FLAG
+    for spot in ((64, 1), (64, 61), (90, 62), (90, 2)):
+        assert gse.ghost_flags(spot, strong, 0, 0, 3) == NO_FLAG
+
+
+def test_three_transmitter_images_at_range_edges():
+    strong = [target(0, 0, 5, 900), target(1, 127, 40, 800)]
+    assert gse.ghost_images(strong, 0, 0, 3)[2] == {(0, 26), (0, 48), (127, 61), (127, 19)}
+    for spot in ((0, 26), (1, 27), (1, 48), (127, 61), (126, 62), (126, 19)):
+        assert gse.ghost_flags(spot, strong, 0, 0, 3)[2]
+    # Range does not wrap: rows 2 and 125 are two rows off, row 127 is not next to row 0
+    for spot in ((2, 26), (2, 48), (125, 61), (125, 19), (127, 26), (0, 61)):
+        assert not gse.ghost_flags(spot, strong, 0, 0, 3)[2]
+
+
+def test_other_transmitter_counts_act_as_one():
+    strong = [target(0, 30, 10, 900)]
+    for ntx in (0, 1, 5, 6, 7):
+        assert gse.ghost_images(strong, 0, 0, ntx) == ({(60, 20)}, set(), set())
+        for offset in (16, 21, 32, 43, 48):
+            assert gse.ghost_flags((30, 10 + offset), strong, 0, 0, ntx) == NO_FLAG
+
+
+def test_tdm_images_beside_double_bounce_and_sidelobes():
+    # (0, 21): double bounce (0, 42) on the +21 image, Doppler sidelobes (SD 22)
+    # at (0, 43) and (0, 63) beside the images (0, 42) and (0, 0)
+    strong = [target(0, 0, 21, 900)]
+    assert gse.ghost_flags((0, 42), strong, 3, 22, 3) == (True, True, True)
+    assert gse.ghost_flags((1, 41), strong, 3, 22, 3) == (True, False, True)
+    assert gse.ghost_flags((0, 0), strong, 3, 22, 3) == (False, True, True)
+    assert gse.ghost_flags((0, 1), strong, 3, 22, 3) == (False, False, True)
+    assert gse.ghost_flags((0, 44), strong, 3, 22, 3) == (False, True, False)
+    assert gse.ghost_flags((3, 21), strong, 3, 22, 3) == (False, True, False)
+    assert gse.ghost_flags((0, 42), strong, 3, 22, 4) == (True, True, False)
+
+
+def test_only_the_strongest_16_make_tdm_images():
+    targets = [target(n, 7 * n, 3 * n, 2000 - n) for n in range(17)]
+    chosen = gse.strongest(targets)
+    assert gse.ghost_flags((105, 45 + 21), chosen, 0, 0, 3) == TDM_FLAG
+    assert gse.ghost_flags((112, (48 + 21) % 64), chosen, 0, 0, 3) == NO_FLAG
+    assert gse.ghost_flags((112, (48 + 43) % 64), chosen, 0, 0, 3) == NO_FLAG
+
+
+def test_generator_places_the_same_tdm_images():
+    for ntx in range(8):
+        for r, d in ((0, 0), (5, 50), (127, 63)):
+            model = gse.ghost_images([target(0, r, d, 900)], 0, 0, ntx)[2]
+            assert set(cases.images(r, d, 0, 0, ntx)["tdm"]) == model
+
+
 def test_only_the_strongest_16_make_images():
     targets = [target(n, 2 * n, 0, 1000) for n in range(17)]
     chosen = gse.strongest(targets)
@@ -345,6 +442,53 @@ def test_detections_beyond_256_are_dropped():
     assert headers(expected) == [(9, 0, 256, gse.ERROR_OVERFLOW)]
     assert len(expected.res_out) == 257
     assert expected.counters["ERRORS"] == 44 << 16
+
+
+def test_flagged_counts_tdm_images_of_three_transmitters():
+    # One target at (10, 4) with NTX 3: (10, 25) and (11, 48) lie on its images,
+    # (10, 27) and (10, 20) do not, and the NTX 4 image (10, 36) is not one
+    case = cases.Case("test", "", 1)
+    case.setup(10000, 0, 0, 3, kernels())
+    case.tile(2, tile_with({(10, 4): (20000, 0)}))
+    case.packet(2, [(10, 25), (11, 48), (10, 27), (10, 20), (10, 36), (20, 8)])
+    case.finish()
+    expected = case.expect()
+    flags = [beat.data >> 48 & 7 for beat in expected.res_out if beat.data >> 62 == 2]
+    assert flags == [0b100, 0b100, 0, 0, 0, 0b001]
+    assert expected.counters["FLAGGED"] == 3
+    assert expected.tiles[0].config == (10000, 0, 0, 3)
+
+
+def test_transmitter_count_changes_between_tiles():
+    case = cases.Case("test", "", 1)
+    case.setup(10000, 0, 0, 3, kernels())
+    spots = [(10, 4 + offset) for offset in (16, 21, 32, 43, 48)]
+    for number, ntx in ((1, 4), (2, 2), (3, 3), (4, 5)):
+        case.tile(number, tile_with({(10, 4): (20000, 0)}))
+        case.packet(number, spots)
+        case.config(10000, 0, 0, ntx, wait=3, argument=number * 2048)
+    case.tile(5, tile_with({(10, 4): (20000, 0)}))
+    case.packet(5, spots)
+    case.finish()
+    expected = case.expect()
+    assert [report.config[3] for report in expected.tiles] == [3, 4, 2, 3, 5]
+    assert [[flags[2] for flags in report.flags] for report in expected.tiles] == [
+        [False, True, False, True, False], [True, False, True, False, True],
+        [False, False, True, False, False], [False, True, False, True, False], [False] * 5]
+    assert expected.counters["FLAGGED"] == 2 + 3 + 1 + 2
+
+
+def test_identity_reads_the_version_of_release_1_2():
+    assert gse.ID_VALUE == 0x47534502
+    case = block_case()
+    case.ring.insert(0, RingFrame(False, gse.ID))
+    case.setup_lines += 1
+    case.tile(1, cases.empty_tile())
+    case.packet(1, [])
+    case.finish()
+    reads = case.expect().ring_out
+    assert reads[0].data == 0x47534502 and reads[0].compare
+    assert reads[7].data == 0x47534502
 
 
 def test_flagged_counts_detections_not_flags():
@@ -482,32 +626,20 @@ def test_registers_at_the_end():
                          kernels()[127] & 0xFFFFFFFF, kernels()[127] >> 32, 0, 0]
 
 
-# Generated cases
+# Generated cases. The cases of release 1.1 hold the outputs of their replay
+# through the model of ECO 1.
 
-def read_words(folder, name):
-    with open(os.path.join(folder, name)) as handle:
-        return [int(line, 16) for line in handle]
-
-
-def field(word, low, width):
-    return (word >> low) & ((1 << width) - 1)
+read_words, field = cases.read_words, cases.field
 
 
-@pytest.mark.parametrize("name", [make.__name__ for make in cases.CASES])
+@pytest.mark.parametrize("name", [make.__name__ for make in cases.CASES + cases.ECO1_CASES])
 def test_generated_case_matches_the_model(name):
     folder = os.path.join(CASES_FOLDER, name)
     counts = read_words(folder, "counts.hex")
-    plays = counts[7] if len(counts) > 7 else 1
-    ring = [RingFrame(bool(field(w, 40, 1)), field(w, 32, 8), field(w, 0, 32),
-                      field(w, 44, 4), field(w, 48, 24)) for w in read_words(folder, "ring.hex")]
-    tile_in = [gse.TileBeat(field(w, 0, 128), field(w, 128, 16), bool(field(w, 144, 1)),
-                            field(w, 148, 4), field(w, 152, 24))
-               for w in read_words(folder, "tile_in.hex")]
-    det_in = [DetBeat(field(w, 0, 64), bool(field(w, 64, 1)), bool(field(w, 65, 1)),
-                      field(w, 68, 4), field(w, 72, 24)) for w in read_words(folder, "det_in.hex")]
-    first = tile_in[0]
-    again = [gse.TileBeat(first.data, first.user, first.last)] + tile_in[1:]
-    expected = gse.Block(ring, tile_in + again * (plays - 1), det_in * plays).run()
+    ring, tile_in, det_in, plays = cases.read_case(folder)
+    expected = gse.Block(ring, tile_in, det_in).run()
+    tile_in = tile_in[:len(tile_in) // plays]
+    det_in = det_in[:len(det_in) // plays]
 
     tile_out = [w for w in read_words(folder, "tile_out.hex")]
     res_out = [w for w in read_words(folder, "res_out.hex")]
@@ -521,3 +653,28 @@ def test_generated_case_matches_the_model(name):
                           len(ring_expect), len(expected.tiles) // plays]
     assert counts[7:] == ([plays] if plays > 1 else [])
     assert tile_in[0].wait == 6 and expected.unused_detection_beats == 0
+
+
+@pytest.mark.parametrize("make", cases.ECO1_CASES)
+def test_eco1_case_files_are_written_by_the_generator(make, tmp_path):
+    case = make()
+    cases.write_case(case, tmp_path)
+    for name in cases.INPUT_FILES + cases.OUTPUT_FILES:
+        with open(os.path.join(CASES_FOLDER, case.name, name)) as committed:
+            assert (tmp_path / name).read_text() == committed.read()
+
+
+def test_replay_gives_back_the_files_of_a_case(tmp_path):
+    case = cases.Case("test", "", 1)
+    case.setup(10000, 2, 5, 3, kernels())
+    case.tile(1, tile_with({(10, 4): (20000, 0)}))
+    case.tile(2, tile_with({(20, 60): (20000, 0)}))
+    case.packet(1, [(10, 25), (10, 26), (10, 28)])
+    case.packet(2, [(20, 17), (20, 39), (40, 56)])
+    case.repeat(3)
+    case.finish()
+    cases.write_case(case, tmp_path)
+    files, expected = cases.replay(tmp_path)
+    for name, text in files.items():
+        assert (tmp_path / name).read_text() == text
+    assert len(expected.tiles) == 6 and expected.counters["FLAGGED"] == 3 * (2 + 3)

@@ -362,7 +362,8 @@ def driver_map(design, masters):
 
 
 def passes_through(master_name):
-    return re.match(r"(BUF|INV|HB)", master_name) is not None
+    # Repair may buffer a data net with clock inverters (CKINVDC) too
+    return re.match(r"(BUF|INV|CKINV|HB)", master_name) is not None
 
 
 def check_scan(report, design, settings, masters):

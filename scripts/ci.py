@@ -19,12 +19,6 @@ steps = [
     ("scan shift through every chain of the placed netlist", "make scan-shift"),
     ("scan shift check on faulted netlists", "make scan-shift-fault"),
     ("early sign-off on the placed layout", "signoff run signoff/gse.toml --early build/place/gse.def --out build/ci/early"),
-    ("ECO 1 patches applied to a copy of the sources", "make eco1-sources"),
-    ("replay of the 1.1 cases through the patched model", "make eco1-replay"),
-    ("replay on faulted copies", "python3 tests/cases/replay_faults.py --out build/eco1/replay-faults"),
-    ("model tests of ECO 1", "cd build/eco1/src && python3 -m pytest -q model"),
-    ("function sign-off of ECO 1",
-     "signoff run signoff/gse_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/eco1-function"),
 ]
 
 passed = 0

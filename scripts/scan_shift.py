@@ -292,7 +292,7 @@ class Tracer:
             master = self.netlist.instances[name][0]
             if master.startswith("ICG"):
                 net = self.pin(name, "CLK")
-            elif master.startswith(("BUF", "HB", "INV")):
+            elif master.startswith(("BUF", "HB", "INV", "CKINV")):
                 net = self.pin(name, "A")
             else:
                 break
@@ -321,7 +321,7 @@ class Tracer:
                 master = self.netlist.instances[name][0]
                 if master.startswith(("BUF", "HB")):
                     net = self.pin(name, "A")
-                elif master.startswith("INV"):
+                elif master.startswith(("INV", "CKINV")):
                     chain.inverters += 1
                     net = self.pin(name, "A")
                 elif master.startswith("SDFH") and pin == "QN":

@@ -24,7 +24,8 @@ module gse_tb;
   localparam int CONFIG_LIMIT_RING  = 40;
   localparam int STALL_LIMIT        = 50000;
 
-  localparam logic [31:0] ID_VALUE = 32'h4753_4501;
+  // Version of release 1.2 (ECO 1); release 1.1 reads 32'h4753_4501
+  localparam logic [31:0] ID_VALUE = 32'h4753_4502;
 
   // Register addresses
   localparam logic [7:0] REG_ID            = 8'h00;
@@ -2000,6 +2001,59 @@ module gse_tb;
     finish_case($sformatf("case %s after random traffic and resets", case_name));
   endtask
 
+  // Both resets at their minimum length with the streams idle, before a
+  // chained reset test, which then starts the case itself
+  task automatic quiet_reset();
+    streams_on <= 1'b0;
+    junk_valid <= 1'b1;
+    out_ignore <= 1'b1;
+    ring_hold <= 1'b1;
+    random_phase();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(reset_length(1'b1));
+    junk_valid <= 1'b0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_wait(6);
+    $display("[%0t] note: core and ring reset of %0.3f ns released before a chained reset test", $time,
+             reset_length(1'b1));
+  endtask
+
+  // A case chained after the run's test (+then=CASE,...), played in full after
+  // both resets at their minimum length. Written TEST:CASE, the reset test TEST
+  // (core_reset, ring_reset or both_reset) runs on the case instead, after both
+  // resets that leave the streams idle, as it would at the start of a run.
+  task automatic run_chained(string item);
+    string test;
+    string name;
+    test = "case";
+    name = item;
+    for (int i = 0; i < item.len(); i++) begin
+      if (item.getc(i) == 8'h3a) begin
+        test = item.substr(0, i - 1);
+        name = item.substr(i + 1, item.len() - 1);
+      end
+    end
+    if ((test != "case" && test != "core_reset" && test != "ring_reset" && test != "both_reset") ||
+        name == "") begin
+      sequence_error($sformatf("+then: '%s' is not CASE or TEST:CASE with a reset test", item));
+      finish_run(1'b1);
+    end
+    load_case(name);
+    if (test == "case") begin
+      pulse_reset(1'b1, 1'b1, reset_length(1'b0), 1'b0, 1'b1, 1'b0);
+      finish_case($sformatf("case %s after both resets", name));
+    end else begin
+      quiet_reset();
+      case (test)
+        "core_reset": run_core_resets();
+        "ring_reset": run_ring_resets();
+        default: run_both_resets();
+      endcase
+    end
+  endtask
+
   // Main sequence
   initial begin
     wait (options_ready);
@@ -2049,11 +2103,16 @@ module gse_tb;
       end
     endcase
 
-    // Second case of the run, after both resets at their minimum length
-    if (then_name != "") begin
-      load_case(then_name);
-      pulse_reset(1'b1, 1'b1, reset_length(1'b0), 1'b0, 1'b1, 1'b0);
-      finish_case($sformatf("case %s after both resets", then_name));
+    // Further cases of the run, each after both resets at their minimum length
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= then_name.len(); i++) begin
+        if (i == then_name.len() || then_name.getc(i) == 8'h2c) begin
+          if (i > start) run_chained(then_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
     end
 
     if (test_name == "workload") begin
