@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
     },
     {
       "port": "ring_clk",

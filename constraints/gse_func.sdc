@@ -3,8 +3,16 @@
 source build/grade1/grade1.tcl
 
 # Clocks
-create_clock -name core_clk -period 1250 [get_ports core_clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# 937.5 MHz, the command clock of LPDDR5X at 7,500 MT/s. The database serves the 800 MHz grade too.
+set core_period 1066.667
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set ring_period 10000
+if {[info exists ::synthesis_core_periods_per_ring]} {
+  # Synthesis drops the crossing bounds and times the crossings from clock to clock, which needs a
+  # whole number of core periods to a ring period, so that the nearest edges lie one core period apart.
+  set ring_period [expr {$::synthesis_core_periods_per_ring * $core_period}]
+}
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -78,9 +86,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 500 $core_scan_outputs
+set_output_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
@@ -89,8 +97,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # Scan enable in the layout flow
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-  # scan_en only changes with shift at 100 MHz, eight core periods, so its tree gets that long to settle.
-  # The ring flops already have their own 10 ns period, so only the core flops take it.
+  # scan_en only changes with shift at 100 MHz, and eight core periods (8,533 ps) lie inside the
+  # 10 ns shift period, so its tree gets that long to settle. The ring flops already have their
+  # own 10 ns period, so only the core flops take it.
   set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks core_clk]
   # The hold edge stays where it was for the setup of one core period.
   set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks core_clk]
@@ -98,15 +107,15 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
 
 # Resets
 # The resets are asserted asynchronously at their synchronizers, so only their arrival is bounded, to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to the clock, since the synchronizer releases it.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring and core crossings
 # The handshake synchronizers carry every crossing, so the bundles only need to settle within one core period.
-set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 # Same bound for the status bundle and the acknowledges on the way back to the ring.
-set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 # Same for the core-to-ring direction.

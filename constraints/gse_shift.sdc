@@ -68,16 +68,18 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Resets
+# The bounds below are those of functional mode, one functional core period.
+set core_period 1066.667
 # The resets are asserted asynchronously at their synchronizers, so only their arrival is bounded, to one core period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to the clock, since the synchronizer releases it.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring and core crossings
 # Chains never cross domains, but the functional crossings stay in the netlist and keep the functional bound.
-set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 # Same bound for the status bundle and the acknowledges on the way back to the ring.
-set_max_delay 1250 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 # The tester's two clocks are not phase related, so a hold check across them has no meaning.
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 # Same for the core-to-ring direction.
