@@ -42,13 +42,17 @@ if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
 read_rtl -top gse $rtl_files
 # The constraints source the Grade 1 fragment under build/, which is a link, so name its real folder.
 set ::env(DESIGN_DIR) [file dirname [file normalize build/grade1/grade1.tcl]]
+# A ring period of nine core periods (9,600 ps, below the real 10 ns), for the crossing bounds below
+set ::synthesis_core_periods_per_ring 9
 read_sdc -read_dir /opt/signoff constraints/gse_func.sdc
 
 # Crossing bounds
 # These bounds start at every register of a clock, and synthesis takes them to cover every enable
 # that such registers feed, so no enable would get a gate. They are dropped for synthesis alone.
-# With ideal clocks of eight core periods to a ring period, the nearest edges give the same
-# 1250 ps, and hold is not timed here.
+# The ring clock of this session is nine core periods long, so the nearest edges of the two clocks
+# lie one core period apart, the bound that is dropped. At the real 10 ns, which is 9.375 core
+# periods, the eighth ring edge and the 75th core edge would come 0.025 ps apart. Hold is not
+# timed here.
 unset_path_exceptions -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 unset_path_exceptions -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 
@@ -56,6 +60,11 @@ unset_path_exceptions -from [all_registers -clock ring_clk] -to [get_clocks core
 # core clock by up to 160 ps before layout.
 synthesize -goal speed -stages $out_dir/stages
 report_results
+
+# Worst endpoints at the period of the constraints, so that a relaxed clock or a crossing shows here
+report_checks -group_path_count 30 -format end -as_given
+report_checks -as_given > $out_dir/worst_path.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_cell_usage > $out_dir/cells_by_module.txt
