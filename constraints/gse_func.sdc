@@ -103,6 +103,11 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
   set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks core_clk]
   # The hold edge stays where it was for the setup of one core period.
   set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks core_clk]
+  # The port's delay counts from the core clock, whose edges come as close as 0.025 ps before a ring
+  # edge at this period, so the ring flops take the second ring edge after the launch, which leaves
+  # them at least the 10 ns of one shift period.
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Resets
