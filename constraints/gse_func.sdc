@@ -103,11 +103,13 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
   set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks core_clk]
   # The hold edge stays where it was for the setup of one core period.
   set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks core_clk]
-  # The port's delay counts from the core clock, whose edges come as close as 0.025 ps before a ring
-  # edge at this period, so the ring flops take the second ring edge after the launch, which leaves
-  # them at least the 10 ns of one shift period.
-  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks ring_clk]
-  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks ring_clk]
+  # The two clocks have no common period at 1066.667 ps, so a core-timed scan_en would meet the ring
+  # flops and gates at an arbitrary pair of edges. The ring side is timed from a delay of its own, at
+  # 40% of the ring period as for the other ring ports, and the core-timed delay is cut from it.
+  set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # Resets
