@@ -532,7 +532,9 @@ report_clock_latency
 repair_design
 scan_tree_report cts
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+# Sizing alone behind the tree. At 1066.667 ps its buffering round added 14,687 buffers for 6 ps on
+# three endpoints, and the routing stage still buffers on global routes where wires need it.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
