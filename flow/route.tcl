@@ -76,9 +76,14 @@ global_route -congestion_report_file build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+# Slews on detailed routes came out up to 5 ps over the global routes' estimate (80 ps against 75 on
+# one net of 16 loads), so electrical repair keeps a tenth of the limit in hand. It runs again after
+# the timing repairs, which size loads up without looking at their driver's slew (an INVx2 grown to
+# INVx11 took an SDFHx1's output to 94 ps).
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
