@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci signoff bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -244,6 +244,10 @@ signoff: final
 	signoff run signoff/gse.toml $(SIGNOFF_ARGS); status=$$?; \
 	if [ -n "$$failed" ]; then echo "make signoff: own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
+
+# The 800 MHz grade on the same layout: timing alone, with the core clock at 1250 ps
+signoff-800: build/final/gse.gds
+	CORE_PERIOD_PS=1250 signoff run signoff/gse.toml --only slack -j 8 --out build/signoff-800
 
 # Routed picture committed with the documents
 doc/images/routed.png: build/final/gse.png

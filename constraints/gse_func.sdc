@@ -5,6 +5,10 @@ source build/grade1/grade1.tcl
 # Clocks
 # 937.5 MHz, the command clock of LPDDR5X at 7,500 MT/s. The database serves the 800 MHz grade too.
 set core_period 1066.667
+# The same database serves the 800 MHz grade, which its own timing run checks at CORE_PERIOD_PS=1250
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set ring_period 10000
 if {[info exists ::synthesis_core_periods_per_ring]} {

@@ -466,3 +466,76 @@ except where the fix column says otherwise.
        without a scan twin stops the comparison and is named. None of these
        arises in ECO 1.
      - run r26b (the same 18 changed registers and one new one)
+
+Review of the 937.5 MHz database
+--------------------------------
+
+Release 2.0 closes the block again at 1066.667 ps on a new database, with
+ECO 1 in the source, a grid designed for a 2.0% static drop and spare cells
+for metal-only fixes. A review of the job's plan, by a reviewer who saw the
+requirements, the plan and the figures of the released block, found one
+serious and four moderate cases (ac to ag). Each fix was in the plan before
+the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ac
+     - Synthesis drops the crossing bounds and times the crossings from
+       clock to clock, which gave one core period while a ring period was
+       eight of them. At 1066.667 ps a ring period is 9.375 core periods, and
+       the eighth ring edge (80,000 ps) meets the 75th core edge
+       (80,000.025 ps), so about 210 crossing endpoints would be timed
+       against almost nothing and the core clock could be relaxed.
+     - serious
+     - The synthesis session alone runs the ring clock at nine core periods
+       (9,600 ps), so the nearest edges lie one core period apart, and its
+       log lists the 30 worst endpoints at the constraints' period.
+     - synthesis log of run r31 (worst endpoints all in the search channels,
+       no crossing, no relaxed clock)
+   * - ad
+     - A placement within 5% of the period (-53 ps) would end near -11 ps at
+       sign-off, since release 1.1 gained only 42 ps after placement, and the
+       plan had dropped the +25 ps margin.
+     - moderate
+     - Placed slack at SS with every derate and uncertainty must be zero or
+       better before the clock tree, the +25 ps goal stays, and a pipeline
+       stage is decided after the first placement, within the area that the
+       locked die goal leaves.
+     - run r31 (placed at +41.1 ps, outline derived again within the die
+       goal); goal ``setup_slack_func_SS_ns``
+   * - ae
+     - The scan stitch and restitch take every scan flop and trace its clock
+       to a port, so a spare scan flop with a tied clock stops them. A rule
+       that barred spares from the channels would leave the search channels,
+       about a quarter of the cells, without spares.
+     - moderate
+     - Spares carry one name prefix, which the scan scripts and the
+       hold-cell count leave out and the scan check counts apart. Spares
+       spread over every region, the channels included, outside the hold
+       strips and the trunk's path.
+     - run r33 (stitch on a layout with spares), floorplan check and its
+       faulted copies in CI
+   * - af
+     - At 937.5 MHz the block draws about 69 mW (1.56 W/mm2), and the east
+       strap pair alone would read about 2.0%. A goal of 2.25% would leave the
+       chip 0.75%, less than a bump feed takes at that density.
+     - moderate
+     - The goal is 2.0%, the grid is designed from the new drop map, and an
+       analysis outside the sign-off feeds the block at bump points and gives
+       the chip's share and the bump pitch it needs.
+     - run r32 (drop maps of the new grid, bump-fed analysis)
+   * - ag
+     - The chained runs of ``gse_eco1`` read their cases from the ECO's copy
+       under ``build/``, which nothing makes once the ECO leaves the branch,
+       so every bench run would fail at the commit that takes ECO 1 in.
+     - moderate
+     - ``design.json`` takes the runs without that folder, since the bench
+       reads ``tests/cases`` by default.
+     - CI at the commit that takes ECO 1 into the source

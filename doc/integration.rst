@@ -288,14 +288,16 @@ clock edge of the mode that it ends. A controller that moves ``scan_en`` just
 after one shift edge and gives the next edge a whole shift period later keeps
 this rule, since the shift clock runs at 100 MHz.
 
-The layout flow times ``scan_en`` in that way. It gives the input the same
-500 ps budget as the other core scan inputs (40% of the core period) and a
-multicycle of eight core periods, which is one shift period of 10 ns, so the
-tree from the port may take up to 10 ns less the budget and the setup at the
-pin. The hold check stays at the launching edge, with no budget. Both sign-off
-modes hold ``scan_en`` by case analysis, so the final timing stage reports it
-separately, at the 12,842 test enables of the flops and clock gates. In run
-r24, at SS with the Grade 1 derates, ``scan_en`` reached its latest core pin
-356 ps after the port and its latest ring pin 333 ps after it, so the rule
-leaves more than 9 ns to spare. The core path even met a single core period,
-with 51.5 ps of slack.
+The layout flow times ``scan_en`` in that way. It gives the input 40% of the
+core period (426.7 ps) as the other core scan inputs, and a multicycle of
+eight core periods (8,533 ps), which lies inside one shift period of 10 ns, so
+the tree from the port may take up to that less the budget and the setup at
+the pin. The hold check stays at the launching edge, with no budget. Since the
+two clocks have no common period at 1066.667 ps, the ring flops and gates take
+``scan_en`` from a delay of its own on the ring clock (4 ns, 40% of the ring
+period) and are cut from the core-timed one. Both sign-off modes hold
+``scan_en`` by case analysis, so the final timing stage reports it separately,
+at the 12,853 test enables of the flops and clock gates. In run r31f, at SS
+with the Grade 1 derates, ``scan_en`` reached its latest core pin 694 ps after
+the port and its latest ring pin 456 ps after it, so the rule leaves more than
+9 ns to spare.

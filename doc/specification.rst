@@ -1018,3 +1018,87 @@ resized none. The new mode bit hangs on a leaf of ``clockgate$_97``, whose
 enable is that of the other image registers, and joins a chain of 743 flops.
 The whole sign-off of ``gse_eco1`` passed (run r28), with the setup slack at
 SS and the hold slack at FF of release 1.1 (+123.2 and +8.6 ps).
+
+Release 2.0 at 937.5 MHz
+------------------------
+
+A chip variant runs its LPDDR5X interface at 7,500 MT/s, so the command clock,
+and with it ``core_clk``, runs at 937.5 MHz (1066.667 ps). Release 2.0 is a new
+database closed at that period on the Grade 1 setup. It serves the 800 MHz
+grade too, because the port budgets are absolute times and hold does not depend
+on the period. Units, ports, registers, the ring and shift clocks at 100 MHz,
+the limits and the two fixed points of the cycle budget stay as above, and ECO
+1 is part of the source.
+
+Budgets at the new period
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At SS a cycle now leaves ``1,066.7 - 40 = 1,026.7 ps``, which the late derate of
+1.12 turns into about 917 ps of library delay, 163 ps less than at 800 MHz. The
+bank's clock-to-output of 255 ps at SS is now a quarter of the cycle, so the
+read registers beside the banks matter more than before. Inside the block a
+port path keeps what the period leaves after the budget and the uncertainty.
+
+======================= ======== ============ ====================
+Interface               Budget   At 1,250 ps  At 1,066.667 ps
+======================= ======== ============ ====================
+tile streams, in or out 500 ps   710 ps       526.7 ps
+detection and results   625 ps   585 ps       401.7 ps
+register ring           4 ns     5,960 ps     5,960 ps
+core scan ports         40%      710 ps       600.0 ps
+======================= ======== ============ ====================
+
+A detection input therefore has about 402 ps from the port to its first
+register, including the wire from the south edge, and an output as much from
+its last register. The south ports sit under channel B and the east region,
+beside the units that take them, and placement keeps the port registers close
+to their pins.
+
+Every bound that was written as a number of core periods is worked out again.
+
+==================================== =============================== ===================================
+Bound                                Rule                            At 1,066.667 ps
+==================================== =============================== ===================================
+reset ports, ``set_max_delay``       one core period, within the     1,066.7 ps
+                                     specification's 1.25 ns
+ring and core crossings              one core period                 1,066.7 ps
+``scan_en`` to core flops, in the    eight core periods, inside one  8,533.3 ps against 10,000 ps
+layout flow                          shift period
+``scan_en`` to ring flops, in the    its own delay on the ring       10,000 ps period, 4 ns delay
+layout flow                          clock
+==================================== =============================== ===================================
+
+The multicycle of ``scan_en`` rests on the test controller's rule in the
+integration notes, which gives ``scan_en`` a whole shift period of 10 ns to
+settle before the next shift edge. Eight core periods (8,533 ps) lie inside
+it, so the multicycle is never longer than what the rule allows. The two
+clocks have no common period at 1066.667 ps (a ring period is 9.375 core
+periods), so a ``scan_en`` delay counted from the core clock would meet the
+ring flops at an arbitrary pair of edges. The first placement at the new
+period timed those 378 paths against 0.025 ps (run r31). The layout flow
+therefore times the ring side of ``scan_en`` from a delay of its own on the
+ring clock, at 40% of the ring period, and cuts the core-timed delay from the
+ring flops. Sign-off holds ``scan_en`` by case analysis in both modes, so none
+of this reaches it.
+
+Synthesis drops the two crossing bounds, since they start at every register of
+a clock and would cover every enable behind those registers, and times the
+crossings from clock to clock instead. That needs a whole number of core
+periods to a ring period, so the synthesis session alone runs the ring clock
+at nine core periods (9,600 ps, shorter than the real 10 ns). Its nearest edges
+then lie one core period apart, the bound that was dropped, and the ring
+domain's own paths are timed against less than their real period.
+
+Closure
+~~~~~~~
+
+Closure is judged at placement, where the slack at SS with scan flops, clock
+gates, OCV, aging and uncertainty must be zero or better before the clock
+tree, and at sign-off, where the goal is at least +25 ps, the margin that
+releases 1.1 and 1.2 kept for later fixes. A pipeline stage is added only
+where a report shows a path that the flow cannot close.
+
+The outline follows the same rule as before, from the synthesized area at 52%.
+Synthesis at the new period gives 54,338 cells and 9,165.3 um2 of floorplan
+cell area with scan, against 9,356.4 um2 in release 1.1, so the die comes to
+229.392 by 191.160 um (43,850.6 um2) within the locked goal of 45,610 um2.

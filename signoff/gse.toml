@@ -66,11 +66,20 @@ scheme = "qualified"
 from = ["u_ring.u_config_sender.bundle", "u_ring.u_kernel_sender.bundle", "u_link.u_status_sender.bundle"]
 reason = "held bundles, captured only under an enable that follows from the synchronized request of the same handshake"
 
-# Goals of release 1.1, beside the specification's limits: cells and standard-cell power that the
-# closure of release 1.0 spent (112,111 cells, 15.3 mW), and some setup margin left for the chip
+# Goals of release 2.0, beside the specification's limits: the 937.5 MHz period, the cells and
+# standard-cell power that the closure of release 1.0 spent (112,111 cells, 15.3 mW), setup margin
+# left for later fixes, and two thirds of the 3% static drop, so that the chip's feed keeps a third
+[[goal]]
+figure = "period_ns"
+max = 1.06667
+
 [[goal]]
 figure = "placed_cells"
 max = 90000
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
 
 # The target of 12.5 mW was missed by three attempts (runs r22 and r23: repairs on forecast wires,
 # inferred clock gates, gates that drive their registers themselves; best 13.32 mW), so the figure
