@@ -66,7 +66,7 @@ build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 
 # Global placement, scan stitch, repair and detailed placement
 place: build/place/gse.def
-INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_place := build/floorplan/gse.def flow/place.tcl tools/layout_hooks.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
 build/place/gse.def: $(SIGNATURES)/place.sig
 	@mkdir -p build/place
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
@@ -74,7 +74,7 @@ build/place/gse.def: $(SIGNATURES)/place.sig
 
 # Clock tree, scan_en tree, scan chains along the tree and repair behind the tree
 cts: build/cts/gse.def
-INPUTS_cts := build/place/gse.def flow/cts.tcl flow/scan_tree.tcl flow/scan_common.tcl flow/scan_restitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_cts := build/place/gse.def flow/cts.tcl tools/layout_hooks.tcl flow/scan_tree.tcl flow/scan_common.tcl flow/scan_restitch.tcl $(LAYOUT_SETTINGS)
 build/cts/gse.def: $(SIGNATURES)/cts.sig
 	@mkdir -p build/cts
 	$(call run_layout,flow/cts.tcl) > build/cts/cts.log 2>&1 || (tail -30 build/cts/cts.log; exit 1)

@@ -524,6 +524,7 @@ source flow/scan_restitch.tcl
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc constraints/gse_func.sdc
+set_fast_corner_derates
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -535,7 +536,7 @@ estimate_parasitics -placement
 # Sizing alone behind the tree. At 1066.667 ps its buffering round added 14,687 buffers for 6 ps on
 # three endpoints, and the routing stage still buffers on global routes where wires need it.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

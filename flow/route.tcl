@@ -20,6 +20,7 @@ read_db build/cts/gse.odb
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc constraints/gse_func.sdc
+set_fast_corner_derates
 source $platform/setRC.tcl
 layout_hook estimates $extraction_rules
 
@@ -82,7 +83,7 @@ report_worst_slack -min -digits 1
 # INVx11 took an SDFHx1's output to 94 ps).
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_design -slew_margin 10
 detailed_placement
 optimize_mirroring

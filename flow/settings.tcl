@@ -98,6 +98,25 @@ set scan_tree_held_levels {0 1 2 3 4 5 6}
 set setup_margin 40.0
 set hold_margin 5.0
 
+# The constraints take the derates of one corner, the slow one in a session of both corners, which
+# would time hold at FF with the late derate of SS (1.12) on every capture clock. Derates on the
+# fast libraries' own cells bind at that corner alone. The SRAM views serve both corners and keep theirs.
+proc set_fast_corner_derates {} {
+  set cells {}
+  foreach library [get_libs *] {
+    if {[get_property $library filename] in $::grade1_libs(FF)} {
+      lappend cells {*}[get_lib_cells [get_name $library]/*]
+    }
+  }
+  # An empty list would put these derates on the whole design, the slow corner too.
+  if {![llength $cells]} {
+    error "set_fast_corner_derates: none of the fast corner's libraries is loaded"
+  }
+  set derate $::grade1_derate(FF)
+  set_timing_derate -late -cell_delay [dict get $derate cell_late] $cells
+  set_timing_derate -early -cell_delay [dict get $derate cell_early] $cells
+}
+
 # Routing
 set global_route_adjustment 0.25
 set clock_leaf_layers M2-M5
