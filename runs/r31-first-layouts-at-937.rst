@@ -55,7 +55,10 @@ magnitudes of channel 3) and hold of +9.7 ps, and failed electrical on 17
 pins of one net at up to 77.6 ps. The routing stage's electrical repair now
 keeps 10% of the slew limit in hand and runs again after the timing repairs,
 which had sized a load inverter up to INVx11 behind an SDFHx1 (94 ps on a
-first try with the margin alone). Run r31f is that layout.
+first try with the margin alone). Run r31f is that layout. Its ``--only
+slack,electrical`` run passed both, with setup at SS of +46.3 ps and hold of
++9.7 ps, and run r31g timed the same layout at 1250 ps for the 800 MHz grade
+(``make signoff-800``): slack passed with +229.6 ps of setup.
 
 ========================== ======== ======== ======== ========
 Figure                     r31d     r31e     r31f     1.1 (r25)
@@ -65,8 +68,8 @@ final timing SS setup, ps  +44.0    +48.5    +38.3    +120.0
 final timing hold SS/FF    12.4/9.5 14.4/9.7 11.6/9.7 14.9/8.6
 placed cells               90,844   78,020   78,128   77,682
 SLVT share                 12.3%    14.3%    13.6%    17.8%
-sign-off setup SS, ps               +56.9             +123.2
-slews over 75 ps                    17                0
+sign-off setup SS, ps               +56.9    +46.3    +123.2
+slews over 75 ps                    17       0        0
 ========================== ======== ======== ======== ========
 
 The figures of r31d to r31f are the flow's own final timing on extracted

@@ -180,7 +180,7 @@ setup behind the tree, ps     +53.1      +18.7        +55.8        +49.1
 global-route setup WNS, ps    +39.4      -28.4        -4.1         +48.1
 final timing SS setup, ps     +38.3      -20.3        +18.5        +48.3
 final timing hold SS/FF, ps   11.6/9.7   14.9/7.6     2.8/3.3      6.5/7.6
-hold cells (scripts)          2,30x      1,437        665          1,454
+hold cells (scripts)          2,364 (e)  1,437        665          1,454
 placed cells                  78,128     85,189       79,691       80,457
 ============================= ========== ============ ============ ==========
 
@@ -190,8 +190,6 @@ could not win it back (r35a). The tool's switch against padding left hold at
 2.8 ps in the final timing, under the 5 ps margin, so it was dropped (r35b).
 With the hold repair told to keep the setup margin of 40 ps in hand, the
 stage ended at +49.1 ps and the final timing at +48.3 ps, with 1,454 hold
-cells against about 2,300 (r35c). The sign-off's ``--only slack,electrical``
+cells against 2,364 in r31e (r31f's netlist was not kept) (r35c). The sign-off's ``--only slack,electrical``
 on r35c passed both: setup at SS +55.4 ps, hold +5.3 ps at SS (``res_out_tready``
-into ``tile_sent``) and +7.6 ps at FF. The r31f count of hold cells was taken
-with release 1.1's repair and is the run's ``make hold-cells`` figure rounded
-as the tree and routing stages reported it (1,605 and 755 buffers).
+into ``tile_sent``) and +7.6 ps at FF.
