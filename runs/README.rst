@@ -70,6 +70,22 @@ r29   3734910 DRC draws over ECO 1's patch                                      
 r30   dd245c3 release 1.2: make signoff        +123.2    0         +8.6            0     78,355 cells; gse and
               --release, SIGNOFF PASS for gse                                            gse_eco1 both pass
               and gse_eco1
+r31a  1d04055 synthesis at 1066.667 ps         -117.2                                    54,338 cells, 20,654 um2
+r31b  1d04055 placement, scan_en to ring       -573.2    -197,201                        first placement at 937.5
+              flops at 0.025 ps                                                          MHz
+r31c  0f731b6 clock tree, scan_en hold at      +15.1               -8633                 2,526 hold buffers
+              the ring flops
+r31d  b5b21ef routed, extracted at SS          +44.0     0         +9.5   69       0     90,844 cells
+r31e  55614bb routed, tree repair by sizing    +48.5     0         +9.7   56       0     78,020 cells; sign-off
+                                                                                         +56.9, 17 slews
+r31f  349877a routed, slew margin and repair   +38.3     0         +9.7   66       0     78,128 cells; sign-off
+              after timing repair                                                        +46.3
+r31g  349877a --only slack at 1250 ps on r31f  +229.6              +9.7                  800 MHz grade
+r35a  -       routed, fast corner's derates    -20.3     -20.3     +7.6   58       0     85,189 cells
+r35b  -       routed, as r35a with the tool's  +18.5     0         +2.8            0     79,691 cells, 665 hold
+              switch against padding                                                     cells
+r35c  2153459 routed, hold repair keeps the    +48.3     0         +6.5            0     80,457 cells; sign-off
+              setup margin                                                               +55.4, hold +5.3
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -121,3 +137,8 @@ Records:
   checked
 * ``r30-release.rst``: release 1.2, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``
   and ``gse_eco1``
+* ``r31-first-layouts-at-937.rst``: synthesis, placement and routing at 1066.667 ps, the scan_en
+  constraint to the ring flops, the tree's buffering, slews after routing, the worst paths by unit
+  and the 800 MHz timing run (r31a to r31g)
+* ``r34-hold-repair.rst``: why the hold repair bought more delay than the final timing needs, and
+  the fast corner's derates in the flow (r34, r35a to r35c)
