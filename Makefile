@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -66,11 +66,11 @@ build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 
 # Global placement, scan stitch, repair and detailed placement
 place: build/place/gse.def
-INPUTS_place := build/floorplan/gse.def flow/place.tcl tools/layout_hooks.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_place := build/floorplan/gse.def flow/place.tcl flow/spares.tcl tools/layout_hooks.tcl flow/scan_common.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
 build/place/gse.def: $(SIGNATURES)/place.sig
 	@mkdir -p build/place
 	$(call run_layout,flow/place.tcl) > build/place/place.log 2>&1 || (tail -30 build/place/place.log; exit 1)
-	@grep -E "^(place|scan stitch):" build/place/place.log
+	@grep -E "^(place|scan stitch|spares):" build/place/place.log
 
 # Clock tree, scan_en tree, scan chains along the tree and repair behind the tree
 cts: build/cts/gse.def
@@ -99,7 +99,7 @@ build/final/gse.def: $(SIGNATURES)/final.sig
 	done
 	@grep -h -E "^final:" build/final/final.log build/final/timing_slow.log build/final/timing_fast.log
 	python3 scripts/check_floorplan.py --def build/final/gse.def --settings flow/settings.tcl > build/final/check_floorplan.log || (cat build/final/check_floorplan.log; exit 1)
-	@grep -E "keep-out|check_floorplan" build/final/check_floorplan.log
+	@grep -E "keep-out|spare|check_floorplan" build/final/check_floorplan.log
 
 # GDS merge of the routed DEF with the cells' layouts
 gds: build/final/gse.gds
@@ -114,13 +114,13 @@ build/final/gse.png: $(SIGNATURES)/final-picture.sig
 	PICTURE_STAGE=final $(call run_picture,flow/picture.tcl) > build/final/picture.log 2>&1 || (tail -20 build/final/picture.log; exit 1)
 	convert build/final/gse.png -resize 40% build/final/gse_small.png
 
-# Hand-off views: GDS, LEF abstract, netlist, clock trunk report, and timing model, constraints
-# and SPEF at each corner
+# Hand-off views: GDS, LEF abstract, netlist, clock trunk report, spare cell table, and timing model,
+# constraints and SPEF at each corner
 VIEWS := gse.gds gse.lef gse.v gse_slow.lib gse_fast.lib gse_func_slow.sdc gse_func_fast.sdc gse_shift_slow.sdc \
-  gse_slow.spef gse_fast.spef gse_clock_trunks.rpt
+  gse_slow.spef gse_fast.spef gse_clock_trunks.rpt gse_spares.txt
 views: build/views/gse.lef
 INPUTS_views := build/final/gse.def flow/views.tcl scripts/lef_keepout.py scripts/timing_model.py scripts/clock_trunk_report.py \
-  constraints/gse_shift.sdc $(LAYOUT_SETTINGS)
+  scripts/spare_table.py scripts/check_floorplan.py constraints/gse_shift.sdc $(LAYOUT_SETTINGS)
 build/views/gse.lef: $(SIGNATURES)/views.sig build/final/gse.gds
 	@rm -rf build/views && mkdir -p build/views
 	@for view in func:slow func:fast shift:slow; do \
@@ -133,6 +133,7 @@ build/views/gse.lef: $(SIGNATURES)/views.sig build/final/gse.gds
 	done
 	python3 scripts/lef_keepout.py --lef build/views/gse_abstract.lef --settings flow/settings.tcl --out build/views/gse.lef
 	python3 scripts/clock_trunk_report.py --def build/final/gse.def --settings flow/settings.tcl > build/views/gse_clock_trunks.rpt
+	python3 scripts/spare_table.py --def build/final/gse.def --settings flow/settings.tcl --out build/views/gse_spares.txt
 	cp build/final/gse.gds build/final/gse.v build/final/gse_slow.spef build/final/gse_fast.spef build/views/
 	@cd build/views && ls $(VIEWS) > /dev/null && sha256sum $(VIEWS) > SHA256SUMS
 	@grep -h -E "^views:" build/views/views_*.log
@@ -158,6 +159,14 @@ trunk-report: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_sk
 	    CLOCK_CORNER=$$corner $(call run_layout,scripts/clock_skew_report.tcl) > build/final/clock_$$corner.log 2>&1 || status=1; \
 	    grep -E "^clock" build/final/clock_$$corner.log; \
 	  done; exit $$status
+
+# Static drop fed at bumps on the M9 straps, beside the drop fed over every M9 pin, with the instance
+# power of a sign-off IR run on this layout (IR_RUN, that run's output folder), at each of BUMP_PITCHES
+BUMP_PITCHES ?= 50
+ir-bumps: build/final/gse.def scripts/ir_bumps.tcl
+	@test -f "$(IR_RUN)/power/instances.tsv" || { echo "ir-bumps: IR_RUN must name the output folder of a sign-off IR run on this layout"; exit 1; }
+	IR_RUN=$(IR_RUN) BUMP_PITCHES="$(BUMP_PITCHES)" $(call run_layout,scripts/ir_bumps.tcl) > build/final/ir_bumps.log 2>&1 || (tail -20 build/final/ir_bumps.log; exit 1)
+	@grep -E "^ir bumps:" build/final/ir_bumps.log
 
 # Hold buffers of the routed netlist by the kind of pin that they delay, held to a bound
 HOLD_CELLS_MAX ?= 3000

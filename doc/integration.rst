@@ -168,9 +168,11 @@ Drivers and loads   The ports were repaired for a BUFx4 driver at every input
                     pin's capacitance and the largest load it can drive.
 Port timing         The budgets of the pin table below, counted from the mean
                     clock arrival at the block's port registers.
-Supply drop         At most 0.39% of the supply (2.7 mV at 0.7 V) on VDD and
-                    0.41% (2.9 mV) on VSS from the chip's bumps to the block's
-                    M9 pins, as given under "Power and IR drop".
+Supply drop         From the chip's bumps to the block's M9 pins, at most
+                    0.39% of the supply (2.7 mV at 0.7 V) on VDD and 0.41%
+                    (2.9 mV) on VSS for release 1.2, and at most 1.0% (7 mV)
+                    on each rail from release 2.0, with bumps or pads as
+                    given under "Power and IR drop".
 ``scan_en``         Stable from 9.5 ns before the first shift edge and before
                     the capture edge, as given under "Scan".
 Resets              Each reset low for at least 5 ``ring_clk`` cycles (50 ns)
@@ -219,45 +221,64 @@ margin on the block's ports.
 Power and IR drop
 -----------------
 
-The supply pins are the block's M9 straps, and the chip's grid connects to
-them. The specification allows a static drop of 3% on each rail, and the
-drops of the chip's grid and of the block add. The block's own drop was
-measured in the sign-off of run r24 (release 1.1) with ideal supplies on its
-M9 pins, each cube bank taken at 3 mW and each other SRAM at 1.5 mW.
+The supply pins are the block's M9 straps, 1.6 um wide and 21.6 um apart on
+each rail, and the chip's grid connects to them. The specification allows a
+static drop of 3% on each rail, and the drops of the chip's feed and of the
+block add. From release 2.0 the block takes at most 2.0% and the chip keeps at
+least 1.0% (7 mV at 0.7 V). The block's own drop is measured in the sign-off
+with ideal supplies on every M9 pin, at the power of the workload run, with
+each cube bank's Liberty power raised by 3 mW and each other SRAM's by 1.5 mW.
 
-====== ============================= ================================
-Rail   Block, from its M9 pins (r24) Left to the chip, up to those pins
-====== ============================= ================================
-VDD    2.61% (18.3 mV)               0.39% (2.7 mV)
-VSS    2.59% (18.1 mV)               0.41% (2.9 mV)
-====== ============================= ================================
+====== ================== ================== ==============================
+Rail   Release 1.2 (r24)  Release 2.0 grid   Left to the chip, release 2.0
+                          (r32b)
+====== ================== ================== ==============================
+VDD    2.61% (18.3 mV)    1.47% (10.3 mV)    1.53% (10.7 mV)
+VSS    2.59% (18.1 mV)    1.47% (10.3 mV)    1.53% (10.7 mV)
+====== ================== ================== ==============================
 
-Release 1.0 dropped 1.67% and 1.58% (run r12), with its worst point at the
-kernel memory. The worst point of release 1.1 lies at the target list's SRAM in
-the south-east corner (219.8, 13.0 um), and run r27 found why. The grid is the
-same in both releases, and its M7 straps are laid in pairs every 43.2 um from
-the core's west edge. On the narrower core of release 1.1 the sixth pair, which
-stood over the target list's SRAM at x = 229 to 230 um in release 1.0, no
-longer fits, so the last M7 pair stands at x = 186 um. The M8 and M9 straps
-east of it have no M7 to reach down through, and the south-east corner is fed
-along the thin M6 straps from 41 um away. The drop at that SRAM rose from 5.8
-to 18.3 mV, while the rest of the block moved by about 1 mV.
+Release 1.2 keeps the grid of release 1.1, whose worst point lies at the target
+list's SRAM in the south-east corner, where the narrower core lost its M7 pair
+(run r27). The grid of release 2.0, laid out at 937.5 MHz where the block draws
+69.6 mW, adds an M7 pair 10.8 um inside the east edge and one over the kernel
+memory beside the clock trunk, as the specification gives under "Clock tree
+and power". Its worst point is cube bank 6, at 10.3 mV on both rails (run
+r32b, whose layout has not yet passed the whole sign-off).
 
-A later release can add one M7 pair set 10.8 um inside the core's east edge,
-as the first pair is inside its west edge. In a trial build of release 1.1 with
-that pair (r27), the block dropped 1.82% on VDD and 1.72% on VSS, with the
-worst point back at the kernel memory, which would leave the chip 1.18%
-(8.3 mV) and 1.28% (9.0 mV). The pair takes about 26 of the core's 3,532 M7
-tracks over 162 um of the east region, below the keep-out, and the trial still
-routed with no router markers and met timing in the flow's reports. The trial
-was not signed off, so the figures of the table above hold until a release
-carries the change. A chip that cannot keep its own drop within 0.39% until
-then needs that change in the block.
+The sign-off feeds every M9 strap along its whole length. A chip feeds the
+block at bumps, and the current then runs along the M9 straps, which are thin
+(about 0.4 ohm a square, so 0.25 ohm/um for a strap), so the bump pitch and the
+bump's width count. ``make ir-bumps IR_RUN=FOLDER`` solves both rails in the
+layout tool with the instance power of a sign-off IR run on the same layout,
+first over every M9 pin and then at bumps on the straps. Each rail's bumps
+stand on a square lattice, VDD's centred on the die and VSS's shifted by half
+a pitch both ways, and each bump moves onto the nearest strap of its net,
+either as a contact the strap's width or as a 16 um pad that feeds the strap
+under it. The rise over the pin-fed figure is the part of the chip's feed that
+lies in the block's straps. On the layout of run r32b it reads:
 
-The figures are at the sign-off's supply of 0.7 V. The chip's grid must
-therefore drop no more than the right-hand column between its bumps and the
-block's pins. The SRAM powers are assumptions, since the SRAMs have no power
-views, so the block's figure is an estimate.
+================= ============ ========= ============ =========
+Feed, each rail   VDD, in all  VDD, feed VSS, in all  VSS, feed
+================= ============ ========= ============ =========
+M9 pins           1.55%                  1.53%
+bumps 50 um apart 3.36%        1.80%     2.64%        1.11%
+pads 50 um apart  2.77%        1.21%     2.19%        0.66%
+bumps 40 um apart 2.54%        0.99%     2.20%        0.67%
+pads 40 um apart  2.28%        0.73%     1.78%        0.25%
+bumps 30 um apart 2.11%        0.56%     1.88%        0.35%
+pads 30 um apart  1.93%        0.38%     1.62%        0.09%
+================= ============ ========= ============ =========
+
+With bumps 50 um apart the straps alone take 1.8% on VDD, and the sum passes
+3%. Bumps must stand at most 40 um apart on each rail to keep the sum within
+3%, and at that pitch the straps take the chip's whole 1.0%. The chip should
+therefore feed each rail at bumps at most 30 um apart, or at 16 um pads at most
+40 um apart, which leaves at least 0.27% of the supply for the bumps and the
+chip's grid above the block. The analysis leaves both of those out, and its
+pin-fed figure is 0.6 mV above the sign-off's because the layout tool takes
+its own wire resistances. The figures are at the sign-off's supply of 0.7 V.
+The SRAM powers are assumptions, since the SRAMs have no power views, so the
+block's figure is an estimate.
 
 Scan
 ----
@@ -301,3 +322,66 @@ at the 12,853 test enables of the flops and clock gates. In run r31f, at SS
 with the Grade 1 derates, ``scan_en`` reached its latest core pin 694 ps after
 the port and its latest ring pin 456 ps after it, so the rule leaves more than
 9 ns to spare.
+
+Spare cells
+-----------
+
+The block carries 100 groups of spare cells, so that a late fix can be made
+by changing metal only. Each group stands in two rows a few um across and
+holds the cells below. Every input of the group, the flop's clock, data, scan
+input and scan enable included, is tied low by the group's own tie cell, and
+every output is left open.
+
+========================= ====== =================================================
+Cell                      Count  Note
+========================= ====== =================================================
+``NAND2x1_ASAP7_75t_L``   1
+``NOR2x1_ASAP7_75t_L``    1
+``INVx1_ASAP7_75t_L``     1
+``INVx2_ASAP7_75t_L``     1      for a longer net
+``BUFx2_ASAP7_75t_L``     1      a repeater, or a delay for hold
+``AOI21x1_ASAP7_75t_L``   1      makes a multiplexer with the NAND and an inverter
+``OAI21x1_ASAP7_75t_L``   1
+``SDFHx1_ASAP7_75t_L``    1      the scan flop that the design uses
+``TIELOx1_ASAP7_75t_L``   1      drives the group's tie net
+========================= ====== =================================================
+
+Each instance is named ``spare_`` with its group's number and its cell in
+lower case, such as ``spare_17_nand2x1`` and ``spare_17_sdfhx1``. The tie cell
+of that group is ``spare_17_tielox1`` and its net ``spare_17_tie``.
+
+The groups are spread over every standard-cell region in proportion to the
+cells placed there, so on average a group stands about 17 um from the next.
+The east region is counted in two parts, the ghost checker's south of the
+middle of the gap between the bank rows and the ring node's north of it. No
+group lies in the keep-out, in the hold strips beside the macro pins or in the
+gap between the bank rows, and none within 3 um of the clock trunk's column
+below the clock pin or of the line along the gap where its branch and tap
+buffers stand.
+
+=========================== ============= ======
+Region, as the table names  Cells, routed Groups
+=========================== ============= ======
+west strip, ``west``        4,118         4
+channel A, ``channel_a``    13,868        17
+centre, ``centre``          29,567        34
+channel B, ``channel_b``    15,236        20
+ghost checker, ``east``     13,240        17
+ring node, ``north``        6,936         8
+=========================== ============= ======
+
+A fix cuts the inputs that it needs from the group's tie net and wires them
+to its own nets, and connects the output to the load that it drives. An input
+that the fix does not use stays on the tie. The cells and their places do not
+change, so every change stays on the existing cells and on layers M1 to M7. The
+spare flop needs a clock from a leaf of the clock tree nearby, since the leaf
+nets of ``core_clk`` run on M2 to M5 in every region. Its scan input and scan
+enable stay tied, so it takes D and stays out of the 17 chains, whose order and
+length do not change. In the block's layout database the combinational spares,
+their tie cells and tie nets are marked ``dont_touch``, which keeps the flow's
+repairs off them, and the tool that makes the fix must lift that mark on the
+cells it uses. Every fix must be timed again on its new wires.
+
+The table ``gse_spares.txt`` in the hand-off views lists every spare cell with
+its group, cell, the lower-left corner of the placed cell in um and its region.
+``make views`` writes it from the routed DEF and lists it in ``SHA256SUMS``.

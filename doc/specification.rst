@@ -695,6 +695,27 @@ a bank needs about 30 um2 beside its pins, an eighth of a 3 um strip along its
 84 um edge. The channels keep that room. The delay cells, scan flops and
 clock gates that the platform's dont-use list bars are freed for the flow.
 
+Spare cells
+~~~~~~~~~~~
+
+For fixes in metal only, the layout carries spare cells in groups of eight: a
+NAND2, a NOR2, an inverter at drive 1 and one at drive 2, a BUFx2, an AOI21, an
+OAI21 and an SDFHx1 scan flop, all LVT, with a TIELOx1 of the group's own that
+ties all their inputs low. The gates are the smallest of each kind that the
+repairs may use (the ``xp`` sizes are barred), and together they make most
+small fixes, a multiplexer or a gated enable among them. The group count is 1%
+of the placed standard cells, taps counted and fill not, divided by eight. The
+placement after repair has 79,766 of them, so we place 100 groups (800 spare
+cells and 100 tie cells, about 100 um2). The groups are added after global
+placement and legalized with the rest. Each region gets groups in proportion to
+its cells: the west strip, both channels, the centre, the east region south of
+the gap's middle (ghost checker) and north of it (ring node), and any strip of
+rows above or below the banks. No group lies in the keep-out, the hold strips
+or the row gap, or within 3 um of the clock trunk's column and of its branch
+line along the gap. The floorplan check holds the spare cells to 0.8% to 1.2%
+of the placed cells and each region's groups to its share within one group
+and 20%.
+
 Clock tree and power
 --------------------
 
@@ -722,16 +743,39 @@ database, shows the trunk wire by layer and must show no trunk segment below M6
 longer than 3 um outside pin access. Clock nets keep transitions under 40 ps at
 every corner.
 
-The grid has M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps. M7
-straps are kept sparse so that the clock trunk has tracks. The macros' supply
-pins are M4 strips, which the M5 straps over them reach. The block's supply pins
-are its M9 straps.
+The block's supply pins are its M9 straps. The macros' supply pins are M4
+strips, which the M5 straps over them reach.
+
+====== ========== ========= ================== ===================================
+Layer  Direction  Width, um Pitch a rail, um   Note
+====== ========== ========= ================== ===================================
+M1, M2 horizontal 0.018     0.54               rails on the rows
+M5     vertical   0.12      5.4
+M6     horizontal 0.288     5.4
+M7     vertical   0.544     43.2, in pairs     and two more pairs, see below
+M8     horizontal 1.6       21.6
+M9     vertical   1.6       21.6               supply pins
+====== ========== ========= ================== ===================================
+
+The M8 straps reach the cells only through M7, so the M7 pairs set how far the
+current runs along the thin M6 straps. M7 is kept sparse so that the clock
+trunk has tracks. The pairs stand every 43.2 um from 10.8 um inside the core's
+west edge, and two more are added. One stands 10.8 um inside the east edge, so
+that the east region keeps a pair on any core width. The other stands over the
+kernel memory, its VDD strap 3 um west of the memory's middle, which is the
+trunk's line. The kernel memory draws its current on its middle column, and
+without that pair the current would reach it along M6 from pairs 7 and 36 um
+away. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to
+M9 one of 0.114 um, because the default arrays break the deck's cut spacing.
 
 The static drop must stay within 3% on each rail, which is 21 mV of the 0.7 V
-typical supply. Each bank is assumed at 3 mW and each other macro at 1.5 mW,
-``8 * 3 + 3 * 1.5 = 28.5 mW`` for the macros (about 41 mA), and the standard
-cells add the power of the workload run. In the chip, the drop of the chip's
-grid up to the block's straps adds to the block's own.
+typical supply. Each bank is assumed to draw 3 mW and each other macro 1.5 mW
+beyond its Liberty power, ``8 * 3 + 3 * 1.5 = 28.5 mW`` (about 41 mA) in all,
+on top of the power of the workload run, which comes to about 69 mW at
+937.5 MHz. In the chip the drop of the chip's feed up to the block's straps
+adds to the block's own. The block takes at most 2.0% (14 mV), measured by the
+sign-off's IR check with ideal supplies on its M9 pins, so the chip keeps at
+least 1.0% (7 mV) from its bumps to those pins.
 
 Grade 1 setup and timing
 ------------------------

@@ -16,6 +16,29 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
+# M7 pairs at the east edge and over the kernel memory
+# Counted from the west edge, the pairs leave the last 40 um of this core without M7, so one pair
+# stands as far inside the east edge as the first is inside the west edge. The kernel memory draws
+# its whole current on its middle column, right under the trunk, and the next pairs are 7 and 36 um
+# away, so one more pair stands kernel_pair_clearance west of that column.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set grid_x0 [expr {double([$core xMin]) / $units}]
+set grid_x1 [expr {double([$core xMax]) / $units}]
+set pair_step [expr {[dict get $strap_m7 width] + [dict get $strap_m7 spacing]}]
+set pair_offsets [list [expr {$grid_x1 - $grid_x0 - [dict get $strap_m7 offset] - $pair_step}]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *kernel* [$inst getName]]} {
+    set box [$inst getBBox]
+    set kernel_middle [expr {([$box xMin] + [$box xMax]) / (2.0 * $units)}]
+    lappend pair_offsets [expr {$kernel_middle - $kernel_pair_clearance - [dict get $strap_m7 width] / 2.0 - $pair_step - $grid_x0}]
+  }
+}
+foreach offset $pair_offsets {
+  add_pdn_stripe -grid core -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
+    -pitch [dict get $strap_m7 pitch] -offset $offset -number_of_straps 1
+}
+
 # Vias
 # The default via arrays between M6 and M7, and between M8 and M9, break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}

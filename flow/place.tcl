@@ -44,6 +44,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Spare cells
+# They come after repair, so that their share counts its buffers.
+source flow/spares.tcl
+
 # Detailed placement
 # The half-empty strips beside the SRAM pins only steer global placement. The detailed placer
 # refuses the fixed taps and end caps that lie under them, so they go first.

@@ -55,10 +55,12 @@ proc flop_behind {net} {
 }
 
 # Scan flops by domain
+# Spare flops have their clock tied and stay off the chains.
 proc scan_flops {block} {
   set flops [dict create core_clk {} ring_clk {}]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${::spare_prefix}* [$inst getName]]} continue
     set source [clock_source [[$inst findITerm CLK] getNet]]
     if {![dict exists $flops $source]} {
       error "scan chains: [$inst getName] is clocked from '$source'"

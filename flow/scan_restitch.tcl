@@ -91,7 +91,7 @@ proc tree_walk {net} {
     set master [[$inst getMaster] getName]
     set pin [[$term getMTerm] getName]
     if {[string match SDFH* $master]} {
-      if {$pin eq "CLK"} {
+      if {$pin eq "CLK" && ![string match ${::spare_prefix}* [$inst getName]]} {
         lappend leaf_flops [list $inst]
       }
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {

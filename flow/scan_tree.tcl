@@ -46,7 +46,9 @@ while {[llength $nets]} {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      error "scan tree: the spare [$inst getName] is on scan_en, not on its tie"
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       lappend old_buffers $inst
       lappend nets [list [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
     } elseif {$inverted} {

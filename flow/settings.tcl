@@ -58,6 +58,7 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.544 pitch 43.2 offset 10.8}
 set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
 set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+set kernel_pair_clearance 3.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
@@ -66,6 +67,17 @@ set place_density 0.62
 set core_chains 16
 set ring_chains 1
 set first_stage_pattern *_sync.stage_1*
+
+# Spare cells
+# Groups for metal-only fixes. spare_share counts the group cells, not their tie cells, against the
+# placed standard cells with taps and without fill, and the floorplan check holds it within spare_share_range.
+set spare_prefix spare_
+set spare_cells [lmap cell {NAND2x1 NOR2x1 INVx1 INVx2 BUFx2 AOI21x1 OAI21x1 SDFHx1} {string cat $cell _ASAP7_75t_L}]
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_share 0.01
+set spare_share_range {0.008 0.012}
+set spare_margin 1.0
+set spare_trunk_clearance 3.0
 
 # Clock tree
 # The builder aims at clock_tree_slew, under the 40 ps limit, for the wires that routing adds.

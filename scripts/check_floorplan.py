@@ -20,9 +20,18 @@ BANK_MASTER = "fakeram_256x128"
 KERNEL_PATTERN = "kernel"
 NOT_COUNTED = ("TAPCELL", "FILLER", "DECAP")
 UNTURNED = {"N", "S", "FN", "FS"}
+# Spare groups. A region may hold SPREAD_GROUPS plus SPREAD_SHARE of its share more or fewer groups than
+# its share. Placement rounds each share to whole groups, and the clock tree and hold repair add cells
+# unevenly afterwards: the west strip's share rose from 4.1 to 5.0 groups by the routed design, with
+# the hold buffers of the input ports. A group's cells lie within GROUP_SPAN um of its centre.
+SPREAD_GROUPS = 1.0
+SPREAD_SHARE = 0.2
+GROUP_SPAN = 6.0
+TRUNK_BUFFER = re.compile(r"core_clk_\w+_buffer$")
 SETTINGS = ("utilization", "aspect_ratio", "min_core_height", "keepout_size", "core_chains", "ring_chains",
             "signal_layers", "clock_layers", "first_stage_pattern", "grade1_signal_layers", "grade1_supply_layers", "tech_lef",
-            "cell_lefs", "macro_lefs")
+            "cell_lefs", "macro_lefs", "macro_halo", "hold_strip_width", "min_strip_height", "trunk_buffer",
+            "spare_prefix", "spare_cells", "spare_tie", "spare_share_range", "spare_trunk_clearance")
 
 
 def read_settings(path):
@@ -31,12 +40,14 @@ def read_settings(path):
         f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     values = dict(line.split("\t", 1) for line in output.splitlines() if "\t" in line)
-    for name in ("utilization", "aspect_ratio", "min_core_height", "keepout_size"):
+    for name in ("utilization", "aspect_ratio", "min_core_height", "keepout_size", "macro_halo", "hold_strip_width",
+                 "min_strip_height", "spare_trunk_clearance"):
         values[name] = float(values[name])
     for name in ("core_chains", "ring_chains"):
         values[name] = int(values[name])
-    for name in ("cell_lefs", "macro_lefs", "grade1_signal_layers", "grade1_supply_layers"):
+    for name in ("cell_lefs", "macro_lefs", "grade1_signal_layers", "grade1_supply_layers", "spare_cells"):
         values[name] = values[name].split()
+    values["spare_share_range"] = [float(value) for value in values["spare_share_range"].split()]
     return values
 
 
@@ -120,12 +131,13 @@ def read_def(path):
     design["special_shapes"] = list(route_shapes(parts.get("SPECIALNETS", []), units))
     design["signal_shapes"] = list(route_shapes(parts.get("NETS", []), units))
 
-    nets = {}
-    for statement in parts.get("NETS", []):
-        name = re.match(r"- (\S+)", statement).group(1)
-        head = statement.split("+", 1)[0]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", head)
-    design["nets"] = nets
+    for kind, part in (("nets", "NETS"), ("special_nets", "SPECIALNETS")):
+        nets = {}
+        for statement in parts.get(part, []):
+            name = re.match(r"- (\S+)", statement).group(1)
+            head = statement.split("+", 1)[0]
+            nets[name] = re.findall(r"\( (\S+) (\S+) \)", head)
+        design[kind] = nets
     return design
 
 
@@ -394,8 +406,10 @@ def check_scan(report, design, settings, masters):
                 return None
         return None
 
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
-    domain = {name: clock_port(net_of.get((name, "CLK"))) for name in flops}
+    all_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    spare_flops = {name for name in all_flops if name.startswith(settings["spare_prefix"])}
+    flops = all_flops - spare_flops
+    domain = {name: clock_port(net_of.get((name, "CLK"))) for name in all_flops}
 
     def launching_flop(net):
         for _ in range(8):
@@ -495,7 +509,240 @@ def check_scan(report, design, settings, masters):
 
     lengths = ", ".join(str(len(chain)) for chain in chains)
     report.check("scan chains", not faults, "; ".join(faults[:4]) if faults else
-                 f"{len(chains)} chains of {lengths} flops; {len(first_stages)} synchronizer first stages, none at an end")
+                 f"{len(chains)} chains of {lengths} flops; {len(first_stages)} synchronizer first stages, none at an end; "
+                 f"{len(spare_flops)} spare flops apart")
+    return {"chained": set(stitched), "enables": enables, "domain": domain, "spare_flops": spare_flops}
+
+
+def grown(box, margin):
+    return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+
+
+def spare_layout(design, settings, masters):
+    """Standard-cell regions and the places kept free of spares, found as the layout scripts find them."""
+    components = design["components"]
+    row_height = max(master["height"] for name, master in masters.items() if name.startswith("SITE "))
+    rows = design["rows"]
+    core = [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
+    halo = settings["macro_halo"]
+    columns, bottom, top = {}, [], []
+    for component in components.values():
+        if component["master"] != BANK_MASTER:
+            continue
+        box = footprint(component, masters[BANK_MASTER])
+        columns[box[0]] = (box[0], box[2])
+        (bottom if component["orient"] in ("N", "FN") else top).append(box)
+    columns = [columns[key] for key in sorted(columns)]
+    if len(columns) != 4 or not bottom or not top:
+        raise ValueError(f"{len(columns)} bank columns, {len(bottom)} banks below the gap and {len(top)} above it")
+    bank_y0, gap_y0 = min(box[1] for box in bottom), max(box[3] for box in bottom)
+    gap_y1, bank_y1 = min(box[1] for box in top), max(box[3] for box in top)
+    gap_y = (gap_y0 + gap_y1) / 2
+
+    north_strip = core[3] - bank_y1 >= settings["min_strip_height"]
+    south_strip = bank_y0 - core[1] >= settings["min_strip_height"]
+    y0 = bank_y0 if south_strip else core[1]
+    y1 = bank_y1 if north_strip else core[3]
+    regions, x0 = {}, core[0]
+    for name, column in zip(("west", "channel_a", "centre", "channel_b"), columns):
+        regions[name] = [x0, y0, column[0], y1]
+        x0 = column[1]
+    regions["east"] = [x0, y0, core[2], gap_y]
+    regions["north"] = [x0, gap_y, core[2], y1]
+    if north_strip:
+        regions["north_strip"] = [core[0], bank_y1, core[2], core[3]]
+    if south_strip:
+        regions["south_strip"] = [core[0], core[1], core[2], bank_y0]
+
+    die = design["die"]
+    size = settings["keepout_size"]
+    zones = [("keep-out", [die[2] - size, die[3] - size, die[2], die[3]])]
+    zones += [("row gap", [column[0] - halo, gap_y0, column[1] + halo, gap_y1]) for column in columns]
+    trunk_y0 = None
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if not master or master["class"] != "BLOCK":
+            continue
+        box = footprint(component, master)
+        if component["orient"] in ("FN", "S"):
+            zones.append(("hold strip", [box[2] + halo, box[1], box[2] + halo + settings["hold_strip_width"], box[3]]))
+        else:
+            zones.append(("hold strip", [box[0] - halo - settings["hold_strip_width"], box[1], box[0] - halo, box[3]]))
+        if KERNEL_PATTERN in name:
+            trunk_y0 = box[3] + halo + 1.0
+    shapes = design["pins"].get("core_clk", {}).get("shapes")
+    if trunk_y0 is None or not shapes:
+        raise ValueError("no kernel memory or no core_clk pin, so the trunk's path is unknown")
+    pin_x = sum((shape[1] + shape[3]) / 2 for shape in shapes) / len(shapes)
+    clearance = settings["spare_trunk_clearance"]
+    zones.append(("trunk column", [pin_x - clearance, trunk_y0 - clearance,
+                                   pin_x + masters[settings["trunk_buffer"]]["width"] + clearance, core[3]]))
+    zones.append(("trunk branches", [core[0], gap_y - clearance, core[2], gap_y + clearance]))
+    for name, component in components.items():
+        if TRUNK_BUFFER.match(name) and component["x"] is not None:
+            zones.append(("trunk buffer", grown(footprint(component, masters[component["master"]]), clearance)))
+    return regions, zones
+
+
+def region_of(regions, x, y):
+    for name, (x0, y0, x1, y1) in regions.items():
+        if x0 <= x < x1 and y0 <= y < y1:
+            return name
+    return None
+
+
+def centre_of(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def spare_role(master):
+    return master.split("_")[0].lower()
+
+
+def spare_groups(design, settings):
+    """Spare instances by group number and role, and the spare names that follow no group pattern."""
+    pattern = re.compile(re.escape(settings["spare_prefix"]) + r"(\d+)_(\w+)$")
+    groups, strays = defaultdict(dict), []
+    for name, component in design["components"].items():
+        if not name.startswith(settings["spare_prefix"]):
+            continue
+        match = pattern.match(name)
+        if match:
+            groups[int(match.group(1))].setdefault(match.group(2), []).append(name)
+        else:
+            strays.append(name)
+    return groups, strays
+
+
+def check_spares(report, design, settings, masters, scan):
+    components = design["components"]
+    prefix = settings["spare_prefix"]
+    mix = {spare_role(master): master for master in settings["spare_cells"]}
+    tie_role = spare_role(settings["spare_tie"])
+    groups, strays = spare_groups(design, settings)
+    spares = sorted(name for name in components if name.startswith(prefix))
+    cells = [name for name in spares if components[name]["master"] in settings["spare_cells"]]
+    ties = [name for name in spares if components[name]["master"].startswith("TIE")]
+    placed = [name for name, component in components.items()
+              if "_ASAP7_75t_" in component["master"] and not component["master"].startswith(("FILLER", "DECAP"))
+              and not name.startswith(prefix)]
+    base = [name for name in placed if not components[name]["master"].startswith("TAPCELL")]
+
+    # Count against the placed cells
+    low, high = settings["spare_share_range"]
+    share = len(cells) / len(placed) if placed else 0.0
+    report.check("spare count", bool(cells) and low <= share <= high,
+                 f"{len(groups)} groups, {len(cells)} spare cells and {len(ties)} tie cells; the spare cells are "
+                 f"{100 * share:.2f}% of {len(placed)} standard cells with taps, without fill, "
+                 f"against {100 * low:.1f}% to {100 * high:.1f}%")
+
+    # Mix of each group, and its cells together
+    faults = [f"{name} follows no group's pattern" for name in strays]
+    for number, members in sorted(groups.items()):
+        for role, master in list(mix.items()) + [(tie_role, settings["spare_tie"])]:
+            names = members.get(role, [])
+            if len(names) != 1:
+                faults.append(f"group {number} has {len(names)} {role}")
+            elif components[names[0]]["master"] != master:
+                faults.append(f"{names[0]} is a {components[names[0]]['master']}, not a {master}")
+        for role in set(members) - set(mix) - {tie_role}:
+            faults.append(f"group {number} holds a {role}")
+        points = [centre_of(footprint(components[name], masters[components[name]["master"]]))
+                  for names in members.values() for name in names if components[name]["x"] is not None]
+        if len(points) < sum(len(names) for names in members.values()):
+            faults.append(f"group {number} has unplaced cells")
+        elif points:
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            if max(abs(point[0] - x) + abs(point[1] - y) for point in points) > GROUP_SPAN:
+                faults.append(f"group {number} spreads over more than {GROUP_SPAN:g} um")
+    report.check("spare groups", bool(groups) and not faults, "; ".join(faults[:4]) if faults else
+                 f"every group holds {', '.join(settings['spare_cells'])} and one {settings['spare_tie']}, "
+                 f"within {GROUP_SPAN:g} um of its centre")
+
+    # Spread over the regions in proportion to their cells
+    try:
+        regions, zones = spare_layout(design, settings, masters)
+    except ValueError as error:
+        report.check("spare spread", False, str(error))
+        report.check("spare places", False, str(error))
+        return
+    base_by_region = defaultdict(int)
+    for name in base:
+        component = components[name]
+        if component["x"] is not None:
+            region = region_of(regions, *centre_of(footprint(component, masters[component["master"]])))
+            base_by_region[region] += 1
+    groups_by_region = defaultdict(int)
+    for members in groups.values():
+        points = [centre_of(footprint(components[name], masters[components[name]["master"]]))
+                  for names in members.values() for name in names if components[name]["x"] is not None]
+        if points:
+            groups_by_region[region_of(regions, sum(point[0] for point in points) / len(points),
+                                       sum(point[1] for point in points) / len(points))] += 1
+    counted = sum(base_by_region[name] for name in regions)
+    faults, shares = [], []
+    for name in regions:
+        expected = len(groups) * base_by_region[name] / counted if counted else 0.0
+        found = groups_by_region[name]
+        shares.append(f"{name} {found} for {expected:.1f}")
+        if abs(found - expected) > SPREAD_GROUPS + SPREAD_SHARE * expected or (base_by_region[name] and not found):
+            faults.append(f"{name} holds {found} groups for a share of {expected:.1f}")
+    if groups_by_region[None]:
+        faults.append(f"{groups_by_region[None]} groups outside every region")
+    report.check("spare spread", bool(groups) and not faults,
+                 ("; ".join(faults) if faults else "groups by region against their cells' share") + f" ({', '.join(shares)})")
+
+    # Places kept free
+    inside = defaultdict(list)
+    for name in spares:
+        component = components[name]
+        if component["x"] is None:
+            continue
+        box = footprint(component, masters[component["master"]])
+        for kind, zone in zones:
+            if overlaps(box, zone):
+                inside[kind].append(name)
+    kinds = ["keep-out", "row gap", "hold strip", "trunk column", "trunk branches", "trunk buffer"]
+    counts = {kind: sum(1 for zone_kind, _ in zones if zone_kind == kind) for kind in kinds}
+    report.check("spare places", not inside,
+                 "; ".join(f"{len(names)} in a {kind}, such as {names[0]}" for kind, names in inside.items()) if inside else
+                 f"none in the keep-out, the {counts['row gap']} row gaps or the {counts['hold strip']} hold strips, and none "
+                 f"within {settings['spare_trunk_clearance']:g} um of the trunk's column, its branch line or its "
+                 f"{counts['trunk buffer']} placed buffers")
+
+    # Inputs on tie cells, outputs open
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[instance, pin] = net
+    rails = {(instance, pin): net for net, connections in design["special_nets"].items() for instance, pin in connections}
+    drivers = driver_map(design, masters)
+    faults = []
+    for name in cells:
+        for pin, info in masters[components[name]["master"]]["pins"].items():
+            if info["direction"] == "INPUT":
+                net = net_of.get((name, pin))
+                driver = drivers.get(net)
+                if (name, pin) in rails:
+                    faults.append(f"{name} {pin} on the rail {rails[name, pin]}")
+                elif net is None:
+                    faults.append(f"{name} {pin} on no net")
+                elif driver is None or driver[0] == "PIN" or not components[driver[0]]["master"].startswith("TIE"):
+                    faults.append(f"{name} {pin} on {net}, which no tie cell drives")
+            elif info["direction"] == "OUTPUT" and len(design["nets"].get(net_of.get((name, pin)), [])) > 1:
+                faults.append(f"{name} {pin} drives {net_of[name, pin]}")
+    report.check("spare pins", bool(cells) and not faults, f"{'; '.join(faults[:4])} ({len(faults)} pins)" if faults else
+                 f"every input of the {len(cells)} spare cells on a tie cell's output, every output open")
+
+    # Spare flops off the chains, scan_en and the clocks
+    flops = sorted(scan["spare_flops"])
+    faults = [f"{name} in a chain" for name in flops if name in scan["chained"]]
+    faults += [f"{name} on scan_en" for name in flops if name in scan["enables"]]
+    faults += [f"{name} clocked from {scan['domain'][name]}" for name in flops if scan["domain"].get(name)]
+    report.check("spare flops", bool(flops) and not faults, "; ".join(faults[:4]) if faults else
+                 f"{len(flops)} spare flops, none in a chain, on scan_en or on a clock")
 
 
 def check_layers(report, design, settings):
@@ -543,7 +790,8 @@ def main():
     check_keepout(report, design, settings, masters)
     check_pins(report, design, settings, masters)
     check_macros(report, design, masters)
-    check_scan(report, design, settings, masters)
+    scan = check_scan(report, design, settings, masters)
+    check_spares(report, design, settings, masters, scan)
     check_layers(report, design, settings)
     check_flavours(report, design)
 

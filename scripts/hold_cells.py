@@ -50,10 +50,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--prefix", default="hold")
     parser.add_argument("--max", type=int, help="the most hold buffers allowed")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which are never counted")
     args = parser.parse_args()
 
     outputs, cells, drives, loads = read_netlist(args.netlist)
-    hold = [name for name in cells if re.fullmatch(re.escape(args.prefix) + r"\d+", name)]
+    spares = {name for name in cells if name.startswith(args.spare_prefix)}
+    hold = [name for name in cells if re.fullmatch(re.escape(args.prefix) + r"\d+", name) and name not in spares]
     if not hold:
         sys.exit(f"hold cells: no instance named {args.prefix}N in {args.netlist}")
 
@@ -71,13 +73,15 @@ def main():
             if net.lstrip("\\").split("[")[0] in outputs:
                 reached.add("output port")
             for load, pin in loads.get(net, []):
+                if load in spares:
+                    continue
                 if cells[load].startswith(("BUF", "HB")):
                     pending.extend(drives.get(load, []))
                 else:
                     reached.add(pin_kind(cells[load], pin))
         kinds[" and ".join(sorted(reached)) or "nothing"] += 1
 
-    print(f"hold cells: {len(hold)} in {args.netlist}")
+    print(f"hold cells: {len(hold)} in {args.netlist}, {len(spares)} spare cells left out")
     for kind, count in kinds.most_common():
         print(f"hold cells: {count:6d}  {kind}")
     if kinds["nothing"]:

@@ -7,9 +7,13 @@ import re
 import struct
 import sys
 import zlib
+from collections import defaultdict
 from pathlib import Path
 
 import numpy
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from clock_trunk_report import segments_of  # noqa: E402
 
 BIN_UM = 1.0
 PIXELS_PER_BIN = 2
@@ -35,7 +39,18 @@ GLYPHS = {
     "9": "111 101 111 001 111", ".": "000 000 000 000 010", " ": "000 000 000 000 000",
     "V": "101 101 101 101 010", "D": "110 101 101 101 110", "S": "111 100 111 001 111",
     "m": "000 000 111 111 101", "%": "101 001 010 100 101",
+    "a": "000 011 101 101 011", "b": "100 110 101 101 110", "c": "000 011 100 100 011",
+    "d": "001 011 101 101 011", "e": "000 010 111 100 011", "f": "011 100 110 100 100",
+    "g": "011 101 011 001 110", "h": "100 110 101 101 101", "i": "010 000 010 010 010",
+    "j": "001 000 001 001 110", "k": "100 101 110 101 101", "l": "110 010 010 010 111",
+    "n": "000 110 101 101 101", "o": "000 010 101 101 010", "p": "000 110 101 110 100",
+    "q": "000 011 101 011 001", "r": "000 011 100 100 100", "s": "000 011 110 001 110",
+    "t": "010 111 010 010 011", "u": "000 101 101 101 011", "v": "000 101 101 101 010",
+    "w": "000 101 101 111 111", "x": "000 101 010 010 101", "y": "000 101 011 001 110",
+    "z": "000 111 001 010 111", "-": "000 000 111 000 000",
 }
+# Nets of the core_clk trunk and its branches, as the clock-tree stage names them
+TRUNK_NET = re.compile(r"^\s*- (core_clk(?:_(?:root|repeater|gap|branch_\w+))?) (.*?);\s*$", re.MULTILINE | re.DOTALL)
 
 
 def read_die(folder):
@@ -72,6 +87,45 @@ def read_straps(folder, net, layer):
             if layer_0 == layer_1 == layer and x_0 == x_1 and y_0 != y_1:
                 columns.add(float(x_0))
     return sorted(columns)
+
+
+def strap_currents(folder, net, layer):
+    """Current that enters each vertical run of the layer through its vias, by x."""
+    entering = defaultdict(float)
+    with open(Path(folder) / "ir" / f"{net}.current.csv") as stream:
+        reader = csv.reader(stream)
+        next(reader)
+        for layer_0, x_0, _, layer_1, _, _, current in reader:
+            if layer_0 != layer_1 and layer in (layer_0, layer_1):
+                entering[(layer_0, layer_1), float(x_0)] += float(current)
+    return entering
+
+
+def read_trunk(folder):
+    """M6 and M7 pieces of the core_clk trunk nets in the exported DEF."""
+    text = (Path(folder) / "layout" / "final.def").read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = text[text.index("\nNETS "):]
+    pieces = []
+    for match in TRUNK_NET.finditer(nets):
+        _, _, routing = match.group(2).partition("+ ROUTED")
+        pieces += [piece for piece in segments_of(routing, units) if piece[0] in ("M6", "M7")]
+    return pieces
+
+
+def report(folder, label, net, supply, drops, layer):
+    """Drop at each SRAM and the worst standard-cell terminals, then the current into each strap."""
+    print(f"{label} {net}: SRAMs")
+    for name, x, y, drop in sorted((row for row in drops if row[0].endswith("u_ram")), key=lambda row: -row[3]):
+        print(f"  {drop * 1e3:5.1f} mV {100 * drop / supply:5.2f}%  ({x:7.2f}, {y:7.2f})  {name}")
+    print(f"{label} {net}: worst other terminals")
+    for name, x, y, drop in sorted((row for row in drops if not row[0].endswith("u_ram")), key=lambda row: -row[3])[:5]:
+        print(f"  {drop * 1e3:5.1f} mV {100 * drop / supply:5.2f}%  ({x:7.2f}, {y:7.2f})  {name}")
+    entering = strap_currents(folder, net, layer)
+    for pair in sorted({pair for pair, _ in entering}):
+        columns = sorted((x, current) for (key, x), current in entering.items() if key == pair)
+        print(f"{label} {net}: {pair[0]} to {pair[1]} vias, mA by x: "
+              + ", ".join(f"{x:.2f} {current * 1e3:.2f}" for x, current in columns))
 
 
 def colour_index(value, top):
@@ -125,6 +179,9 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--top-mv", type=float, default=20.0)
     parser.add_argument("--strap-layer", default="M7")
+    parser.add_argument("--trunk", action="store_true", help="draw the M6 and M7 wire of the core_clk trunk")
+    parser.add_argument("--report", action="store_true",
+                        help="print the drop at each SRAM and the current into each strap of the strap layer")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -165,6 +222,13 @@ def main():
         for x in straps:
             column = min(panel_width - 1, int(x * PIXELS_PER_UM))
             panel[::3, column] = ink
+        if args.trunk:
+            for _, x_0, y_0, x_1, y_1 in read_trunk(folder):
+                columns = sorted(min(panel_width - 1, int(x * PIXELS_PER_UM)) for x in (x_0, x_1))
+                rows = sorted(min(panel_height - 1, int((die_height - y) * PIXELS_PER_UM)) for y in (y_0, y_1))
+                panel[rows[0]:rows[1] + 1, columns[0]:columns[1] + 1] = ink
+        if args.report:
+            report(folder, label, args.net, args.supply, drops, args.strap_layer)
         panel[0, :] = panel[-1, :] = ink
         panel[:, 0] = panel[:, -1] = ink
 

@@ -441,6 +441,7 @@ def main():
     parser.add_argument("--command", required=True, help="simulator command, with FILES for the file list")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, whose flops are on no chain")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -472,11 +473,12 @@ def main():
         if chain.error is None and shared:
             chain.error = f"shares {len(shared)} flops with another chain, {shared[0]} first"
     reached = {name for chain in chains for name in chain.flops}
-    scan_flops = [name for name, (master, _) in netlist.instances.items() if master.startswith("SDFH")]
+    all_flops = [name for name, (master, _) in netlist.instances.items() if master.startswith("SDFH")]
+    scan_flops = [name for name in all_flops if not name.startswith(args.spare_prefix)]
     unchained = [name for name in scan_flops if name not in reached]
     traced = [chain for chain in chains if chain.error is None]
-    print(f"scan shift: {args.netlist}, {len(netlist.instances)} cells, {len(scan_flops)} scan flops, "
-          f"{chain_count} chains, traced in {time.time() - start:.0f} s")
+    print(f"scan shift: {args.netlist}, {len(netlist.instances)} cells, {len(scan_flops)} scan flops and "
+          f"{len(all_flops) - len(scan_flops)} spare flops, {chain_count} chains, traced in {time.time() - start:.0f} s")
     if not traced:
         for chain in chains:
             print(f"chain {chain.index:2d}  FAIL cannot trace: {chain.error}")
