@@ -90,6 +90,18 @@ optimize_mirroring
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
+# Second round on the new routes
+# Legalization and the incremental routes after the repairs above took the search channels' worst
+# path from +41 to -12.9 ps (spares and the new grid in place), so setup is repaired once more on
+# the routes that detailed routing will follow. Sizing alone keeps the placement as it is, and hold
+# and slew are repaired after it again, since sizing took one flop output to 81 ps and FF hold to 3.3 ps.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_design -slew_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
 set spots [regexp -all -line {^violation type:} [read [open build/route/congestion_repaired.rpt]]]
 puts "route: global route leaves $spots gcell edges over the adjusted capacity"
 estimate_parasitics -global_routing
