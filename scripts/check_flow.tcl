@@ -42,9 +42,21 @@ estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup [sta::redirect_string_end]
-set findings [regexp -all -inline -line {^Warning: .*$} $setup]
+# A warning whose listed pins are all on spare cells stands for their tied clocks and passes.
+set findings {}
+set spares 0
+foreach block [lrange [split [regsub -all -line {^(Warning: )} $setup "\x01\\1"] "\x01"] 1 end] {
+  set lines [split [string trim $block] "\n"]
+  set pins [lmap line [lrange $lines 1 end] {string trim $line}]
+  set pins [lsearch -all -inline -not -exact $pins ""]
+  if {[llength $pins] && [llength [lsearch -all -inline -not -glob $pins "$spare_prefix*"]] == 0} {
+    incr spares [llength $pins]
+    continue
+  }
+  lappend findings [lindex $lines 0]
+}
 verdict endpoints [expr {[llength $findings] == 0}] \
-  [expr {[llength $findings] ? [join $findings "; "] : "no unconstrained endpoint, unclocked register or loop"}]
+  [expr {[llength $findings] ? [join $findings "; "] : "no unconstrained endpoint, unclocked register or loop; $spares spare cell pins with tied clocks"}]
 
 # Ports without a delay must be bounded by a maximum delay instead
 sta::redirect_string_begin

@@ -35,9 +35,11 @@ proc finding {text} {
 }
 
 # Registers off every clock
-# A register or macro clock pin that no clock reaches was left off the tree.
+# A register or macro clock pin that no clock reaches was left off the tree. Spare flops have their
+# clock tied until a fix uses them, and the floorplan check holds that.
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match "$spare_prefix*" [get_full_name $pin]]} continue
   if {![llength [get_property $pin clocks]]} {
     lappend unclocked [get_full_name $pin]
   }
