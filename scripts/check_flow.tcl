@@ -45,8 +45,8 @@ set setup [sta::redirect_string_end]
 # A warning whose listed pins are all on spare cells stands for their tied clocks and passes.
 set findings {}
 set spares 0
-foreach block [lrange [split [regsub -all -line {^(Warning: )} $setup "\x01\\1"] "\x01"] 1 end] {
-  set lines [split [string trim $block] "\n"]
+foreach warning [lrange [split [regsub -all -line {^(Warning: )} $setup "\x01\\1"] "\x01"] 1 end] {
+  set lines [split [string trim $warning] "\n"]
   set pins [lmap line [lrange $lines 1 end] {string trim $line}]
   set pins [lsearch -all -inline -not -exact $pins ""]
   if {[llength $pins] && [llength [lsearch -all -inline -not -glob $pins "$spare_prefix*"]] == 0} {
