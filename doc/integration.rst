@@ -2,7 +2,8 @@ Flesherton-GSE integration notes
 ================================
 
 The block ``gse`` is delivered as one flat hard macro in ASAP7 with its eleven
-SRAMs inside, built for the Grade 1 setup at 800 MHz. Its ports and registers
+SRAMs inside, built for the Grade 1 setup. From release 2.0 one database
+serves both grades, 937.5 MHz and 800 MHz. Its ports and registers
 are given in the interface document, and its floorplan and timing in the
 specification. These notes add what the chip needs around it.
 
@@ -12,7 +13,7 @@ Clocks and resets
 ============== ================ =================================================
 Pin            Kind             Note
 ============== ================ =================================================
-``core_clk``   clock, 800 MHz   north edge, above the centre of the block
+``core_clk``   clock, 937.5 MHz north edge, above the centre of the block
 ``ring_clk``   clock, 100 MHz   north edge, asynchronous to ``core_clk``
 ``core_rst_n`` reset, async     active low, synchronized inside the block
 ``ring_rst_n`` reset, async     active low, synchronized inside the block
@@ -76,6 +77,20 @@ stable for 262 ps, and ``tile_out_tdata[0]`` changes between 486 and 611 ps
 after the edge at SS (run r26b). The static drop is that of release 1.1,
 since the ECO keeps the grid, so the share left to the chip below stands.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new database, closed at 1066.667 ps (937.5 MHz). It serves the
+800 MHz grade too, since the port budgets are absolute and hold does not
+depend on the period, and ``make signoff-800`` times the same layout at 1250 ps
+(run r37b). The function is that of release 1.2, so ``ID`` reads 0x47534502.
+The outline is smaller (die 229.392 by 191.160 um, against 230.364 by 191.970
+um), so pin places, the outline and the grid differ from release 1.2, and the
+views must be taken again. Hold at FF is +3.8 ps in the sign-off, at
+``ring_in_data[9]`` from its minimum input delay of 0. A chip whose flat
+timing reads the block's hold some ps worse than the block alone should keep
+the ring inputs' minimum delay above that.
+
 Hand-off views
 --------------
 
@@ -110,6 +125,9 @@ File                            Corner, mode What it holds                    Ch
 ``gse_shift_slow.sdc``          SS, shift    the same for scan shift          as above
 ``gse_clock_trunks.rpt``        all          clock trunk wire by layer on     no trunk segment below M6 longer
                                              the routed database              than 3 um outside pin access (r24, r25)
+``gse_spares.txt``              all          every spare cell with its group, the floorplan check on the routed
+                                             cell, place and region,          DEF (count, groups, spread, ties),
+                                             generated from the routed DEF    r37
 =============================== ============ ================================ ===================================
 
 Each timing model is written in a session that loads only its own corner, so
