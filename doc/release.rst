@@ -2,9 +2,69 @@ Flesherton-GSE releases
 =======================
 
 The block ``gse`` is the range-Doppler ghost suppressor, closed flat in ASAP7
-at 800 MHz on the Grade 1 setup, with two subtract lanes and eleven SRAM
-macros. Release 1.2 is the current hand-off. Releases 1.1 and 1.0 stay as
-they were released, and the last section says how they are still rebuilt.
+on the Grade 1 setup, with two subtract lanes and eleven SRAM macros. Release
+2.0, closed at 937.5 MHz, is the current hand-off. Releases 1.2, 1.1 and 1.0,
+closed at 800 MHz, stay as they were released, and the last section says how
+they are still rebuilt.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``d733ce4``, signed off by run r38 (``make signoff``
+from a clean clone, SIGNOFF PASS with the release bars). It is a new database
+for the chip variant whose LPDDR5X interface
+runs at 7,500 MT/s, so that ``core_clk`` runs at 937.5 MHz (1066.667 ps). It
+serves the 800 MHz grade too. ECO 1 is part of the source, so the function,
+register map and streams are those of release 1.2, and the testbench and
+cases equal the lock's. The specification's section "Release 2.0 at 937.5 MHz"
+derives the budgets and bounds at the new period.
+
+What changed, by run record:
+
+* ``r31``: synthesis and layouts at the new period. The flow's ``scan_en``
+  timing into the ring domain, the clock-tree stage's setup repair by sizing
+  alone (it had added 14,687 buffers for 6 ps), and slew repair after the
+  timing repairs. No pipeline stage was needed.
+* ``r32``: two more M7 strap pairs, at the east edge and beside the kernel
+  memory, which took the static drop from 2.60% to 1.47%, and the bump-fed
+  analysis outside the sign-off.
+* ``r34``: hold repair at the fast corner's own derates, keeping the setup
+  margin in hand (about 2,300 hold buffers down to 1,304).
+* ``r37``: the whole sign-off with the figures recorded, on the layout with
+  the spare cells and a second repair round on the incremental routes, and
+  the 800 MHz timing run (r37b).
+
+============================= ============================== ================= =================
+Target                        Specification or goal          Release 1.2 (r28) Release 2.0 (r37)
+============================= ============================== ================= =================
+Period                        goal of 2.0: at most 1.06667   1.25 ns           1.06667 ns
+                              ns
+Setup at SS                   goal: at least +25 ps          +123.2 ps         +46.8 ps
+Setup at SS at 1250 ps                                       +123.2 ps         +230.2 ps (r37b)
+Hold at SS and FF             8 ps uncertainty               +15.2, +8.6 ps    +12.6, +3.8 ps
+Placed cells                  goal: at most 90,000           78,355            79,665
+Hold buffers                  goal: at most 3,000            2,281             1,304
+Spare cells                   about 1% of instances                            784 in 98 groups
+Standard-cell power, TT       recorded, no bound             13.33 mW          15.87 mW
+Static IR drop, VDD and VSS   goal of 2.0: at most 2.0%      2.61%, 2.59%      1.47%, 1.47%
+Die                           at most 45,610 um2             44,223 um2        43,851 um2
+SLVT share                    at most 25%                    17.9%             9.5%
+Clock transition, SS and FF   at most 40 ps                  37.0, 31.9 ps     36.8, 26.8 ps
+Sign-off                      SIGNOFF PASS                   SIGNOFF PASS      SIGNOFF PASS
+============================= ============================== ================= =================
+
+Caveats of 2.0
+~~~~~~~~~~~~~~
+
+Those of release 1.1 below hold, with these changes:
+
+* Hold at FF is +3.8 ps, at a ring input from its minimum input delay of 0,
+  which is less than a chip's flat timing may take off a block's hold.
+* The spare flops have tied clocks. The flow's clock report, flow check, scan
+  scripts and hold-cell count leave the spare prefix out, and the floorplan
+  check holds the spares themselves.
+* The bump-fed drop is an analysis outside the sign-off, without the bumps'
+  own resistance and the chip's grid (``doc/integration.rst``).
 
 Release 1.2
 -----------
@@ -270,6 +330,8 @@ It gives the layout of run r19 bit for bit, and its sign-off compares with the
 ``f6ab722``, and also by every later ``make signoff``, which builds it as the
 base of ECO 1, up to commit ``f150e03``. Release 1.2 is rebuilt from ``dd245c3``
 with ``make signoff``, which rebuilds 1.1, applies ECO 1 and signs off both.
+Release 2.0 is commit ``d733ce4`` (run r38) and is rebuilt by ``make signoff``
+there.
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.

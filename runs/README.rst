@@ -86,6 +86,11 @@ r35b  -       routed, as r35a with the tool's  +18.5     0         +2.8         
               switch against padding                                                     cells
 r35c  2153459 routed, hold repair keeps the    +48.3     0         +6.5            0     80,457 cells; sign-off
               setup margin                                                               +55.4, hold +5.3
+r37   d81e1af whole sign-off with --record:    +46.8     0         +3.8            0     79,665 cells, 59.0% of a
+              SIGNOFF PASS                                                               42,052 um2 core
+r37b  d81e1af --only slack at 1250 ps          +230.2              +3.8                  800 MHz grade
+r38   d733ce4 release 2.0: make signoff        +46.8     0         +3.8            0     same layout as r37
+              --release, SIGNOFF PASS
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -142,3 +147,6 @@ Records:
   and the 800 MHz timing run (r31a to r31g)
 * ``r34-hold-repair.rst``: why the hold repair bought more delay than the final timing needs, and
   the fast corner's derates in the flow (r34, r35a to r35c)
+* ``r37-record.rst``: the whole sign-off of release 2.0 with the figures recorded, and the 800 MHz
+  timing run
+* ``r38-release.rst``: release 2.0, ``make signoff`` from a clean clone, SIGNOFF PASS
