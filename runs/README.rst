@@ -86,6 +86,17 @@ r35b  -       routed, as r35a with the tool's  +18.5     0         +2.8         
               switch against padding                                                     cells
 r35c  2153459 routed, hold repair keeps the    +48.3     0         +6.5            0     80,457 cells; sign-off
               setup margin                                                               +55.4, hold +5.3
+r32a  1c074bd routed, grid of 1.1, --only ir   +45.6     0         +9.2   96       0     drop 2.60% VDD, 2.59% VSS
+r32b  -       routed, two more M7 pairs,       +48.7     0         +7.7   66       0     drop 1.47% VDD and VSS
+              --only ir, routing, drc
+r33   -       routed, 100 spare groups         +28.1     0                         0     0.88% spares, 3,182 hold
+                                                                                         buffers
+r34a  1c074bd routed, hold study before        +44.0     0         +9.5            0     2,307 hold buffers
+r34b  -       routed, fast corner's derates    +47.4     0         +7.4            0     1,351 hold buffers
+r36a  d36d8a5 routed, spares and new grid      +18.4     0         +5.0   61       0     79,561 cells; global route
+                                                                                         -12.9 ps
+r36b  -       routed, second repair round      +43.2     0         +3.3            0     slew 81 ps on one net
+              without hold and slew
 r37   d81e1af whole sign-off with --record:    +46.8     0         +3.8            0     79,665 cells, 59.0% of a
               SIGNOFF PASS                                                               42,052 um2 core
 r37b  d81e1af --only slack at 1250 ps          +230.2              +3.8                  800 MHz grade
@@ -147,6 +158,9 @@ Records:
   and the 800 MHz timing run (r31a to r31g)
 * ``r34-hold-repair.rst``: why the hold repair bought more delay than the final timing needs, and
   the fast corner's derates in the flow (r34, r35a to r35c)
+* ``r32-power-grid.rst``: the drop map at the new period, two more M7 pairs and the bump-fed
+  analysis (r32a, r32b)
+* ``r33-spare-cells.rst``: the spare groups against the same flow without them
 * ``r37-record.rst``: the whole sign-off of release 2.0 with the figures recorded, and the 800 MHz
   timing run
 * ``r38-release.rst``: release 2.0, ``make signoff`` from a clean clone, SIGNOFF PASS
