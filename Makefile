@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco2-sources signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -265,3 +265,17 @@ doc/images/routed.png: build/final/gse.png
 
 clean:
 	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/cts build/route build/final build/equivalence build/tests
+
+# ECO 2 on the routed database of release 2.0
+# The frozen sources stay as they are. The ECO's RTL and test changes are patches, applied here to
+# a copy of the sources under build/eco2/src.
+ECO2 := build/eco2
+ECO2_SOURCES := rtl tb model sim tests
+INPUTS_eco2-sources := $(shell find $(ECO2_SOURCES) -type f | sort) eco/eco2/rtl.patch $(wildcard eco/eco2/test.patch)
+eco2-sources: $(ECO2)/src/applied
+$(ECO2)/src/applied: $(SIGNATURES)/eco2-sources.sig
+	@rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src
+	cp -r $(ECO2_SOURCES) $(ECO2)/src/
+	cd $(ECO2)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco2/rtl.patch
+	if [ -f eco/eco2/test.patch ]; then cd $(ECO2)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco2/test.patch; fi
+	@touch $@
