@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco2-sources signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco2-sources eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -279,3 +279,91 @@ $(ECO2)/src/applied: $(SIGNATURES)/eco2-sources.sig
 	cd $(ECO2)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco2/rtl.patch
 	if [ -f eco/eco2/test.patch ]; then cd $(ECO2)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco2/test.patch; fi
 	@touch $@
+
+# The base must be release 2.0 bit for bit: routed DEF, final netlist and GDS of run r38
+eco2-base-check: build/final/gse.gds
+	sha256sum --check --strict eco/eco2/base.sha256
+
+# The same check on a copy of the base with one changed byte in its netlist must fail
+eco2-base-check-fault: build/final/gse.gds
+	@rm -rf $(ECO2)/base-fault && mkdir -p $(ECO2)/base-fault/build/final
+	cp build/final/gse.def build/final/gse.gds $(ECO2)/base-fault/build/final/
+	sed '2s/^/ /' build/final/gse.v > $(ECO2)/base-fault/build/final/gse.v
+	@if (cd $(ECO2)/base-fault && sha256sum --check --strict --quiet $(CURDIR)/eco/eco2/base.sha256); then \
+	  echo "eco2-base-check-fault: a changed netlist passed the base check"; exit 1; \
+	else echo "eco2-base-check-fault: the changed netlist failed the base check, as it must"; fi
+
+# Synthesis of the patched RTL, with the release flow's script and settings
+INPUTS_eco2-synth := $(ECO2)/src/applied $(CONSTRAINTS) tools/synth.tcl $(GRADE1) $(addprefix $(ECO2)/src/,$(RTL_FILES))
+$(SIGNATURES)/eco2-synth.sig: $(ECO2)/src/applied
+eco2-synth: $(ECO2)/synth/gse.v
+$(ECO2)/synth/gse.v: $(SIGNATURES)/eco2-synth.sig
+	@rm -rf $(ECO2)/synth && mkdir -p $(ECO2)/synth/rtl
+	cp $(addprefix $(ECO2)/src/,$(RTL_FILES)) $(ECO2)/synth/rtl/
+	$(call run_synthesis,$(ECO2)/synth,$(addprefix $(ECO2)/synth/rtl/,$(notdir $(RTL_FILES)))) > $(ECO2)/synth/synth.log 2>&1 || (tail -20 $(ECO2)/synth/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO2)/synth/synth.log
+
+# The gate-level patch mapped onto spares of the routed base, and checked against the new synthesis
+LIBERTY_SS = $(shell echo 'source $(GRADE1); puts [concat $$grade1_libs(SS) [lmap name $$grade1_macros {set grade1_macro_lib($$name)}]]' | tclsh)
+INPUTS_eco2-patch := build/final/gse.v build/final/gse.def $(ECO2)/synth/gse.v eco/eco2/patch.txt eco/eco2/derive.py \
+  eco/eco2/netlist.py eco/eco2/simulate.py
+$(SIGNATURES)/eco2-patch.sig: build/final/gse.gds $(ECO2)/synth/gse.v
+$(ECO2)/patch/edits.txt: $(SIGNATURES)/eco2-patch.sig
+	sha256sum --check --strict --quiet eco/eco2/base.sha256
+	@mkdir -p $(ECO2)/patch
+	python3 eco/eco2/derive.py --base build/final/gse.v --def build/final/gse.def --new $(ECO2)/synth/gse.v \
+	  --liberty $(LIBERTY_SS) --patch eco/eco2/patch.txt --edits $@ --used $(ECO2)/patch/used.txt \
+	  > $(ECO2)/patch/derive.log || (cat $(ECO2)/patch/derive.log; exit 1)
+	@grep -v "differs before" $(ECO2)/patch/derive.log
+
+# The stage on the routed database: spare connections, routing of the changed nets on M1 to M4 with
+# every other wire held, the splice, the final database, timing of the touched paths, the report,
+# the GDS, the picture and the mask list
+eco2: $(ECO2)/final/eco_report.txt $(ECO2)/final/gse.gds $(ECO2)/final/gse.png $(ECO2)/final/masks.txt
+INPUTS_eco2-layout := build/final/gse.def $(ECO2)/patch/edits.txt eco/eco2/eco.tcl eco/eco2/splice.py eco/eco2/final.tcl \
+  eco/eco2/base.sha256 $(LAYOUT_SETTINGS)
+$(SIGNATURES)/eco2-layout.sig: build/final/gse.gds $(ECO2)/patch/edits.txt
+$(ECO2)/final/gse.def: $(SIGNATURES)/eco2-layout.sig
+	sha256sum --check --strict --quiet eco/eco2/base.sha256
+	@rm -rf $(ECO2)/layout $(ECO2)/final && mkdir -p $(ECO2)/layout $(ECO2)/final
+	$(call run_layout,eco/eco2/eco.tcl) > $(ECO2)/layout/eco.log 2>&1 || (tail -30 $(ECO2)/layout/eco.log; exit 1)
+	python3 eco/eco2/splice.py --base build/final/gse.def --connected $(ECO2)/layout/1_connect.def \
+	  --scratch $(ECO2)/layout/2_scratch.def --edits $(ECO2)/patch/edits.txt --out $(ECO2)/layout/3_spliced.def
+	$(call run_layout,eco/eco2/final.tcl) > $(ECO2)/final/final.log 2>&1 || (tail -30 $(ECO2)/final/final.log; exit 1)
+	@grep -h -E "^eco:" $(ECO2)/layout/eco.log $(ECO2)/final/final.log
+
+# Worst setup and hold through every changed net, on the base and on the ECO, in both modes and
+# at both corners, each layout extracted alike
+PATH_RUNS := $(foreach layout,base eco,$(foreach corner,slow fast,$(foreach mode,func shift,$(layout)_$(corner)_$(mode))))
+INPUTS_eco2-report := $(ECO2)/final/gse.def eco/eco2/paths.tcl eco/eco2/report.py $(LAYOUT_SETTINGS) constraints/gse_shift.sdc
+$(SIGNATURES)/eco2-report.sig: $(ECO2)/final/gse.def
+$(ECO2)/final/eco_report.txt: $(SIGNATURES)/eco2-report.sig
+	@rm -rf $(ECO2)/timing && mkdir -p $(ECO2)/timing
+	@for run in $(PATH_RUNS); do set -- $$(echo $$run | tr _ ' '); \
+	  PATHS_LAYOUT=$$1 TIMING_CORNER=$$2 PATHS_MODE=$$3 NUM_THREADS=2 $(call run_layout,eco/eco2/paths.tcl) \
+	    > $(ECO2)/timing/paths_$$3_$$1_$$2.log 2>&1 & done; wait
+	@for run in $(PATH_RUNS); do set -- $$(echo $$run | tr _ ' '); log=$(ECO2)/timing/paths_$$3_$$1_$$2.log; \
+	  grep -q "worst setup" $$log || { tail -20 $$log; exit 1; }; done
+	python3 eco/eco2/report.py --base build/final/gse.def --eco $(ECO2)/final/gse.def --edits $(ECO2)/patch/edits.txt \
+	  --used $(ECO2)/patch/used.txt --paths $(ECO2)/timing/paths_*.log --out $@
+
+INPUTS_eco2-gds := $(ECO2)/final/gse.def scripts/gds_merge.py flow/settings.tcl
+$(SIGNATURES)/eco2-gds.sig: $(ECO2)/final/gse.def
+$(ECO2)/final/gse.gds: $(SIGNATURES)/eco2-gds.sig
+	$(call run_gds,$(ECO2)/final/gse.def,$(ECO2)/final/gse.gds) > $(ECO2)/final/gds.log 2>&1 || (tail -20 $(ECO2)/final/gds.log; exit 1)
+	@grep -E "^gds:" $(ECO2)/final/gds.log
+
+INPUTS_eco2-picture := $(ECO2)/final/gse.def $(ECO2)/final/eco_report.txt eco/eco2/picture.tcl
+$(SIGNATURES)/eco2-picture.sig: $(ECO2)/final/eco_report.txt
+$(ECO2)/final/gse.png: $(SIGNATURES)/eco2-picture.sig
+	$(call run_picture,eco/eco2/picture.tcl) > $(ECO2)/final/picture.log 2>&1 || (tail -20 $(ECO2)/final/picture.log; exit 1)
+	convert $(ECO2)/final/gse_base.png -fill none -stroke red -strokewidth 3 -draw "$$(cat $(ECO2)/final/marks.txt)" $@
+	convert $@ -resize 40% $(ECO2)/final/gse_small.png
+
+# ECO picture committed with the documents
+doc/images/eco2.png: $(ECO2)/final/gse.png
+	cp $(ECO2)/final/gse_small.png $@
+
+# Layer-by-layer comparison of the release 2.0 and 2.1 GDS files: only M1 to M4 and V1 to V3 may differ
+$(ECO2)/final/masks.txt: $(ECO2)/final/gse.gds build/final/gse.gds eco/eco2/mask_list.py
+	python3 eco/eco2/mask_list.py --base build/final/gse.gds --eco $(ECO2)/final/gse.gds --out $@

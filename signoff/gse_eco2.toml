@@ -1,4 +1,4 @@
-# Sign-off configuration of the block gse, flat, one level
+# Sign-off configuration of gse_eco2, the metal-only ECO 2 on the routed database of gse (release 2.0)
 include = ["signoff/gse_eco2.limits.toml"]
 design = "designs/gse_eco2.json"
 patience = 3
@@ -66,9 +66,35 @@ scheme = "qualified"
 from = ["u_ring.u_config_sender.bundle", "u_ring.u_kernel_sender.bundle", "u_link.u_status_sender.bundle"]
 reason = "held bundles, captured only under an enable that follows from the synchronized request of the same handshake"
 
-# Goals of release 2.0, beside the specification's limits: the 937.5 MHz period, the cells and
-# standard-cell power that the closure of release 1.0 spent (112,111 cells, 15.3 mW), setup margin
-# left for later fixes, and two thirds of the 3% static drop, so that the chip's feed keeps a third
+# The rebuilt base of release 2.0 is the start. The ECO changes metal only: the same cells in the
+# same places, fill and taps too, and no wire or via from V4 up.
+[frozen]
+start = "build/final/gse.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_77_sdfhx1"]
+reason = "ECO 2 is a metal-only change on the routed database of release 2.0; spare_77_sdfhx1, the late flag's spare flop, becomes a sink of the checker's gated clock leaf"
+
+# Goals of release 2.1: no cell added, moved, removed or resized, and the goals of release 2.0
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 [[goal]]
 figure = "period_ns"
 max = 1.06667
@@ -81,9 +107,6 @@ max = 90000
 figure = "ir_drop_pct"
 max = 2.0
 
-# The target of 12.5 mW was missed by three attempts (runs r22 and r23: repairs on forecast wires,
-# inferred clock gates, gates that drive their registers themselves; best 13.32 mW), so the figure
-# is computed and recorded with no bound.
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"

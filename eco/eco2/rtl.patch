@@ -1,5 +1,5 @@
 diff --git a/rtl/gse_checker.sv b/rtl/gse_checker.sv
-index 5619d86..948e342 100644
+index 5619d86..58883b4 100644
 --- a/rtl/gse_checker.sv
 +++ b/rtl/gse_checker.sv
 @@ -4,7 +4,8 @@
@@ -8,11 +8,15 @@ index 5619d86..948e342 100644
  // the start of the drain and settles the tile as missing if tlast has not come
 -// by then.
 +// by then. A packet whose tlast comes after the first 1,024 cycles of the
-+// deadline is stored as usual and marked late.
++// deadline is stored as usual and marked late, unless its tile is malformed.
  module gse_checker (
    input  logic        clk,
    input  logic        reset,
-@@ -23,7 +24,7 @@ module gse_checker (
+@@ -20,10 +21,11 @@ module gse_checker (
+   input  logic        tile_begin,
+   input  logic        drain_start,
+   input  logic [15:0] tile_number,
++  input  logic        tile_malformed,
  
    output logic        settled,
    output logic [8:0]  detection_count,
@@ -21,7 +25,7 @@ index 5619d86..948e342 100644
    output logic        stale_event,
    output logic        dropped_event,
    output logic        missing_event,
-@@ -46,7 +47,10 @@ module gse_checker (
+@@ -46,7 +48,10 @@ module gse_checker (
    // The deadline fires when the counter reaches this value, one cycle after
    // the last cycle in which tlast is on time, because beats are handled one
    // cycle after they are accepted
@@ -33,7 +37,7 @@ index 5619d86..948e342 100644
  
    logic        gated_clk;
    logic        ready;
-@@ -71,6 +75,7 @@ module gse_checker (
+@@ -71,6 +76,7 @@ module gse_checker (
    logic        error_missing;
    logic        error_overflow;
    logic        error_header;
@@ -41,7 +45,7 @@ index 5619d86..948e342 100644
    logic        armed;
    logic [10:0] deadline_count;
  
-@@ -90,6 +95,7 @@ module gse_checker (
+@@ -90,6 +96,7 @@ module gse_checker (
    logic        store_beat;
    logic        drop_beat;
    logic        complete;
@@ -49,18 +53,19 @@ index 5619d86..948e342 100644
    logic        hold_waiting;
  
    // Store port
-@@ -164,6 +170,10 @@ module gse_checker (
+@@ -164,6 +171,11 @@ module gse_checker (
    assign complete   = (detection_now && storing && beat_last) || ended_by_header ||
                        (compare && match && candidate_last);
  
 +  // The count is cleared only at the next drain start, so a late tlast must be
 +  // qualified by armed, or a stale count would mark the next tile's packet.
-+  assign late_tlast = detection_now && storing && beat_last && armed && (deadline_count >= LATE);
++  assign late_tlast = detection_now && storing && beat_last && armed && (deadline_count >= LATE) &&
++                      !tile_malformed;
 +
    assign stale_event   = (compare && earlier) || (deadline_fire && (mode == STORE));
    assign dropped_event = drop_beat;
    assign missing_event = deadline_fire || (compare && later);
-@@ -211,6 +221,7 @@ module gse_checker (
+@@ -211,6 +223,7 @@ module gse_checker (
        error_missing  <= 1'b0;
        error_overflow <= 1'b0;
        error_header   <= 1'b0;
@@ -68,7 +73,7 @@ index 5619d86..948e342 100644
      end else begin
        if (store_beat) begin
          stored <= stored + 1'b1;
-@@ -228,11 +239,14 @@ module gse_checker (
+@@ -228,11 +241,14 @@ module gse_checker (
        if (ended_by_header) begin
          error_header <= 1'b1;
        end
@@ -98,7 +103,7 @@ index e0dd41a..cca7d30 100644
    // Core reset, seen from the ring
    logic core_reset_synced;
 diff --git a/rtl/gse_stream.sv b/rtl/gse_stream.sv
-index 916f195..1565bbb 100644
+index 916f195..9c7eb63 100644
 --- a/rtl/gse_stream.sv
 +++ b/rtl/gse_stream.sv
 @@ -99,7 +99,7 @@ module gse_stream (
@@ -110,7 +115,15 @@ index 916f195..1565bbb 100644
    logic        stale_event;
    logic        dropped_event;
    logic        missing_event;
-@@ -288,7 +288,7 @@ module gse_stream (
+@@ -225,6 +225,7 @@ module gse_stream (
+     .tile_begin        (tile_begin),
+     .drain_start       (drain_start),
+     .tile_number       (tile_number),
++    .tile_malformed    (tile_short || tile_long),
+     .settled           (settled),
+     .detection_count   (detection_count),
+     .detection_errors  (detection_errors),
+@@ -288,7 +289,7 @@ module gse_stream (
      .read_data             (target_read_data)
    );
  
