@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco2-sources eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -279,6 +279,18 @@ $(ECO2)/src/applied: $(SIGNATURES)/eco2-sources.sig
 	cd $(ECO2)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco2/rtl.patch
 	if [ -f eco/eco2/test.patch ]; then cd $(ECO2)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/eco2/test.patch; fi
 	@touch $@
+
+# Replay of the 2.0 cases through the patched model: only the ID words and the words of the
+# matching case's moved packet may differ. Each planted difference in a copy must fail it.
+eco2-replay: $(ECO2)/src/applied
+	python3 eco/eco2/replay.py --base tests/cases --cases $(ECO2)/src/tests/cases --model $(ECO2)/src/model --out $(ECO2)/replay
+eco2-replay-faults: $(ECO2)/src/applied
+	python3 $(ECO2)/src/tests/cases/eco2_replay_faults.py --out $(ECO2)/replay-faults --replay eco/eco2/replay.py \
+	  --base tests/cases --cases $(ECO2)/src/tests/cases --model $(ECO2)/src/model
+
+# The patched model's own tests
+eco2-model-tests: $(ECO2)/src/applied
+	cd $(ECO2)/src && python3 -m pytest -q model
 
 # The base must be release 2.0 bit for bit: routed DEF, final netlist and GDS of run r38
 eco2-base-check: build/final/gse.gds

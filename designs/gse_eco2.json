@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload +cases=build/eco2/src/tests/cases",
       "+test=case +case=edges +stall=30 +seed=2 +then=tdm_images +cases=build/eco2/src/tests/cases",
-      "+test=case +case=ties +stall=30 +seed=3 +cases=build/eco2/src/tests/cases",
+      "+test=case +case=ties +stall=30 +seed=3 +then=deadline:edges +cases=build/eco2/src/tests/cases",
       "+test=case +case=matching +stall=20 +seed=4 +cases=build/eco2/src/tests/cases",
       "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values +cases=build/eco2/src/tests/cases",
       "+test=case +case=kernel +stall=30 +seed=6 +cases=build/eco2/src/tests/cases",
@@ -81,7 +81,7 @@
       "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset +cases=build/eco2/src/tests/cases",
       "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000 +cases=build/eco2/src/tests/cases",
       "+test=reset_sweep +seed=10 +cases=build/eco2/src/tests/cases",
-      "+test=random_start +case=matching +seed=11 +cases=build/eco2/src/tests/cases",
+      "+test=random_start +case=matching +seed=11 +then=slot:workload +cases=build/eco2/src/tests/cases",
       "+test=case +case=ranking +stall=30 +seed=12 +then=flagged +budget=1200000 +cases=build/eco2/src/tests/cases"
     ],
     "timescale": "1ns/1ps"

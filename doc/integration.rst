@@ -91,6 +91,27 @@ views must be taken again. Hold at FF is +3.8 ps in the sign-off, at
 timing reads the block's hold some ps worse than the block alone should keep
 the ring inputs' minimum delay above that.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, made on the routed database of release
+2.0 by changing metal only. For the chip, the differences are in function. A
+detection source may end a tile's packet up to 1,280 core cycles after the
+drain starts (1.37 us at 937.5 MHz), against 1,024 in release 2.0. Results
+header error bit 5 marks a packet that ended after the first 1,024 cycles, and
+``ID`` reads 0x47534503, so software can tell the releases apart. The interface
+gives the rule from the first ``tile_out`` beat, under "Deadline". A late
+packet's results can end after the drain, and the next tile's load then waits
+for them, as the specification gives under "Cycle budget".
+
+The ports, pins and their order, the outline, the supply pins and the grid, the
+place of every cell, filler and taps included, and the clock tree are those of
+release 2.0. Only M1 to M4 and the vias V1 to V3 differ, so seven masks are
+made again, and V4 and M5 to M9 are as released. Every new gate and the new
+flop of the ECO are spare cells of release 2.0, and the ECO's list of used
+spares names them. The flag's flop joins a core chain, which grows by one
+flop, so the scan patterns must follow the stitched netlist of release 2.1.
+
 Hand-off views
 --------------
 
@@ -344,11 +365,11 @@ the port and its latest ring pin 456 ps after it, so the rule leaves more than
 Spare cells
 -----------
 
-The block carries 100 groups of spare cells, so that a late fix can be made
-by changing metal only. Each group stands in two rows a few um across and
-holds the cells below. Every input of the group, the flop's clock, data, scan
-input and scan enable included, is tied low by the group's own tie cell, and
-every output is left open.
+The block carries 98 groups of spare cells (784 spare cells and 98 tie cells),
+so that a late fix can be made by changing metal only. Each group stands in two
+rows a few um across and holds the cells below. Every input of the group, the
+flop's clock, data, scan input and scan enable included, is tied low by the
+group's own tie cell, and every output is left open.
 
 ========================= ====== =================================================
 Cell                      Count  Note
@@ -377,29 +398,48 @@ gap between the bank rows, and none within 3 um of the clock trunk's column
 below the clock pin or of the line along the gap where its branch and tap
 buffers stand.
 
-=========================== ============= ======
-Region, as the table names  Cells, routed Groups
-=========================== ============= ======
-west strip, ``west``        4,118         4
-channel A, ``channel_a``    13,868        17
-centre, ``centre``          29,567        34
-channel B, ``channel_b``    15,236        20
-ghost checker, ``east``     13,240        17
-ring node, ``north``        6,936         8
-=========================== ============= ======
+=========================== ============= ===== ======
+Region, as the table names  Cells, routed Share Groups
+=========================== ============= ===== ======
+west strip, ``west``        3,464         4.3   4
+channel A, ``channel_a``    13,304        16.5  17
+centre, ``centre``          27,528        34.2  34
+channel B, ``channel_b``    14,851        18.5  19
+ghost checker, ``east``     13,284        16.5  16
+ring node, ``north``        6,352         7.9   8
+total                       78,783        98    98
+=========================== ============= ===== ======
+
+The cells are those of the design in the routed DEF of release 2.0, taps, fill
+and spares aside, and the share is each region's part of the 98 groups. The
+groups are counted from the hand-off's spare table, and the floorplan check of
+the same DEF finds the same counts.
 
 A fix cuts the inputs that it needs from the group's tie net and wires them
 to its own nets, and connects the output to the load that it drives. An input
 that the fix does not use stays on the tie. The cells and their places do not
-change, so every change stays on the existing cells and on layers M1 to M7. The
-spare flop needs a clock from a leaf of the clock tree nearby, since the leaf
-nets of ``core_clk`` run on M2 to M5 in every region. Its scan input and scan
-enable stay tied, so it takes D and stays out of the 17 chains, whose order and
-length do not change. In the block's layout database the combinational spares,
-their tie cells and tie nets are marked ``dont_touch``, which keeps the flow's
-repairs off them, and the tool that makes the fix must lift that mark on the
-cells it uses. Every fix must be timed again on its new wires.
+change, so every change stays on the existing cells and on layers M1 to M7. In
+the block's layout database the combinational spares, their tie cells and tie
+nets are marked ``dont_touch``, which keeps the flow's repairs off them, and the
+tool that makes the fix must lift that mark on the cells it uses. Every fix
+must be timed again on its new wires.
+
+The spare flop needs a clock from a leaf of the clock tree nearby, since the
+leaf nets of ``core_clk`` run on M2 to M5 in every region, and the leaf must
+come from a clock gate whose enable is high in every cycle in which the flop
+has to load. An unused spare flop stays tied and out of the 17 chains. From
+release 2.1 a spare flop that a fix uses joins a chain in metal, between two
+consecutive chain flops on its own clock leaf, and takes ``scan_en`` from the
+nearest branch of that net. The block thus stays full scan, and that chain
+grows by one flop. The chains were stitched along the clock tree, so
+consecutive flops on one leaf are common.
+
+Every fix keeps a list of the spare cells that it uses. The floorplan check,
+the scan scripts, the hold-cell count and the spare table read that list and
+treat the used spares as design cells, and only the others as spares.
 
 The table ``gse_spares.txt`` in the hand-off views lists every spare cell with
 its group, cell, the lower-left corner of the placed cell in um and its region.
 ``make views`` writes it from the routed DEF and lists it in ``SHA256SUMS``.
+From release 2.1 it leaves out the spares that the ECO uses, so it shows what
+is left for a later fix.

@@ -161,20 +161,58 @@ are settled
 ``diff > 0``                the header is held and ``det_in_tready`` stays low; the current
                             tile is reported with its detections missing (error bit 2), and
                             the header is compared again with the next tile
+``tlast`` accepted late,    the detections are stored as on time, and error bit 5 is set (from
+after the first 1,024       release 2.1, see "Deadline")
+cycles of the deadline
 deadline passes with the    the current tile is reported with its detections missing (error
 packet open or not yet come bit 2) and no detections; the stored ones are discarded, and the
                             rest of a matching packet is accepted and dropped as stale
 =========================== ===================================================================
 
-The deadline is 1,024 cycles of ``core_clk`` after the current tile's CLEAN
-loop ends, which is the cycle its drain starts (for a malformed tile, the end of
-its load). The packet's ``tlast`` must have been accepted by then. The ghost
-check then reads at most 256 detections and ends well inside the drain, so it
-never adds to the tile time. A detection packet that arrives during the tile's
-load or loop meets the deadline whenever the source keeps up with the stream.
-
 A tile's detections are settled when its packet has been stored up to
 ``tlast``, or when it has been reported missing.
+
+Deadline
+~~~~~~~~
+
+The deadline counts from the cycle ``S`` in which the current tile's drain
+starts, right after its CLEAN loop ends (for a malformed tile, after its
+load). ``S`` is not seen at the ports, so we give it from the first beat that
+the tile offers on ``tile_out``: if ``tile_out_tvalid`` first goes high for the
+tile in cycle ``F``, then ``S = F - 7``, whatever ``tile_out_tready`` does. The
+deadline is 1,280 cycles of ``core_clk`` from release 2.1 (1.37 us at 937.5
+MHz) and was 1,024 in release 2.0 (1.09 us). With the packet's ``tlast``
+accepted in cycle ``S + n``, the tile's detections are:
+
+================= ====================== ===================== ==================================
+``n``             Accepted in cycle      Release 2.0           From release 2.1
+================= ====================== ===================== ==================================
+at most 1,023     ``F + 1,016`` or       on time               on time, error bit 5 clear
+                  earlier
+1,024 to 1,279    ``F + 1,017`` to       missing (error bit 2) stored and late, error bit 5 set
+                  ``F + 1,272``
+1,280 or more     ``F + 1,273`` or later missing (error bit 2) missing (error bit 2), bit 5 clear
+================= ====================== ===================== ==================================
+
+A ``tlast`` accepted before the drain starts (``n`` below 0) is on time. Only
+a ``tlast`` on a detection beat sets bit 5, and never in a malformed tile
+(error bit 0 or 1), whose detections are stored with bit 5 clear whenever its
+``tlast`` comes. A packet of the header alone that comes in the added window is
+settled with no detections and bit 5 clear, and a packet ended by a header
+(error bit 4) leaves bit 5 clear as well.
+
+For example, if a tile's first ``tile_out`` beat is offered in cycle 40,000,
+its drain started in cycle 39,993. A ``tlast`` accepted in cycle 41,016 is on
+time, one accepted in cycle 41,017 is late and sets bit 5, and from cycle
+41,273 on the detections are missing.
+
+Once the drain has started and the detections are settled, the ghost check
+reads at most 256 detections, two cycles each, and ends inside the drain, so it
+never adds to the tile time. From release 2.1 the
+results packet of a late detection packet can end after the last ``tile_out``
+beat, and the next tile's load waits for it. The specification gives the bound
+under "Cycle budget". A detection packet that arrives during the tile's load or
+loop meets the deadline whenever the source keeps up with the stream.
 
 Results stream
 ~~~~~~~~~~~~~~
@@ -222,7 +260,9 @@ Error bit   Meaning
 2           detections missing (later tile's header first, or deadline passed)
 3           detections beyond 256 dropped
 4           detection packet ended by a header instead of ``tlast``
-7:5         zero
+5           detection packet ended late, after 1,024 cycles of the deadline, from
+            release 2.1 (zero in release 2.0)
+7:6         zero
 =========== ====================================================================
 
 Register ring
@@ -242,8 +282,9 @@ registers change nothing. The ring never stalls.
 ======= ================== ====== ============ =====================================================
 Address Register           Access Reset value  Fields
 ======= ================== ====== ============ =====================================================
-0x00    ``ID``             RO     0x47534502   block identity and version, from release 1.2
-                                               (0x47534501 in release 1.1)
+0x00    ``ID``             RO     0x47534503   block identity and version, from release 2.1
+                                               (0x47534502 in releases 1.2 and 2.0, 0x47534501
+                                               in release 1.1)
 0x01    ``THRESHOLD``      RW     0            15:0 stop threshold on the winning magnitude
 0x02    ``SIDELOBE``       RW     0            6:0 range sidelobe offset SR, 13:8 Doppler offset SD
 0x03    ``TDM``            RW     1            2:0 transmitter count NTX (2, 3 or 4, other values

@@ -213,9 +213,10 @@ are the two halves of the crossing between the core and the ring.
 A tile passes through three phases, one after the other. The loader writes it
 into the cube at one beat a cycle, the engine cleans it in place with up to 64
 iterations, and the drain reads it out at one beat a cycle. The ghost check of
-the tile and its results packet run during the drain. The stream unit reaches
-the banks only through the cube stream port of the engine, and only while
-``cube_stream_owner`` is high. The engine's bank multiplexers are thus the one
+the tile and its results packet run during the drain. From release 2.1 the
+results of a late detection packet can end shortly after the drain (see "Cycle
+budget"). The stream unit reaches the banks only through the cube stream port
+of the engine, and only while ``cube_stream_owner`` is high. The engine's bank multiplexers are thus the one
 path into the banks.
 
 Bank mapping
@@ -413,6 +414,66 @@ worst-case tiles from the first accepted ``tile_in`` beat to the last
 against the limit of 39,062. The engine measures 399 cycles an iteration at 2
 lanes for a word-aligned window and 431 otherwise (335 and 351 at 4 lanes).
 The table above is the plan's budget and stays as the bound we design to.
+
+Late detection packets, from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ghost check starts once the drain has started and the tile's detections
+are settled. It reads each stored detection and writes it back with its flags
+on the detection store's single port, so it takes two cycles a detection, and
+the results packet follows at one beat a cycle. A tile is let in only once the
+drain and the results packet of the tile before are both complete. In release
+2.0 a packet settled at most 1,024 cycles into the drain, and its results ended
+well before the drain's last beat. With the deadline of 1,280 cycles of
+release 2.1 a late packet can push its results past the drain, and the next
+tile's load then waits for them.
+
+We count cycles from ``S``, the cycle of the drain's start pulse, which the
+interface places at ``F - 7`` from the first ``tile_out`` beat. The worst case
+has 256 detections and 64 targets, ``tlast`` accepted in ``S + 1,279`` (the
+last cycle that meets 1,280), and both outgoing streams at full rate.
+
+============= ==================================================================
+Cycle         Event
+============= ==================================================================
+``S + 7``     first ``tile_out`` beat offered
+``S + 1,279`` ``tlast`` accepted on ``det_in``
+``S + 1,280`` ``tlast`` handled at count 1,279, and the tile's detections settle
+``S + 1,281`` ghost check starts
+``S + 1,282`` first store read, then one read every second cycle
+``S + 1,792`` read of detection 255 (``1,282 + 2 * 255``)
+``S + 1,797`` write-back of detection 255, five cycles after its read
+``S + 1,798`` check done, and the results sender starts
+``S + 1,803`` results header offered, five cycles after the start
+``S + 2,054`` last ``tile_out`` beat (``7 + 2,047``)
+``S + 2,123`` last of the 321 results beats (``1,803 + 320``)
+============= ==================================================================
+
+The check is thus done about 1,800 cycles after the drain starts, still
+inside the drain, but the results end ``2,123 - 2,054 = 69`` cycles after the
+drain's last beat. In general, take a packet stored up to its ``tlast``, with
+``D`` detections (at least one), ``T`` targets and ``tlast`` accepted in
+``S + n`` with ``n`` at least 0. Its check is done in ``S + n + 2D + 7``, and
+the last results beat comes in ``S + n + 3D + T + 12``. The slot therefore
+grows by ``n + 3D + T - 2,042`` cycles where that is positive. For a packet
+that meets 1,024 cycles it is at most -187, so only the added window can grow
+the slot, and the full packet does so from ``n = 1,211`` on. The tile time,
+which ends at the last ``tile_out`` beat, does not change.
+
+============================================= ============ ============
+Slot                                          4 lanes      2 lanes
+============================================= ============ ============
+worst-case tile, from the table above         27,456       32,576
+results after the drain, late packet          69           69
+worst-case slot                               27,525       32,645
+limit (1,024 tiles in 50 ms at 800 MHz)       39,062       39,062
+margin                                        11,537 (30%) 6,417 (16%)
+============================================= ============ ============
+
+With the same growth, the measured worst-case tile of 30,959 cycles at 2 lanes
+gives a slot of about 31,030 cycles. In the testbench's case of 256
+detections, 64 targets and ``tlast`` on the last cycle that meets 1,280, the
+last ``res_out`` beat comes 69 cycles after the last ``tile_out`` beat.
 
 Clocks, resets and crossings
 ----------------------------
@@ -886,7 +947,8 @@ from a report, a review or a failing test, and each such change is listed in
 this section with that reason. None was made for release 1.1. Release 1.2 made
 one change, as a patch that left ``rtl/`` as it was. From release 2.0 the base
 is ``d8de582`` with ECO 1 applied in ``rtl/``, and every later change is listed
-below with the report that called for it.
+below with the report that called for it. Release 2.1 makes one change, again
+as a patch that leaves ``rtl/`` as it is.
 
 .. list-table::
    :header-rows: 1
@@ -908,6 +970,18 @@ below with the report that called for it.
      - Release 2.0 is a new database, so the change of release 1.2 becomes
        part of the source. The RTL then equals the patched copy that release
        1.2 signed off.
+   * - 2.1
+     - ECO 2: the deadline constant of the detection checker
+       (``gse_checker``) from 1,024 to 1,280 cycles, a late flag beside its
+       error flags, the flag as a fourth detection error bit into the results
+       header (``gse_stream``), and ``ID`` 0x47534503 in the ring node
+       (``gse_ring_node``)
+     - A change of function for release 2.1. Release 2.0 raised ``core_clk``
+       to 937.5 MHz, so the deadline of 1,024 cycles shrank from 1.28 us to
+       1.09 us, while the CFAR stage that sends the detections works in time.
+       The routed database of release 2.0 is signed off, so the change is made
+       in metal on that database, and the RTL change is a patch that leaves
+       ``rtl/`` as it is (see "ECO 2, from release 2.1").
 
 The outline follows from the synthesized area and the starting utilization of
 52%. Release 1.1 keeps the RTL and lets synthesis infer clock gates, which
@@ -1146,3 +1220,105 @@ The outline follows the same rule as before, from the synthesized area at 52%.
 Synthesis at the new period gives 54,338 cells and 9,165.3 um2 of floorplan
 cell area with scan, against 9,356.4 um2 in release 1.1, so the die comes to
 229.392 by 191.160 um (43,850.6 um2) within the locked goal of 45,610 um2.
+
+ECO 2, from release 2.1
+-----------------------
+
+Release 2.1 gives the detection sources a longer deadline, marks the packets
+that use the added time, and has a new version in ``ID``. Because release 2.0
+is signed off, the change is made on its routed database by changing metal
+only. Everything not named in this section is as in release 2.0.
+
+Function
+~~~~~~~~
+
+The deadline is counted in cycles of ``core_clk``, but the CFAR stage that
+sends the detection packets works in time. Release 2.0 raised ``core_clk``
+from 800 to 937.5 MHz, so the deadline of 1,024 cycles, which was 1.28 us,
+shrank to 1.09 us. From release 2.1 the deadline is 1,280 cycles.
+
+================================ ================ ======================
+Item                             Release 2.0      Release 2.1
+================================ ================ ======================
+deadline after the drain starts  1,024 cycles     1,280 cycles
+the same at 937.5 MHz            1.09 us          1.37 us
+the same at 800 MHz              1.28 us          1.6 us
+results header error bit 5       zero             detection packet late
+``ID``                           0x47534502       0x47534503
+================================ ================ ======================
+
+Error bit 5 of the results header (bit 37 of the header) is set for a tile
+whose detection packet was stored up to a ``tlast`` on a detection beat, with
+that ``tlast`` accepted after the first 1,024 cycles of the deadline. The
+system can thus see how often the sources use the added window. A packet that
+meets 1,024 cycles, including one that ends before the drain starts, leaves
+the bit clear, and so do a packet of the header alone, a tile whose detections
+are missing (error bit 2), a packet ended by a header (error bit 4) and every
+packet of a malformed tile (error bit 0 or 1). The
+interface states the boundaries from the first ``tile_out`` beat, under
+"Deadline", so that a testbench can check them cycle by cycle at the ports.
+
+The ports, streams, register map, reset values, the ``ERRORS`` register with
+every counter, and every timing budget stay as in release 2.0. The tile time
+does not change, but the results of a late packet can end after the drain and
+hold back the next tile's load, as "Cycle budget" gives under "Late detection
+packets, from release 2.1".
+
+Checker
+~~~~~~~
+
+The RTL change lies in the detection checker, in the error bits of the
+results header and in the ``ID`` constant of the ring node. The checker's
+deadline constant becomes 1,280. A flag register beside the checker's error
+flags, on the same gated clock, is cleared with them at reset and at the
+start of each tile. It is set when a detection beat with ``tlast`` is handled
+while the packet is being stored and the deadline runs (``armed``), with the
+deadline count at 1,024 or more, unless the tile is malformed. The count is
+cleared only at the next drain start, so the flag is qualified by ``armed``.
+Without it, the count that one tile left behind would mark the next tile's
+packet whenever that ended during the load. The checker's detection errors grow to four bits, and the stream
+unit puts the flag into bit 5 of the header's error bits. No counter takes it.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The cells of release 2.0 stay where they are, filler and taps included. No
+cell is added, moved, removed or resized, and every new gate and the new flop
+are spare cells of the release 2.0 layout. Only M1 to M4 and the vias V1 to V3
+change, and V4 and M5 to M9 stay as released, so the fab makes seven new
+masks. The hand-off names them from a layer-by-layer comparison of the two GDS
+files.
+
+The flag's flop is a spare ``SDFHx1`` near the checker. It is clocked from a
+leaf of the checker's gated clock, whose enable is high in every cycle in
+which the flag can change (reset, tile start and every handled beat). The
+block is full scan, so the flop joins a core chain in metal, between two
+consecutive chain flops on the same clock leaf, and takes ``scan_en`` from the
+nearest branch of that net. The chains were stitched along the clock tree,
+so such pairs exist, and that chain grows by one flop. Every new net is timed
+again at SS and FF in both modes, the shift hold of the two new chain links at
+FF included, and a spare buffer is the only hold or slew repair that the
+change may take.
+
+The ECO keeps a list of the spare cells that it uses. The floorplan check, the
+scan check and shift, the hold-cell count and the hand-off's spare table read
+that list and treat those cells as design cells and the rest as spares.
+
+The frozen sources of release 2.0 stay as they are, so the build still makes
+release 2.0 bit for bit. The RTL change and the test change are patches that
+the build applies to a copy of the sources, and the ECO is signed off by its
+own configuration (``gse_eco2``), whose locked limits equal those of ``gse``.
+The ECO's notes beside its patches in ``eco/eco2/`` give the gate-level patch,
+the routing of the new nets and the runs.
+
+Regression
+~~~~~~~~~~
+
+The cases of release 2.0 are replayed through the patched model, and every
+output word that changes is explained. The model is not cycle-exact near a
+deadline, so the four boundaries (``tlast`` accepted in the last cycle that
+meets 1,024, in the next one, in the last cycle that meets 1,280 and in the
+next one) are directed testbench checks, whose expected results follow from
+the interface's rule. A generated case whose late packet ends within the
+model's margin of either boundary is moved clear of both. The 800 MHz grade
+keeps its timing run on the ECO's layout.
