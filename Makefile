@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -133,7 +133,7 @@ build/views/gse.lef: $(SIGNATURES)/views.sig build/final/gse.gds
 	done
 	python3 scripts/lef_keepout.py --lef build/views/gse_abstract.lef --settings flow/settings.tcl --out build/views/gse.lef
 	python3 scripts/clock_trunk_report.py --def build/final/gse.def --settings flow/settings.tcl > build/views/gse_clock_trunks.rpt
-	python3 scripts/spare_table.py --def build/final/gse.def --settings flow/settings.tcl --out build/views/gse_spares.txt
+	python3 scripts/spare_table.py --def build/final/gse.def --settings flow/settings.tcl $(USED_SPARES_ARG) --out build/views/gse_spares.txt
 	cp build/final/gse.gds build/final/gse.v build/final/gse_slow.spef build/final/gse_fast.spef build/views/
 	@cd build/views && ls $(VIEWS) > /dev/null && sha256sum $(VIEWS) > SHA256SUMS
 	@grep -h -E "^views:" build/views/views_*.log
@@ -171,7 +171,7 @@ ir-bumps: build/final/gse.def scripts/ir_bumps.tcl
 # Hold buffers of the routed netlist by the kind of pin that they delay, held to a bound
 HOLD_CELLS_MAX ?= 3000
 hold-cells: build/final/gse.def scripts/hold_cells.py
-	python3 scripts/hold_cells.py --netlist build/final/gse.v --max $(HOLD_CELLS_MAX)
+	python3 scripts/hold_cells.py --netlist build/final/gse.v --max $(HOLD_CELLS_MAX) $(USED_SPARES_ARG)
 
 # Each faulted copy of the routed design must fail its clock report
 check-trunk-report-faults: build/final/gse.def scripts/clock_trunk_report.py scripts/clock_skew_report.tcl tests/cases/trunk_faults.py
@@ -232,8 +232,12 @@ four-state-check-fault:
 # Scan shift of every chain at once, in the four-state simulator, on the placed netlist unless
 # NETLIST names another. A netlist of the flow is brought up to date first.
 NETLIST ?= build/place/gse.v
+# An ECO's list of the spares it uses, which the scan, hold-cell and spare-table scripts then count
+# as design cells
+USED_SPARES ?=
+USED_SPARES_ARG = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 scan-shift: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py
-	python3 scripts/scan_shift.py --netlist $(NETLIST) --command '$(call run_scan_shift,FILES)' --out build/scan-shift
+	python3 scripts/scan_shift.py --netlist $(NETLIST) $(USED_SPARES_ARG) --command '$(call run_scan_shift,FILES)' --out build/scan-shift
 
 # Each faulted copy of the netlist must fail the scan shift check, and the netlist itself must pass
 scan-shift-fault: $(filter build/place/gse.def build/cts/gse.def build/final/gse.def,$(NETLIST:.v=.def)) scripts/scan_shift.py tests/cases/scan_faults.py
@@ -245,12 +249,15 @@ scan-shift-fault: $(filter build/place/gse.def build/cts/gse.def build/final/gse
 SIGNOFF_ARGS ?= -j 8 --release
 OWN_CHECKS := trunk-report scan-shift four-state-check hold-cells views check-views
 signoff: final
-	@failed=""; \
+	@failed=""; status=0; \
 	for check in $(OWN_CHECKS); do \
 	  extra=; [ $$check = scan-shift ] && extra=NETLIST=build/final/gse.v; \
 	  $(MAKE) $$check $$extra || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/gse.toml $(SIGNOFF_ARGS); status=$$?; \
+	signoff run signoff/gse.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco2-base-check eco2-replay eco2 || failed="$$failed eco2"; \
+	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	signoff run signoff/gse_eco2.toml $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$$failed" ]; then echo "make signoff: own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
 
@@ -379,3 +386,48 @@ doc/images/eco2.png: $(ECO2)/final/gse.png
 # Layer-by-layer comparison of the release 2.0 and 2.1 GDS files: only M1 to M4 and V1 to V3 may differ
 $(ECO2)/final/masks.txt: $(ECO2)/final/gse.gds build/final/gse.gds eco/eco2/mask_list.py
 	python3 eco/eco2/mask_list.py --base build/final/gse.gds --eco $(ECO2)/final/gse.gds --out $@
+
+# Own checks of the ECO's layout
+# The frozen scripts read the layout from build/final and the sources from rtl/, tb/ and sim/.
+# The ECO's own checks run them unchanged in a folder whose build/final is the ECO's layout, whose
+# build/synth is its synthesis and whose sources are the patched copy. Make is told not to remake
+# those, since the base's flow would build them. The used spares count as design cells.
+ECO2_ROOT := $(ECO2)/root
+ECO2_USED := $(CURDIR)/$(ECO2)/patch/used.txt
+ECO2_MAKE = $(MAKE) -C $(ECO2_ROOT) -o build/final/gse.def -o build/final/gse.gds -o build/grade1/grade1.tcl \
+  -o build/synth/gse.v USED_SPARES=$(ECO2_USED)
+eco2-root: $(ECO2)/final/gse.def $(ECO2)/src/applied
+	@rm -rf $(ECO2_ROOT) && mkdir -p $(ECO2_ROOT)/build
+	@for item in Makefile flow scripts constraints tools eco signoff design.json designs; do \
+	  ln -s $(CURDIR)/$$item $(ECO2_ROOT)/$$item; done
+	@for item in rtl tb model sim tests; do ln -s $(CURDIR)/$(ECO2)/src/$$item $(ECO2_ROOT)/$$item; done
+	@for item in final synth; do ln -s $(CURDIR)/$(ECO2)/$$item $(ECO2_ROOT)/build/$$item; done
+	@ln -s $(CURDIR)/build/grade1 $(ECO2_ROOT)/build/grade1
+
+# Timing of the ECO's layout after extraction at each corner, as the base's final stage times its own
+eco2-timing: eco2-root
+	@for corner in slow fast; do \
+	  (cd $(ECO2_ROOT) && TIMING_CORNER=$$corner $(call run_layout,flow/final_timing.tcl)) > $(ECO2)/final/timing_$$corner.log 2>&1 \
+	    || (tail -30 $(ECO2)/final/timing_$$corner.log; exit 1); \
+	done
+	@grep -h -E "^final: (slow|fast) setup" $(ECO2)/final/timing_slow.log $(ECO2)/final/timing_fast.log
+
+# Each own check of the base, on the ECO's layout and the patched sources, and the mask list
+ECO2_CHECKS := trunk-report scan-shift four-state-check hold-cells views check-views check-floorplan-final masks
+eco2-checks: eco2-timing eco2
+	@failed=""; \
+	for check in $(ECO2_CHECKS); do \
+	  case $$check in \
+	    scan-shift) $(ECO2_MAKE) scan-shift NETLIST=build/final/gse.v || failed="$$failed $$check";; \
+	    check-floorplan-final) python3 scripts/check_floorplan.py --def $(ECO2)/final/gse.def --settings flow/settings.tcl \
+	      --used-spares $(ECO2_USED) || failed="$$failed $$check";; \
+	    masks) cp $(ECO2)/final/masks.txt $(ECO2_ROOT)/build/views/gse_masks.txt && \
+	      (cd $(ECO2_ROOT)/build/views && sha256sum $(VIEWS) gse_masks.txt > SHA256SUMS) || failed="$$failed $$check";; \
+	    *) $(ECO2_MAKE) $$check || failed="$$failed $$check";; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2-checks: failed:$$failed"; exit 1; fi
+
+# The 800 MHz grade on the ECO's layout: timing alone, with the core clock at 1250 ps
+eco2-signoff-800: eco2
+	CORE_PERIOD_PS=1250 signoff run signoff/gse_eco2.toml --only slack -j 8 --out build/signoff-800-eco2

@@ -19,6 +19,12 @@ steps = [
     ("scan shift through every chain of the placed netlist", "make scan-shift"),
     ("scan shift check on faulted netlists", "make scan-shift-fault"),
     ("early sign-off on the placed layout", "signoff run signoff/gse.toml --early build/place/gse.def --out build/ci/early"),
+    ("ECO 2 patches applied to a copy of the sources", "make eco2-sources"),
+    ("ECO 2 patched model tests", "make eco2-model-tests"),
+    ("ECO 2 replay of the 2.0 cases", "make eco2-replay"),
+    ("ECO 2 replay on planted differences (each must fail)", "make eco2-replay-faults"),
+    ("ECO 2 function sign-off",
+     "signoff run signoff/gse_eco2.toml --only lock,design,bench,coverage,mutants --out build/ci/eco2-function"),
 ]
 
 passed = 0
