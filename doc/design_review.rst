@@ -539,3 +539,128 @@ the work began.
      - ``design.json`` takes the runs without that folder, since the bench
        reads ``tests/cases`` by default.
      - CI at the commit that takes ECO 1 into the source
+
+Review of ECO 2
+---------------
+
+Release 2.1 lengthens the detection deadline to 1,280 cycles, marks late packets in error bit 5 and
+moves ``ID`` to 0x47534503, by a metal-only change on the routed database of release 2.0, as the
+specification describes under "ECO 2, from release 2.1". A review of the job's plan, by a reviewer
+who saw the requirements and the plan, found three serious and two moderate cases (ah to al), and
+each fix was in the plan before the work began. A second reviewer, who saw only the requirements,
+the plan of the change, the RTL patch and the metal-only method, found one serious, four moderate
+and four minor cases (am to au).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ah
+     - The checker clears its deadline count only at reset and at the drain start. After a late tile
+       or a missed deadline (the count stops at 1,281) the next tile's packet usually ends during
+       its load with the old count in place, so a flag taken from the count alone marks an on-time
+       packet late.
+     - serious
+     - The flag is set only while the deadline runs (``armed``).
+     - bench run 3, ``deadline:edges``: tile 5204 after the late tile 5203, and the mutant without
+       ``armed``, which fails there
+   * - ai
+     - The ghost check takes two cycles a detection, which the plan left out. With 256 detections
+       ending at 1,280 cycles the results packet of 321 beats ends about 80 cycles after the
+       drain's last beat, so the next load waits and the slot grows.
+     - serious
+     - 1,280 kept, and the specification's cycle budget states the worst slot growth and the
+       frame budget with it. The tile time is unchanged.
+     - bench run 11, ``slot:workload``: 69 cycles measured (``bench_slot_growth``), the
+       specification's arithmetic gives 69
+   * - aj
+     - A flop put into the nearest chain position while clocked from a checker leaf joins flops on
+       other leaves, and run r20 measured such links missing hold at FF, with only spare buffers
+       left for repair.
+     - serious
+     - The flop goes between two consecutive chain flops on its own clock leaf (``error_header``
+       and ``settled``), and shift hold of both links is timed at FF.
+     - run r39 (both links +24.8 and +34.2 ps at FF in shift mode), scan shift of 17 chains on the
+       ECO netlist
+   * - ak
+     - The floorplan check, the scan check and the spare table treat every spare as unused, so they
+       would fail on the ECO's layout or offer used cells as free, and the integration notes said a
+       used spare flop stays out of the chains.
+     - moderate
+     - The ECO keeps a list of the spares it uses, and the checks and the spare table count those
+       as design cells. The integration notes are corrected.
+     - the own checks of the ECO's layout (``make eco2-checks``), the spare table of 2.1
+   * - al
+     - The model refuses packets within 128 cycles of a deadline, and the matching case's late
+       packet, about 1,100 cycles after the drain start, would fall in the added window.
+     - moderate
+     - The packet moves beyond 1,280 plus the margin and stays missing, and the four boundaries are
+       directed bench checks.
+     - ``make eco2-replay`` (one moved word, class moved packet), bench run 3
+   * - am
+     - The RTL counts the deadline from the drain start, which the ports do not show. Boundaries of
+       1,024 and 1,280 counted from the first ``tile_out`` beat would be 7 cycles off.
+     - moderate
+     - The interface gives ``S = F - 7`` and the four boundaries from ``F``.
+     - bench run 3 (every timed beat accepted in its planned cycle), ``L = 7`` measured in three
+       runs
+   * - an
+     - A packet of the header alone, matched late, leaves bit 5 clear, which the plan's wording did
+       not settle.
+     - moderate
+     - The interface states that only a ``tlast`` on a detection beat sets bit 5.
+     - interface, "Deadline"; model test ``test_header_only_packet_is_never_late``
+   * - ao
+     - "A malformed tile" in the plan's list of clear cases could be read as a packet ended by a
+       header, while in the block a malformed tile is a short or long tile packet, whose late
+       ``tlast`` the first RTL patch marked.
+     - minor
+     - The RTL qualifies the flag with the tile's error bits 0 and 1, the interface names both
+       cases, and the patch takes a NAND2 and a NOR2 more.
+     - model test ``test_late_packet_of_a_malformed_tile_is_not_late``, ``equiv`` of ``gse_eco2``
+   * - ap
+     - No listed test had a missed deadline followed by a tile whose packet ends during its load,
+       the sequence in which a flag without ``armed`` fails.
+     - minor
+     - The late-then-on-time check of ``deadline:edges`` ends the second packet during its load.
+     - bench run 3, tile 5204, and the mutant without ``armed``
+   * - aq
+     - A changed net rerouted on M1 to M4 loses its wires on V4 and above, and a net that only
+       loses a pin keeps a stub, so a tap on a net with upper wires changes masks that must stay.
+     - serious
+     - The stage stops on a changed net with a wire or via above M4, and the patch takes a copy of
+       the signal that lies on M1 to M4 (the ring tap). The splice holds every unchanged net to
+       the base's DEF text, and the mask list fails on any other layer.
+     - run r39 (the first ring tap refused), ``frozen`` of ``gse_eco2`` (V4 to M9 unchanged), mask
+       list
+   * - ar
+     - Without a frozen table and goals for cells, a moved or resized cell or a V4 change would
+       pass.
+     - moderate
+     - ``gse_eco2`` keeps ports, pins, pin order, outline, placement, base layers and the clock tree
+       and V4 to M9, with goals of zero cells added, moved, removed and resized.
+     - ``frozen`` and ``goals`` of ``gse_eco2``
+   * - as
+     - The new flop loads a clock leaf, which might break the 40 ps transition with only a spare
+       buffer, itself a clock net above the final level, for repair.
+     - moderate
+     - The leaf drives two flops of the error flags, so a third load is small, and no buffer is
+       allowed on a clock net. The whole layout is timed again.
+     - ``clocks`` and ``electrical`` of ``gse_eco2``, the own clock report
+   * - at
+     - The endpoint comparison pairs registers by name, and the spare flop keeps its own name.
+     - minor
+     - ``derive.py`` maps the spare to the new register, and the sign-off's ``equiv`` matches
+       renamed registers.
+     - ``derive.py`` (0 differing endpoints), ``equiv`` of ``gse_eco2``
+   * - au
+     - Nothing said which patch carries the model's change.
+     - minor
+     - The test patch carries the model, the generator, the cases and the bench, and
+       ``make eco2-sources`` applies both patches.
+     - CI (``make eco2-sources``, the patched model's tests and the replay)
