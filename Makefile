@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco2-mutants eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -298,6 +298,10 @@ eco2-replay-faults: $(ECO2)/src/applied
 # The patched model's own tests
 eco2-model-tests: $(ECO2)/src/applied
 	cd $(ECO2)/src && python3 -m pytest -q model
+
+# Mutants drawn in the three modules that the RTL patch changes, every other module as written
+eco2-mutants: $(ECO2)/src/applied
+	signoff run signoff/gse_eco2_changed.toml --only mutants -j 4 --out build/eco2-mutants
 
 # The base must be release 2.0 bit for bit: routed DEF, final netlist and GDS of run r38
 eco2-base-check: build/final/gse.gds

@@ -765,9 +765,9 @@ OAI21 and an SDFHx1 scan flop, all LVT, with a TIELOx1 of the group's own that
 ties all their inputs low. The gates are the smallest of each kind that the
 repairs may use (the ``xp`` sizes are barred), and together they make most
 small fixes, a multiplexer or a gated enable among them. The group count is 1%
-of the placed standard cells, taps counted and fill not, divided by eight. The
-placement after repair has 79,766 of them, so we place 100 groups (800 spare
-cells and 100 tie cells, about 100 um2). The groups are added after global
+of the placed standard cells, taps counted and fill not, divided by eight. In
+release 2.0 the groups are added to 78,700 placed cells, so the layout holds 98
+groups (784 spare cells and 98 tie cells, about 98 um2). The groups are added after global
 placement and legalized with the rest. Each region gets groups in proportion to
 its cells: the west strip, both channels, the centre, the east region south of
 the gap's middle (ghost checker) and north of it (ring node), and any strip of
