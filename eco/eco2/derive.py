@@ -32,7 +32,9 @@ def read_patch(path):
             continue
         words = line.split()
         if words[0] == "cluster":
-            clusters.append({"name": words[1], "gates": [], "moves": [], "flops": []})
+            fields = dict(word.split("=", 1) for word in words[2:])
+            clusters.append({"name": words[1], "group": int(fields["group"]) if "group" in fields else None,
+                             "gates": [], "moves": [], "flops": []})
             continue
         if not clusters:
             sys.exit(f"derive: {path}:{number}: a cluster must come first")
@@ -146,6 +148,8 @@ def main():
             wanted.append((item, centre(nets)))
         best = None
         for number, group in sorted(groups.items()):
+            if cluster["group"] is not None and number != cluster["group"]:
+                continue
             taken = set()
             cost = 0.0
             for item, point in wanted:

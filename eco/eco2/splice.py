@@ -77,6 +77,11 @@ def main():
     for name, entry in nets.items():
         plain = name.replace("\\", "")
         if plain in changed:
+            # A tie net whose every spare is now used keeps only its driver, and has no wire
+            pins = re.findall(r"\(\s*\S+\s+\S+\s*\)", entry.split("+", 1)[0])
+            if len(pins) == 1 and plain in routed and "ROUTED" not in routed[plain]:
+                spliced[name] = routed[plain]
+                continue
             if plain not in routed or "ROUTED" not in routed[plain]:
                 sys.exit(f"splice: net {plain} is not routed in the scratch copy")
             entry = routed[plain]
