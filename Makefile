@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco2-mutants eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco2-mutants eco2-spare-faults eco2-mask-faults eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -435,3 +435,13 @@ eco2-checks: eco2-timing eco2
 # The 800 MHz grade on the ECO's layout: timing alone, with the core clock at 1250 ps
 eco2-signoff-800: eco2
 	CORE_PERIOD_PS=1250 signoff run signoff/gse_eco2.toml --only slack -j 8 --out build/signoff-800-eco2
+
+# Faults of ECO 2's checks: used-spare lists and a layout that the floorplan check and the scan shift
+# must fail, and copies of the ECO's GDS that the mask list must fail, each beside its clean input
+eco2-spare-faults: $(ECO2)/final/gse.def $(ECO2)/patch/edits.txt $(ECO2)/src/applied scripts/check_floorplan.py scripts/scan_shift.py
+	python3 $(ECO2)/src/tests/cases/eco2_spare_faults.py --def $(ECO2)/final/gse.def --netlist $(ECO2)/final/gse.v \
+	  --used $(ECO2)/patch/used.txt --settings flow/settings.tcl --scan-command '$(call run_scan_shift,FILES)' \
+	  --out $(ECO2)/spare-faults
+eco2-mask-faults: $(ECO2)/final/masks.txt $(ECO2)/src/applied
+	python3 $(ECO2)/src/tests/cases/eco2_mask_faults.py --base build/final/gse.gds --eco $(ECO2)/final/gse.gds \
+	  --out $(ECO2)/mask-faults

@@ -378,7 +378,7 @@ def passes_through(master_name):
     return re.match(r"(BUF|INV|CKINV|HB)", master_name) is not None
 
 
-def check_scan(report, design, settings, masters):
+def check_scan(report, design, settings, masters, used=frozenset()):
     components = design["components"]
     nets = design["nets"]
     drivers = driver_map(design, masters)
@@ -407,7 +407,7 @@ def check_scan(report, design, settings, masters):
         return None
 
     all_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
-    spare_flops = {name for name in all_flops if name.startswith(settings["spare_prefix"])}
+    spare_flops = {name for name in all_flops if name.startswith(settings["spare_prefix"]) and name not in used}
     flops = all_flops - spare_flops
     domain = {name: clock_port(net_of.get((name, "CLK"))) for name in all_flops}
 
@@ -508,9 +508,10 @@ def check_scan(report, design, settings, masters):
         faults.append(f"{len(unenabled)} scan flops off scan_en, such as {sorted(unenabled)[0]}")
 
     lengths = ", ".join(str(len(chain)) for chain in chains)
+    used_flops = all_flops & used
     report.check("scan chains", not faults, "; ".join(faults[:4]) if faults else
                  f"{len(chains)} chains of {lengths} flops; {len(first_stages)} synchronizer first stages, none at an end; "
-                 f"{len(spare_flops)} spare flops apart")
+                 f"{len(spare_flops)} spare flops apart" + (f" and {len(used_flops)} used in the chains" if used else ""))
     return {"chained": set(stitched), "enables": enables, "domain": domain, "spare_flops": spare_flops}
 
 
@@ -615,25 +616,66 @@ def spare_groups(design, settings):
     return groups, strays
 
 
-def check_spares(report, design, settings, masters, scan):
+def read_used(path):
+    """Instance names of a used-spares list, one a line, with # comments."""
+    names = []
+    for line in Path(path).read_text().splitlines():
+        line = line.split("#", 1)[0].strip()
+        if line:
+            names.append(line)
+    return names
+
+
+def check_used(report, design, settings, masters, listed):
+    """Every listed cell is a spare of this layout and drives something."""
+    components = design["components"]
+    prefix = settings["spare_prefix"]
+    net_size = {net: len(connections) for net, connections in design["nets"].items()}
+    output_nets = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance in components:
+                info = masters.get(components[instance]["master"], {}).get("pins", {}).get(pin)
+                if info and info["direction"] == "OUTPUT":
+                    output_nets[instance].append(net)
+    faults = [f"{name} is listed twice" for name in sorted({name for name in listed if listed.count(name) > 1})]
+    for name in dict.fromkeys(listed):
+        if name not in components:
+            faults.append(f"{name} does not exist")
+        elif not name.startswith(prefix):
+            faults.append(f"{name} is not a spare")
+        elif not any(net_size[net] > 1 for net in output_nets[name]):
+            faults.append(f"{name} drives nothing")
+    spares = [name for name in components if name.startswith(prefix)
+              and components[name]["master"] in settings["spare_cells"]]
+    used = {name for name in listed if name in components and name.startswith(prefix)}
+    report.check("used spares", bool(listed) and not faults, "; ".join(faults[:4]) if faults else
+                 f"{len(used)} spare cells used as design cells, {len(set(spares) - used)} of {len(spares)} left")
+    return used
+
+
+def check_spares(report, design, settings, masters, scan, used=None):
     components = design["components"]
     prefix = settings["spare_prefix"]
     mix = {spare_role(master): master for master in settings["spare_cells"]}
     tie_role = spare_role(settings["spare_tie"])
     groups, strays = spare_groups(design, settings)
-    spares = sorted(name for name in components if name.startswith(prefix))
+    taken = used or set()
+    # Used cells stay in their groups but count as design cells
+    spares = sorted(name for name in components if name.startswith(prefix) and name not in taken)
     cells = [name for name in spares if components[name]["master"] in settings["spare_cells"]]
     ties = [name for name in spares if components[name]["master"].startswith("TIE")]
     placed = [name for name, component in components.items()
               if "_ASAP7_75t_" in component["master"] and not component["master"].startswith(("FILLER", "DECAP"))
-              and not name.startswith(prefix)]
+              and (not name.startswith(prefix) or name in taken)]
     base = [name for name in placed if not components[name]["master"].startswith("TAPCELL")]
 
     # Count against the placed cells
     low, high = settings["spare_share_range"]
     share = len(cells) / len(placed) if placed else 0.0
+    counted = f"{len(cells)} spare cells left, {len(taken)} used" if used is not None else f"{len(cells)} spare cells"
     report.check("spare count", bool(cells) and low <= share <= high,
-                 f"{len(groups)} groups, {len(cells)} spare cells and {len(ties)} tie cells; the spare cells are "
+                 f"{len(groups)} groups, {counted} and {len(ties)} tie cells; the spare cells are "
                  f"{100 * share:.2f}% of {len(placed)} standard cells with taps, without fill, "
                  f"against {100 * low:.1f}% to {100 * high:.1f}%")
 
@@ -741,8 +783,14 @@ def check_spares(report, design, settings, masters, scan):
     faults = [f"{name} in a chain" for name in flops if name in scan["chained"]]
     faults += [f"{name} on scan_en" for name in flops if name in scan["enables"]]
     faults += [f"{name} clocked from {scan['domain'][name]}" for name in flops if scan["domain"].get(name)]
+    # A used flop is a scan flop like any other
+    used_flops = sorted(name for name in taken if name in scan["domain"])
+    faults += [f"used {name} on no chain" for name in used_flops if name not in scan["chained"]]
+    faults += [f"used {name} off scan_en" for name in used_flops if name not in scan["enables"]]
+    faults += [f"used {name} on no clock" for name in used_flops if not scan["domain"][name]]
     report.check("spare flops", bool(flops) and not faults, "; ".join(faults[:4]) if faults else
-                 f"{len(flops)} spare flops, none in a chain, on scan_en or on a clock")
+                 f"{len(flops)} spare flops, none in a chain, on scan_en or on a clock"
+                 + (f"; {len(used_flops)} used, each in a chain, on scan_en and clocked" if used is not None else ""))
 
 
 def check_layers(report, design, settings):
@@ -780,18 +828,27 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--json", help="write the verdicts here")
+    parser.add_argument("--used-spares", help="list of the spare cells that an ECO uses, which count as design cells")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     masters = read_lef([*settings["cell_lefs"], *settings["macro_lefs"]])
     design = read_def(args.def_path)
     report = Report()
+    used = None
+    if args.used_spares:
+        try:
+            listed = read_used(args.used_spares)
+        except OSError as error:
+            report.check("used spares", False, f"cannot read {args.used_spares}: {error.strerror}")
+            listed = None
+        used = set() if listed is None else check_used(report, design, settings, masters, listed)
     check_outline(report, design, settings, masters)
     check_keepout(report, design, settings, masters)
     check_pins(report, design, settings, masters)
     check_macros(report, design, masters)
-    scan = check_scan(report, design, settings, masters)
-    check_spares(report, design, settings, masters, scan)
+    scan = check_scan(report, design, settings, masters, used or frozenset())
+    check_spares(report, design, settings, masters, scan, used)
     check_layers(report, design, settings)
     check_flavours(report, design)
 

@@ -51,10 +51,22 @@ def main():
     parser.add_argument("--prefix", default="hold")
     parser.add_argument("--max", type=int, help="the most hold buffers allowed")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which are never counted")
+    parser.add_argument("--used-spares", help="list of the spare cells that an ECO uses, which count as design cells")
     args = parser.parse_args()
 
     outputs, cells, drives, loads = read_netlist(args.netlist)
-    spares = {name for name in cells if name.startswith(args.spare_prefix)}
+    used = set()
+    if args.used_spares:
+        try:
+            lines = open(args.used_spares).read().splitlines()
+        except OSError as error:
+            sys.exit(f"hold cells: cannot read {args.used_spares}: {error.strerror}")
+        used = {line.split("#", 1)[0].strip() for line in lines} - {""}
+        unknown = sorted(name for name in used if name not in cells or not name.startswith(args.spare_prefix))
+        if not used or unknown:
+            sys.exit(f"hold cells: {args.used_spares} lists {len(used)} cells, {len(unknown)} of them no spare of "
+                     f"{args.netlist}" + (f", such as {unknown[0]}" if unknown else ""))
+    spares = {name for name in cells if name.startswith(args.spare_prefix)} - used
     hold = [name for name in cells if re.fullmatch(re.escape(args.prefix) + r"\d+", name) and name not in spares]
     if not hold:
         sys.exit(f"hold cells: no instance named {args.prefix}N in {args.netlist}")
@@ -81,7 +93,8 @@ def main():
                     reached.add(pin_kind(cells[load], pin))
         kinds[" and ".join(sorted(reached)) or "nothing"] += 1
 
-    print(f"hold cells: {len(hold)} in {args.netlist}, {len(spares)} spare cells left out")
+    print(f"hold cells: {len(hold)} in {args.netlist}, {len(spares)} spare cells left out"
+          + (f", {len(used)} used spares counted as design cells" if used else ""))
     for kind, count in kinds.most_common():
         print(f"hold cells: {count:6d}  {kind}")
     if kinds["nothing"]:

@@ -442,6 +442,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, whose flops are on no chain")
+    parser.add_argument("--used-spares", help="list of the spare cells that an ECO uses, whose flops are scan flops")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -459,6 +460,19 @@ def main():
     except (TraceError, OSError, ValueError, IndexError) as error:
         print(f"scan shift: FAIL, cannot read {args.netlist}: {error}")
         return 1
+    used = set()
+    if args.used_spares:
+        try:
+            lines = Path(args.used_spares).read_text().splitlines()
+        except OSError as error:
+            print(f"scan shift: FAIL, cannot read {args.used_spares}: {error.strerror}")
+            return 1
+        used = {line.split("#", 1)[0].strip() for line in lines} - {""}
+        unknown = sorted(name for name in used if name not in netlist.instances or not name.startswith(args.spare_prefix))
+        if not used or unknown:
+            print(f"scan shift: FAIL, {args.used_spares} lists {len(used)} cells, "
+                  f"{len(unknown)} of them no spare of the netlist{', such as ' + unknown[0] if unknown else ''}")
+            return 1
     chain_count = len(netlist.bits("scan_in"))
     chains = [tracer.trace(index) for index in range(chain_count)]
 
@@ -474,10 +488,13 @@ def main():
             chain.error = f"shares {len(shared)} flops with another chain, {shared[0]} first"
     reached = {name for chain in chains for name in chain.flops}
     all_flops = [name for name, (master, _) in netlist.instances.items() if master.startswith("SDFH")]
-    scan_flops = [name for name in all_flops if not name.startswith(args.spare_prefix)]
+    scan_flops = [name for name in all_flops if not name.startswith(args.spare_prefix) or name in used]
     unchained = [name for name in scan_flops if name not in reached]
+    # A spare flop that no ECO claims must stay off the chains
+    stray = [name for name in all_flops if name not in scan_flops and name in reached]
     traced = [chain for chain in chains if chain.error is None]
-    print(f"scan shift: {args.netlist}, {len(netlist.instances)} cells, {len(scan_flops)} scan flops and "
+    claimed = f" with {len(set(scan_flops) & used)} used spares" if used else ""
+    print(f"scan shift: {args.netlist}, {len(netlist.instances)} cells, {len(scan_flops)} scan flops{claimed} and "
           f"{len(all_flops) - len(scan_flops)} spare flops, {chain_count} chains, traced in {time.time() - start:.0f} s")
     if not traced:
         for chain in chains:
@@ -557,11 +574,13 @@ def main():
 
     if unchained:
         print(f"FAIL {len(unchained)} scan flops are on no chain, for example {unchained[0]}")
+    if stray:
+        print(f"FAIL {len(stray)} spare flops are in a chain, for example {stray[0]}")
     if not simulated:
         reason = f"exit {status}" if status else "no end of run"
         print(f"scan shift: FAIL, the simulator did not finish ({reason}, {out / 'simulation.log'})")
     flops = sum(len(chain.flops) for chain in traced)
-    verdict = "PASS" if failed == 0 and simulated and not unchained else "FAIL"
+    verdict = "PASS" if failed == 0 and simulated and not unchained and not stray else "FAIL"
     print(f"scan shift: {verdict}, {len(chains) - failed} of {len(chains)} chains passed, {flops} flops, "
           f"{len(unchained)} off the chains, {cycles} cycles, simulation {seconds:.0f} s")
     return 0 if verdict == "PASS" else 1
