@@ -83,26 +83,43 @@ buffer entries of header bit 37, the ring node's read data bit 0, the missing-pa
 the new flag. ``patch.txt`` is the patch written by hand from that comparison and from the routed
 netlist's gates, in the fewest gates of the spare mix that we found:
 
-================================ ===================================================================
-Change                           Gates
-================================ ===================================================================
-deadline of 1,280                the compare's AND4 takes ``count[8]`` through a spare inverter of
-                                 the flop's QN in place of the QN itself
-late flag                        a spare ``SDFHx1``, with NOR2 (``armed`` and ``count[10]``), NOR2 and
-                                 NAND2 (a stored detection beat, not in a malformed tile), NAND2,
-                                 OAI21 (flag or late ``tlast``), inverter and AOI21 (cleared with the
-                                 other error flags)
-header bit 37                    inverter and OAI21 at the four buffer entries' data inputs
-``ID`` bit 0                     inverter and OAI21 at the ring's read data register
-================================ ===================================================================
+================================ ========================================= =====================
+Change                           Gates                                     Spare group
+================================ ========================================= =====================
+deadline of 1,280                the compare's AND4 takes ``count[8]``     77
+                                 through a spare inverter of the flop's
+                                 QN in place of the QN itself
+late flag                        a spare ``SDFHx1``, with NOR2 (``armed``  77
+                                 and ``count[10]``), NAND2, OAI21 (flag
+                                 or late ``tlast``), inverter and AOI21
+                                 (cleared with the other error flags)
+stored detection beat            NOR2 of the checker's storing beat and    76
+                                 the malformed signal
+malformed tile                   NAND2 of ``tile_short`` and               85, and a repeater
+                                 ``tile_long``, and a BUFx2                in 84
+header bit 37                    BUFx2 of the flag, two inverters and      77 (buffer), 75
+                                 OAI21 at the four buffer entries' data
+                                 inputs
+``ID`` bit 0                     NAND2 and inverter at input C of the      92
+                                 read multiplexer's AND4 for bit 0
+================================ ========================================= =====================
 
-Each reference names a pin of the base or one of its nets. A changed net must lie on M1 to M4
-alone, so where the natural tap carried wires on M5 or above, the patch takes a copy of the same
-signal that does not. ``derive.py`` gives each group of gates the spare group nearest to the cells
-it connects that holds every kind the group needs, applies the patch to the routed netlist, and
-checks again: every endpoint of the patched netlist must equal the new synthesis, or it stops. It
-also checks that the flag's flop changes only in cycles in which its clock gate is open. The
-sign-off's ``equiv`` (against the new synthesis) and ``rtl`` (against the patched RTL) prove it.
+The patch uses 17 spare cells. Each reference names a pin of the base or one of its nets. A
+changed net must lie on M1 to M4 alone, so where the natural tap carried wires on M5 or above, the
+patch takes another net of the same logic that does not. The ring's frame register and the read
+value's buffered net are wired on M5, and no spare group lies within 40 um of the register, so bit
+0 is set where the read value is formed, as the inverse of an AND4: its input C is taken low for
+address 0x00.
+
+Each cluster of ``patch.txt`` names its spare group. A first mapping took the group nearest the
+cells it connects that held every kind the cluster needed. It left x1 gates and flop outputs
+driving 20 to 48 um of new wire and broke the 75 ps slew limit at SS on 28 pins (run r40a). The
+groups are now chosen so that an x1 driver or a flop's QN takes at most about 12 um of new wire,
+and every longer run is driven by a group's BUFx2, which is the only repair the change takes.
+``derive.py`` applies the patch to the routed netlist and checks again: every endpoint of the
+patched netlist must equal the new synthesis, or it stops. It also checks that the flag's flop
+changes only in cycles in which its clock gate is open. The sign-off's ``equiv`` (against the new
+synthesis) and ``rtl`` (against the patched RTL) prove it.
 
 The flag's flop takes the clock leaf of the checker's error flags, a leaf of the checker's gated
 clock, and goes into the scan chain between ``error_header`` and ``settled``, two consecutive
