@@ -76,7 +76,7 @@
       "+test=case +case=ties +stall=30 +seed=3 +then=deadline:edges +cases=build/eco2/src/tests/cases",
       "+test=case +case=matching +stall=20 +seed=4 +cases=build/eco2/src/tests/cases",
       "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values +cases=build/eco2/src/tests/cases",
-      "+test=case +case=kernel +stall=30 +seed=6 +cases=build/eco2/src/tests/cases",
+      "+test=case +case=kernel +stall=30 +seed=6 +then=kernel_status:kernel +cases=build/eco2/src/tests/cases",
       "+test=core_reset +stall=25 +seed=7 +then=core_reset:tdm_reset +cases=build/eco2/src/tests/cases",
       "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset +cases=build/eco2/src/tests/cases",
       "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000 +cases=build/eco2/src/tests/cases",
