@@ -57,7 +57,7 @@ def main():
     lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in [heads] + rows]
     # Used cells are design cells now, so they are kept out of the free list
     if used:
-        lines += ["", f"# Spare cells already used by an ECO (named in {args.used_spares}), not free"]
+        lines += ["", f"# Spare cells already used by an ECO (named in its list {Path(args.used_spares).name}), not free"]
         lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in [heads] + taken]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"spare table: {len(rows)} cells of {len(groups)} groups in {args.out}"
