@@ -102,6 +102,17 @@ r37   d81e1af whole sign-off with --record:    +46.8     0         +3.8         
 r37b  d81e1af --only slack at 1250 ps          +230.2              +3.8                  800 MHz grade
 r38   d733ce4 release 2.0: make signoff        +46.8     0         +3.8            0     same layout as r37
               --release, SIGNOFF PASS
+r39   08bc0f3 ECO 2 stage, first mapping      +33.9               +3.1            0     13 spares, 34 nets, 480.6
+              (flow's extraction)                                                        um on M1 to M4
+r40a  a5b1e99 whole sign-off of gse_eco2 on    +46.8     0         +3.8            0     electrical failed: 28 pins
+              r39 with --record: SIGNOFF FAIL                                            over 75 ps at SS
+r40b  6a9001b ECO 2 stage, patch remapped      +46.8     0         +3.8            0     17 spares, 39 nets, 335.0
+              by spare group                                                             um on M1 to M4
+r40m  bfc5891 make eco2-mutants (changed                                                 29 of 30, 17 of 20 caught
+              modules' draw)
+r40   bfc5891 whole sign-off of gse_eco2 with  +46.8     0         +3.8            0     79,665 cells, 0 added,
+              --record: SIGNOFF PASS                                                     moved, removed, resized
+r40c  bfc5891 gse_eco2 --only slack at 1250 ps +230.2               +3.8                  800 MHz grade
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -164,3 +175,7 @@ Records:
 * ``r37-record.rst``: the whole sign-off of release 2.0 with the figures recorded, and the 800 MHz
   timing run
 * ``r38-release.rst``: release 2.0, ``make signoff`` from a clean clone, SIGNOFF PASS
+* ``r39-eco2-stage.rst``: the first ECO 2 stage on the release 2.0 base
+* ``r40-eco2-record.rst``: the failed sign-off of the first mapping, the patch remapped by spare
+  group, the whole sign-off of ``gse_eco2`` with the figures recorded, the changed modules'
+  mutant draw and the 800 MHz timing run (r40a, r40b, r40m, r40, r40c)

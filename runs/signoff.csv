@@ -31,3 +31,21 @@ gse_eco1,standard_cell_power_mw,13.3257
 gse_eco1,synth_cells,57257
 gse_eco1,timed_endpoints,53418
 gse_eco1,wire_length_um,589095
+gse_eco2,bench_cycles,78027
+gse_eco2,bench_slot_growth,69
+gse_eco2,bench_slot_results_after_drain,69
+gse_eco2,bench_tile_cycles,30959
+gse_eco2,cell_area_um2,11900.6
+gse_eco2,core_area_um2,42052.5
+gse_eco2,die_area_um2,43850.6
+gse_eco2,excepted_endpoints,872
+gse_eco2,exceptions,14
+gse_eco2,hold_slack_ns,0.003816
+gse_eco2,max_delays_ns,1.06667
+gse_eco2,period_ns,1.06667
+gse_eco2,power_mw,69.2335
+gse_eco2,setup_slack_ns,0.046839
+gse_eco2,standard_cell_power_mw,15.8707
+gse_eco2,synth_cells,55165
+gse_eco2,timed_endpoints,53436
+gse_eco2,wire_length_um,614672
