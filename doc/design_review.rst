@@ -549,7 +549,7 @@ specification describes under "ECO 2, from release 2.1". A review of the job's p
 who saw the requirements and the plan, found three serious and two moderate cases (ah to al), and
 each fix was in the plan before the work began. A second reviewer, who saw only the requirements,
 the plan of the change, the RTL patch and the metal-only method, found one serious, four moderate
-and four minor cases (am to au).
+and four minor cases (am to au). The sign-off of the first layout found one more (av).
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +585,7 @@ and four minor cases (am to au).
      - serious
      - The flop goes between two consecutive chain flops on its own clock leaf (``error_header``
        and ``settled``), and shift hold of both links is timed at FF.
-     - run r39 (both links +24.8 and +34.2 ps at FF in shift mode), scan shift of 17 chains on the
+     - run r40b (both links +24.5 and +21.1 ps at FF in shift mode), scan shift of 17 chains on the
        ECO netlist
    * - ak
      - The floorplan check, the scan check and the spare table treat every spare as unused, so they
@@ -622,7 +622,9 @@ and four minor cases (am to au).
      - minor
      - The RTL qualifies the flag with the tile's error bits 0 and 1, the interface names both
        cases, and the patch takes a NAND2 and a NOR2 more.
-     - model test ``test_late_packet_of_a_malformed_tile_is_not_late``, ``equiv`` of ``gse_eco2``
+     - model test ``test_late_packet_of_a_malformed_tile_is_not_late``, bench run 3 (tile 5207,
+       short, ``tlast`` at ``n = 1100``, which fails on a checker without the term), ``equiv`` of
+       ``gse_eco2``
    * - ap
      - No listed test had a missed deadline followed by a tile whose packet ends during its load,
        the sequence in which a flag without ``armed`` fails.
@@ -633,11 +635,12 @@ and four minor cases (am to au).
      - A changed net rerouted on M1 to M4 loses its wires on V4 and above, and a net that only
        loses a pin keeps a stub, so a tap on a net with upper wires changes masks that must stay.
      - serious
-     - The stage stops on a changed net with a wire or via above M4, and the patch takes a copy of
-       the signal that lies on M1 to M4 (the ring tap). The splice holds every unchanged net to
-       the base's DEF text, and the mask list fails on any other layer.
+     - The stage stops on a changed net with a wire or via above M4, and the patch takes nets of
+       the same logic that lie on M1 to M4 (the ring's change at the read multiplexer). The splice
+       holds every unchanged net to the base's DEF text, and the mask list fails on any other
+       layer.
      - run r39 (the first ring tap refused), ``frozen`` of ``gse_eco2`` (V4 to M9 unchanged), mask
-       list
+       list (7 of 43 layers changed, all within M1 to M4 and V1 to V3)
    * - ar
      - Without a frozen table and goals for cells, a moved or resized cell or a V4 change would
        pass.
@@ -664,3 +667,12 @@ and four minor cases (am to au).
      - The test patch carries the model, the generator, the cases and the bench, and
        ``make eco2-sources`` applies both patches.
      - CI (``make eco2-sources``, the patched model's tests and the replay)
+   * - av
+     - The first mapping gave each cluster the nearest spare group that held every kind it needed,
+       which left x1 gates and flop outputs driving 20 to 48 um of new wire. The whole sign-off of
+       that layout found 28 pins over the 75 ps slew limit at SS, up to 105.8 ps.
+     - serious
+     - Each cluster names its group, so that an x1 driver or a QN takes at most about 12 um of new
+       wire, and longer runs are driven by a group's BUFx2. ``ID`` bit 0 is set at the read
+       multiplexer's AND4, 65 um south of the frame register, which has no group within 40 um.
+     - run r40a (``electrical`` failed), run r40b and r40 (``electrical`` 13 of 13)

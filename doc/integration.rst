@@ -112,12 +112,24 @@ flop of the ECO are spare cells of release 2.0, and the ECO's list of used
 spares names them. The flag's flop joins a core chain, which grows by one
 flop, so the scan patterns must follow the stitched netlist of release 2.1.
 
+The ECO uses 17 spare cells in six groups: all eight cells of group 77 beside
+the checker, with the flag's flop, a NOR2 of group 76, a NAND2 and a BUFx2 of
+group 85 beside the tile control's error flops, the BUFx2 of group 84 as a
+repeater, two inverters and the OAI21 of group 75 at the results buffer, and a
+NAND2 and an inverter of group 92 in the ring node's read multiplexer. The
+flag's flop stands in chain 12 between ``error_header`` and ``settled``, which
+share its clock leaf, and that chain now holds 745 flops. The 39 changed nets
+carry 335.0 um of wire, all on M1 to M4 (run r40b).
+
 Hand-off views
 --------------
 
 The views come from the flow's routed database. For release 1.2 they are those
 of the ECO's layout, which ``make eco1-checks`` at commit ``dd245c3`` builds
-into ``build/eco1/root/build/views/`` in the same way. ``make views`` builds the
+into ``build/eco1/root/build/views/`` in the same way. For release 2.1 they are
+those of the ECO 2 layout, which ``make eco2-checks`` builds and checks into
+``build/eco2/root/build/views/``, with the mask list ``gse_masks.txt`` beside
+them and in their ``SHA256SUMS``. ``make views`` builds the
 views of the base into ``build/views/``, with ``SHA256SUMS``, a list of their checksums, and
 ``make check-views`` holds the timing models against timing on the routed
 database.
@@ -149,6 +161,10 @@ File                            Corner, mode What it holds                    Ch
 ``gse_spares.txt``              all          every spare cell with its group, the floorplan check on the routed
                                              cell, place and region,          DEF (count, groups, spread, ties),
                                              generated from the routed DEF    r37
+``gse_masks.txt``               all          from release 2.1, each GDS layer fails when a layer outside M1 to M4
+                                             of 2.1 against 2.0, changed or   and V1 to V3 differs (r40b, and a
+                                             unchanged, with shape counts     planted M5 shape, V4 shape and
+                                                                              moved cell, each failing)
 =============================== ============ ================================ ===================================
 
 Each timing model is written in a session that loads only its own corner, so
@@ -441,5 +457,6 @@ treat the used spares as design cells, and only the others as spares.
 The table ``gse_spares.txt`` in the hand-off views lists every spare cell with
 its group, cell, the lower-left corner of the placed cell in um and its region.
 ``make views`` writes it from the routed DEF and lists it in ``SHA256SUMS``.
-From release 2.1 it leaves out the spares that the ECO uses, so it shows what
-is left for a later fix.
+From release 2.1 the free cells come first and the cells that the ECO uses are
+listed apart under their own heading, so the first part shows what is left
+for a later fix (767 spare cells and 98 tie cells in release 2.1).

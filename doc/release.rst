@@ -3,9 +3,77 @@ Flesherton-GSE releases
 
 The block ``gse`` is the range-Doppler ghost suppressor, closed flat in ASAP7
 on the Grade 1 setup, with two subtract lanes and eleven SRAM macros. Release
-2.0, closed at 937.5 MHz, is the current hand-off. Releases 1.2, 1.1 and 1.0,
-closed at 800 MHz, stay as they were released, and the last section says how
-they are still rebuilt.
+2.1, release 2.0 with ECO 2 in metal only, is the current hand-off. Release
+2.0, closed at 937.5 MHz, and releases 1.2, 1.1 and 1.0, closed at 800 MHz,
+stay as they were released, and the last section says how they are still
+rebuilt.
+
+Release 2.1
+-----------
+
+Release 2.1 is ECO 2 on the routed database of release 2.0, made by changing
+metal only. The detection deadline becomes 1,280 core cycles from the drain
+start (1.37 us at 937.5 MHz), results header error bit 5 marks a packet stored
+with its ``tlast`` later than 1,024 cycles, and ``ID`` reads 0x47534503. A late
+packet's results can end up to 69 cycles after the drain (measured with 256
+detections and 64 targets), and the next tile's load waits for them. Ports,
+streams, register map, reset values and every timing budget are those of 2.0.
+The specification's section "ECO 2, from release 2.1" gives the change, and
+``eco/eco2/README.rst`` the patch and the stage.
+
+Every cell of release 2.0 stays where it is, filler and taps included. The
+change takes 17 spare cells of the 2.0 layout, and the 39 changed nets are
+routed on M1 to M4 alone, with every other wire held as released. The mask
+list of the hand-off (``gse_masks.txt``) compares the two GDS files layer by
+layer: M1, M2, M3, M4 and V1, V2, V3 differ, and the other 36 layers, V4 and
+M5 to M9 among them, are unchanged. The flag's flop joins chain 12, which grows
+to 745 flops.
+
+What changed, by run record:
+
+* ``r39``: the first ECO stage, with the gate-level patch checked against the
+  new synthesis endpoint by endpoint.
+* ``r40``: the first mapping broke the 75 ps slew limit on 28 pins (r40a), the
+  patch remapped by spare group (r40b), the changed modules' mutant draw
+  (r40m), the whole sign-off with the figures recorded (r40) and the 800 MHz
+  timing run (r40c).
+
+============================= ============================== ================= =================
+Target                        Specification or goal          Release 2.0 (r37) Release 2.1 (r40)
+============================= ============================== ================= =================
+Period                        goal: at most 1.06667 ns       1.06667 ns        1.06667 ns
+Setup at SS                   goal: at least +25 ps          +46.8 ps          +46.8 ps
+Setup at SS at 1250 ps                                       +230.2 ps (r37b)  +230.2 ps (r40c)
+Hold at SS and FF             positive in both modes         +12.6, +3.8 ps    +12.6, +3.8 ps
+Cells added, moved, removed,  goal of 2.1: at most 0 each                      0, 0, 0, 0
+resized
+Nets rerouted                 recorded                                         39
+Masks changed                 M1 to M4 and V1 to V3 only                       7 of 43 layers
+Placed cells                  goal: at most 90,000           79,665            79,665
+Hold buffers                  goal: at most 3,000            1,304             1,304
+Spare cells                   about 1% of instances          784 in 98 groups  767 free, 17 used
+Standard-cell power, TT       recorded, no bound             15.87 mW          15.87 mW
+Static IR drop, VDD and VSS   goal: at most 2.0%             1.47%, 1.47%      1.47%, 1.46%
+SLVT share                    at most 25%                    9.5%              9.5%
+Clock transition, SS and FF   at most 40 ps                  36.8, 26.8 ps     36.8, 26.8 ps
+Scan shift, 17 chains         17 of 17                       17 of 17          17 of 17
+Sign-off                      SIGNOFF PASS                   SIGNOFF PASS      SIGNOFF PASS
+============================= ============================== ================= =================
+
+The clock transitions, the hold-buffer count, the trunk report, the scan shift
+and the mask list of 2.1 are the project's own checks on the ECO layout
+(``make eco2-checks``), and the views of that layout passed their check, with
+all 34 model arcs within 2 ps at SS and FF.
+
+Caveats of 2.1
+~~~~~~~~~~~~~~
+
+Those of release 2.0 hold. Four mutants of the changed modules' draw survive
+(29 of 30 and 17 of 20 caught), and the bench notes argue that none of them
+changes a port. The bench checks each deadline boundary one cycle on either
+side only, and a long tile, a header-only packet or a packet of more than 256
+detections is not placed in the added window. The release run of 2.1 from a
+clean clone has not run at the commit that first carries this section.
 
 Release 2.0
 -----------
@@ -331,7 +399,10 @@ It gives the layout of run r19 bit for bit, and its sign-off compares with the
 base of ECO 1, up to commit ``f150e03``. Release 1.2 is rebuilt from ``dd245c3``
 with ``make signoff``, which rebuilds 1.1, applies ECO 1 and signs off both.
 Release 2.0 is commit ``d733ce4`` (run r38) and is rebuilt by ``make signoff``
-there.
+there, and also by every later ``make signoff``, which builds it as the base of
+ECO 2 and fails if its DEF, netlist or GDS differ from r38's. Release 2.1 is
+rebuilt by ``make signoff`` at its own commit, which rebuilds 2.0, signs it off
+as ``gse``, applies ECO 2 and signs that off as ``gse_eco2``.
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.
@@ -349,5 +420,7 @@ report and ``SHA256SUMS``. ``make check-views`` then compares the timing
 models with timing on the routed database, and ``make signoff`` does all of
 this and runs the whole sign-off. The views of release 1.2 are those of the
 ECO's layout, which ``make eco1-checks`` at ``dd245c3`` writes into
-``build/eco1/root/build/views`` and checks the same way. The integration notes
+``build/eco1/root/build/views`` and checks the same way. Those of release 2.1
+are written by ``make eco2-checks`` into ``build/eco2/root/build/views``, with
+the spare table of the unused spares and the mask list. The integration notes
 describe each view and what the chip must give the block.
