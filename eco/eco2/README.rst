@@ -151,7 +151,12 @@ the sums of ``build/final`` against ``base.sha256`` and stops if one differs
    spares used and their places, the pins moved, the wire of each changed net by layer before and
    after, and the 10 um windows of the patch.
 6. ``picture.tcl`` draws the layout with the used spares marked, and ``mask_list.py`` compares the
-   two GDS files layer by layer (``build/eco2/final/masks.txt``).
+   two GDS files layer by layer (``build/eco2/final/masks.txt``). It compares each cell's shapes
+   and the top cell's placements. The merged GDS places every via as an instance of a via cell,
+   so an instance of a ``VIA_*`` cell that draws only metal and via layers counts as wiring on
+   those layers, and any other differing instance fails the list as a change of the hierarchy.
+   ``make eco2-mask-faults`` plants an M5 shape, removes a V4 shape and moves a cell, and each
+   must fail.
 
 The used spares are listed in ``build/eco2/patch/used.txt``. The floorplan check, the scan check
 and shift, the hold-cell count and the spare table take that list (``USED_SPARES``) and count the
