@@ -94,8 +94,8 @@ the ring inputs' minimum delay above that.
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0 with ECO 2, made on the routed database of release
-2.0 by changing metal only. For the chip, the differences are in function. A
+Release 2.1 is commit ``e0742fb``, signed off by run r41. It is release 2.0
+with ECO 2, made on the routed database of release 2.0 by changing metal only. For the chip, the differences are in function. A
 detection source may end a tile's packet up to 1,280 core cycles after the
 drain starts (1.37 us at 937.5 MHz), against 1,024 in release 2.0. Results
 header error bit 5 marks a packet that ended after the first 1,024 cycles, and

@@ -11,8 +11,10 @@ rebuilt.
 Release 2.1
 -----------
 
-Release 2.1 is ECO 2 on the routed database of release 2.0, made by changing
-metal only. The detection deadline becomes 1,280 core cycles from the drain
+Release 2.1 is commit ``e0742fb``, signed off by run r41 (``make signoff``
+from a clean clone, SIGNOFF PASS with the release bars for ``gse`` and
+``gse_eco2``). It is ECO 2 on the routed database of release 2.0, made by
+changing metal only. The detection deadline becomes 1,280 core cycles from the drain
 start (1.37 us at 937.5 MHz), results header error bit 5 marks a packet stored
 with its ``tlast`` later than 1,024 cycles, and ``ID`` reads 0x47534503. A late
 packet's results can end up to 69 cycles after the drain (measured with 256
@@ -37,6 +39,7 @@ What changed, by run record:
   patch remapped by spare group (r40b), the changed modules' mutant draw
   (r40m), the whole sign-off with the figures recorded (r40) and the 800 MHz
   timing run (r40c).
+* ``r41``: the release run, which rebuilt 2.0 and the ECO layout bit for bit.
 
 ============================= ============================== ================= =================
 Target                        Specification or goal          Release 2.0 (r37) Release 2.1 (r40)
@@ -72,8 +75,7 @@ Those of release 2.0 hold. Four mutants of the changed modules' draw survive
 (29 of 30 and 17 of 20 caught), and the bench notes argue that none of them
 changes a port. The bench checks each deadline boundary one cycle on either
 side only, and a long tile, a header-only packet or a packet of more than 256
-detections is not placed in the added window. The release run of 2.1 from a
-clean clone has not run at the commit that first carries this section.
+detections is not placed in the added window.
 
 Release 2.0
 -----------
@@ -401,8 +403,9 @@ with ``make signoff``, which rebuilds 1.1, applies ECO 1 and signs off both.
 Release 2.0 is commit ``d733ce4`` (run r38) and is rebuilt by ``make signoff``
 there, and also by every later ``make signoff``, which builds it as the base of
 ECO 2 and fails if its DEF, netlist or GDS differ from r38's. Release 2.1 is
-rebuilt by ``make signoff`` at its own commit, which rebuilds 2.0, signs it off
-as ``gse``, applies ECO 2 and signs that off as ``gse_eco2``.
+rebuilt by ``make signoff`` at its commit ``e0742fb`` (run r41), which
+rebuilds 2.0, signs it off as ``gse``, applies ECO 2 and signs that off as
+``gse_eco2``.
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.

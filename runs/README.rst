@@ -113,6 +113,8 @@ r40m  bfc5891 make eco2-mutants (changed                                        
 r40   bfc5891 whole sign-off of gse_eco2 with  +46.8     0         +3.8            0     79,665 cells, 0 added,
               --record: SIGNOFF PASS                                                     moved, removed, resized
 r40c  bfc5891 gse_eco2 --only slack at 1250 ps +230.2               +3.8                  800 MHz grade
+r41   e0742fb release 2.1: make signoff        +46.8     0         +3.8            0     layouts of r38 and r40
+              --release, SIGNOFF PASS for both                                           bit for bit
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -179,3 +181,5 @@ Records:
 * ``r40-eco2-record.rst``: the failed sign-off of the first mapping, the patch remapped by spare
   group, the whole sign-off of ``gse_eco2`` with the figures recorded, the changed modules'
   mutant draw and the 800 MHz timing run (r40a, r40b, r40m, r40, r40c)
+* ``r41-release.rst``: release 2.1, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``
+  and ``gse_eco2``
