@@ -5,6 +5,10 @@ import argparse
 import collections
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import read_used  # noqa: E402
 
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 
@@ -58,10 +62,9 @@ def main():
     used = set()
     if args.used_spares:
         try:
-            lines = open(args.used_spares).read().splitlines()
+            used = set(read_used(args.used_spares))
         except OSError as error:
             sys.exit(f"hold cells: cannot read {args.used_spares}: {error.strerror}")
-        used = {line.split("#", 1)[0].strip() for line in lines} - {""}
         unknown = sorted(name for name in used if name not in cells or not name.startswith(args.spare_prefix))
         if not used or unknown:
             sys.exit(f"hold cells: {args.used_spares} lists {len(used)} cells, {len(unknown)} of them no spare of "

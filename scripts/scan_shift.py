@@ -13,6 +13,9 @@ from pathlib import Path
 
 import numpy
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import read_used  # noqa: E402
+
 # Clock ports and the reset each one's domain is released with
 DOMAINS = {"core_clk": "core_rst_n", "ring_clk": "ring_rst_n"}
 SCAN_ENABLE = "scan_en"
@@ -463,11 +466,10 @@ def main():
     used = set()
     if args.used_spares:
         try:
-            lines = Path(args.used_spares).read_text().splitlines()
+            used = set(read_used(args.used_spares))
         except OSError as error:
             print(f"scan shift: FAIL, cannot read {args.used_spares}: {error.strerror}")
             return 1
-        used = {line.split("#", 1)[0].strip() for line in lines} - {""}
         unknown = sorted(name for name in used if name not in netlist.instances or not name.startswith(args.spare_prefix))
         if not used or unknown:
             print(f"scan shift: FAIL, {args.used_spares} lists {len(used)} cells, "
