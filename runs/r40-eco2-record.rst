@@ -72,6 +72,10 @@ scratch monitors in all 12 runs did not contradict. At ``bfc5891`` the draw catc
 The whole sign-off (r40, ``bfc5891``)
 -------------------------------------
 
+A first start of this run at ``4d02216`` was stopped after 17 minutes, with every check so far
+passing, when the kernel status checks were ready, so that the recorded bench figures would come
+from the bench that lands. It decided nothing.
+
 ``signoff run signoff/gse_eco2.toml -j 8 --record`` on the layout of r40b ended in SIGNOFF PASS,
 29 checks passed and 5 not applicable, in 39 minutes. ``runs/signoff.csv`` holds its figures::
 
