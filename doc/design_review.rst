@@ -676,3 +676,66 @@ and four minor cases (am to au). The sign-off of the first layout found one more
        wire, and longer runs are driven by a group's BUFx2. ``ID`` bit 0 is set at the read
        multiplexer's AND4, 65 um south of the frame register, which has no group within 40 um.
      - run r40a (``electrical`` failed), run r40b and r40 (``electrical`` 13 of 13)
+
+Review of the derivative gse_b4
+-------------------------------
+
+Release 3.0 adds the derivative ``gse_b4``, whose cube is four 256 by 256 SRAMs, with the function
+of release 2.1, as the specification describes under "The derivative gse_b4, from release 3.0". A
+review of its plan, by a reviewer who saw the requirements, the plan and the released documents,
+found three serious and two moderate cases (aw to ba), and each fix was in the plan before the work
+began. The reviewer confirmed that the mapping puts every sample at the same bit of the 1,024-bit
+search read as in release 2.0. Its cycle counts are arithmetic from the testbench and the
+specification, not measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - aw
+     - The plan let the 20-cycle turnaround grow by the first pair's two extra lane cycles. At 2
+       lanes a peak at range 0 puts the first write at edge 19 with no slice, and one slice on each
+       of release 2.0's three crossings would give edge 22.
+     - serious
+     - The bound stays at 20 with its assertion, and the path takes at most one register slice in
+       all. The single channel holds the root and the lanes, so it has no crossing to slice.
+     - the turnaround assertion in every bench run on ``gse_b4`` (peaks at range 0, 1, 3 and 127
+       among the cases), placed timing of the path
+   * - ax
+     - A read-modify-write loader stalls every odd-row beat for a read, about 1,024 core cycles
+       (128 ring cycles) a tile. The testbench's reset sweep starts each point 800 ring cycles after
+       the last, and a ring or both-reset point takes about 700, so about 24 of its 36 points fail.
+     - serious
+     - The loader keeps one beat a cycle, and a 16-beat row buffer supplies the even half of every
+       odd-row word.
+     - bench run 10 (``reset_sweep``) on ``gse_b4``, unchanged
+   * - ay
+     - A buffer that holds an even row until its odd row arrives never writes the last even-row
+       beats of a short tile. The malformed case's 1,000-beat tile ends in even row 62, so beats 992
+       to 999 would come out as the previous tile's words.
+     - serious
+     - Every even-row beat is written to its bank when it arrives, with the odd half don't-care, and
+       is also shifted into the buffer. An odd-row beat takes its even half from the buffer.
+     - bench runs 5 and 8 (``malformed``) and the deadline checks on ``gse_b4``, the unit bench's
+       short tile ending in an even row
+   * - az
+     - The testbench instantiates ``gse`` with its default parameters and finds the RTL by library
+       search, so a top named ``gse_b4`` is never elaborated, and a parameter that defaults to eight
+       banks tests release 2.0's design again.
+     - moderate
+     - The derivative's top is named ``gse`` with the same ports, its changed units keep their
+       module names in ``b4/rtl/``, and its file list puts that folder ahead of the unchanged units.
+     - the file list of ``designs/gse_b4.json``, the bench's elaboration of ``gse_b4`` with the
+       fakeram7_256x256 models
+   * - ba
+     - The plan's worst-case tile (33,500 cycles) was low. With 64 windows of nine pairs, the longer
+       turnaround and ``P`` of 8, the budget table gives about 34,100.
+     - moderate
+     - The specification derives the worst case from its budget table, and the bench measures the
+       workload tile. Both fit under 39,062.
+     - the specification's cycle budget (33,792 cycles), the workload run on ``gse_b4``

@@ -9,6 +9,12 @@ document gives everything that is visible at the ports and registers. The
 algorithm that turns a tile into targets and a cleaned tile is given bit-exactly
 in the specification, under "Algorithm".
 
+From release 3.0 the derivative ``gse_b4``, built on a cube of four 256 by 256
+SRAMs, has the same ports, streams, registers and timing rules as release 2.1,
+``ID`` included, and everything in this document holds for it unchanged. Only
+the tile time, which no rule here bounds, is longer (see the specification's
+section on the derivative).
+
 Ports
 -----
 

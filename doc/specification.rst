@@ -948,7 +948,8 @@ this section with that reason. None was made for release 1.1. Release 1.2 made
 one change, as a patch that left ``rtl/`` as it was. From release 2.0 the base
 is ``d8de582`` with ECO 1 applied in ``rtl/``, and every later change is listed
 below with the report that called for it. Release 2.1 makes one change, again
-as a patch that leaves ``rtl/`` as it is.
+as a patch that leaves ``rtl/`` as it is. Release 3.0 adds the derivative's
+units in a folder of their own.
 
 .. list-table::
    :header-rows: 1
@@ -982,6 +983,16 @@ as a patch that leaves ``rtl/`` as it is.
        The routed database of release 2.0 is signed off, so the change is made
        in metal on that database, and the RTL change is a patch that leaves
        ``rtl/`` as it is (see "ECO 2, from release 2.1").
+   * - 3.0
+     - The derivative ``gse_b4``: the cube (``gse_cube``, ``gse_cube_bank``)
+       on four wide banks behind a new wrapper (``gse_sram_256x256``), the
+       row buffer in its stream write path (``gse_row_buffer``, new), and the
+       window walk on pairs of rows (``gse_subtract``, ``gse_engine``), in
+       ``b4/rtl/`` beside the 2.1 sources
+     - The next chip's memory set has no 256 by 128 SRAM. The derivative is a
+       second design, so ``rtl/`` and release 2.1 stay as they are, and its
+       file list puts ``b4/rtl/`` ahead of the unchanged 2.1 units (see "The
+       derivative gse_b4, from release 3.0").
 
 The outline follows from the synthesized area and the starting utilization of
 52%. Release 1.1 keeps the RTL and lets synthesis infer clock gates, which
@@ -1322,3 +1333,154 @@ next one) are directed testbench checks, whose expected results follow from
 the interface's rule. A generated case whose late packet ends within the
 model's margin of either boundary is moved clear of both. The 800 MHz grade
 keeps its timing run on the ECO's layout.
+
+The derivative gse_b4, from release 3.0
+---------------------------------------
+
+The next chip's memory set has no 256 by 128 instance. Its cube-sized SRAM is
+fakeram7_256x256, 256 words of 256 bits (33.25 by 84 um, with its 523 signal
+pins on one long edge on M4, its supplies as M4 strips across it, obstructions
+on M1 to M4 only and no write mask). The derivative ``gse_b4`` takes four of
+them as the cube and keeps the kernel memory, the target list and the detection
+store, so it has seven macros. Its function at the ports is that of release
+2.1, word for word and tie for tie, ``ID`` included (0x47534503), and so is
+every timing rule that the interface states from port events. Only the tile
+time grows. Everything not named in this section is as in release 2.1.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Wide bank ``k`` holds the words of the 2.0 banks ``2k`` (bits 127:0) and
+``2k + 1`` (bits 255:128) at the same address. A sample at ``(r, d)`` therefore
+lives in wide bank ``(r % 8) / 2``, at address ``16 * (r / 8) + d / 4``, in lane
+``4 * (r % 2) + d % 4`` of the 256-bit word. An even range row fills the low
+half of a word and the odd row above it the high half, so a word holds a pair
+of rows ``(2q, 2q + 1)``, and pair ``q`` lies in wide bank ``q % 4``.
+
+A search read at one address is the same 1,024 bits in the same order as in
+release 2.0. The search, the magnitudes, the comparator tree, the neighbour
+capture and the tie rule are therefore unchanged, and so are their pipeline
+and timing. The bank registers become 256 bits wide.
+
+For example, the sample at range 21 and Doppler 38 lies in wide bank 2 at
+address 41, lane 6 (the 2.0 bank 5, lane 2, in the high half).
+
+Loader and row buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+The loader keeps its full rate of one beat a cycle and writes every beat to the
+cube in the cycle after it is accepted, as before. Since every write covers a
+whole word, a beat cannot simply be merged into its word. A beat of an even row
+is written with the high half don't-care, because that row's odd partner of this
+tile has not yet arrived and the previous tile is dead once drained. The beat is
+also shifted into a row buffer of 16 beats (2,048 flops). The buffer shifts on
+every cube write of the loader, so when beat ``j`` of an odd row arrives, the
+buffer's last stage holds beat ``j`` of the even row below it, written 16 beats
+earlier. The odd beat is written with that beat as its low half, and both rows
+are then complete in the word. The buffer is read only at its end, so it needs
+no read multiplexer, and it sits in the cube's stream write path, so the loader,
+the stream unit and the drain keep their 2.1 design.
+
+Each beat is in the cube when it arrives, so a short tile that ends in an even
+row loses nothing. Its padding still comes from the beat count in the drain,
+and the don't-care half of its last row is never read. A read-modify-write
+loader would have stalled every odd-row beat for a read. At about 1,024 core
+cycles a tile, that would push the testbench's reset sweep, which starts each
+point 800 ring cycles after the last, past its start.
+
+Drain
+~~~~~
+
+The drain reads one wide word a beat and sends the half that its beat names. A
+stream read of the 2.0 bank ``b`` reads wide bank ``b / 2`` and returns the half
+``b % 2`` through the read multiplexer after the read register, so a read still
+returns three cycles after its request. The first ``tile_out`` beat is offered
+seven cycles after the drain start, as in release 2.1 (``S = F - 7``).
+
+Window walk
+~~~~~~~~~~~
+
+The window is walked column by column as before, but its unit is now a pair of
+rows. A pair is read once, its eight samples pass through the two lanes in four
+cycles (lanes 0 and 1, then 2 and 3 of the even row, then of the odd row), and
+the pair is written back once. Samples outside the window are written back
+unchanged: the Doppler bins outside it, and the other row of a pair at the
+window's first or last row. A column has 8 pairs when ``r0`` is even and 9 when
+it is odd, because the window's 16 rows then start in the middle of a pair.
+
+Each column starts at its first pair with a row in range, and the slots of
+out-of-range pairs come at the end of the column as bubbles, as in release 2.0.
+The first pair is ``q0 = floor((r0 - 8) / 2)``. With ``k`` leading pairs that
+hold no row in range (4 for ``r0`` of 0 or 1, 3 for 2 or 3, 2 for 4 or 5, 1 for
+6 or 7, else 0) and ``n`` pairs a column, slot ``s`` holds pair
+``q0 + (k + s) % n``. Pairs past row 127 fall at the end by themselves.
+
+A slot takes four cycles, and the write of its pair comes ``P = 8`` cycles after
+the read, in the cycle in which slot ``s + 2`` is read. Inside a column the two
+banks differ by 2 modulo 4. Across the end of a column of 9 pairs they differ by
+3, and of 8 pairs by 2, so a read and a write never meet in one bank. The
+enumeration below walked every window (128 ranges by 64 Doppler bins) for ``P``
+from 1 to 32 (``b4/walk_schedule.py``). Writes fall in a cycle without reads
+unless ``P`` is a multiple of 4, and only four values collide.
+
+===== =================================== ==========================================
+``P`` Windows with a read and a write in  Why
+      one bank and cycle
+===== =================================== ==========================================
+4     3,584 of 8,192 (first at range 9)   a 9-pair column wraps to its first bank
+16    8,128 of 8,192                      the same bank four slots later
+20    4,096 of 8,192 (every odd ``r0``)   a 9-pair column, five slots later
+32    7,680 of 8,192                      the same bank eight slots later
+===== =================================== ==========================================
+
+Dropping the bubbles instead of moving them is not safe. With only the
+in-range pairs walked, ``P = 8`` collides in 256 windows, the first at range 3.
+The RTL assertion that no bank is read and written in one cycle stays.
+
+*Peak at range 0* (``d0 = 10``). The window covers rows -8 to 7, pairs -4 to 3,
+so ``k = 4`` and ``n = 8``. Slots 0 to 3 hold pairs 0 to 3 in wide banks 0 to 3
+at address ``c`` of word column ``c``, and slots 4 to 7 are bubbles.
+
+*Peak at range 127* (``d0 = 37``). The window covers rows 119 to 134, pairs 59
+to 67, so ``n = 9`` and ``k = 0``. Slot 0 holds pair 59 (rows 118 and 119, of
+which only 119 is in the window) in wide bank 3 at address ``16 * 14 + c``,
+slots 1 to 4 hold pairs 60 to 63 in wide banks 0 to 3 at ``16 * 15 + c``, and
+slots 5 to 8 are bubbles.
+
+Turnaround
+~~~~~~~~~~
+
+The requirements fix the turnaround at 20 cycles, and it stays there with its
+assertion. The first window read is captured at edge 11 as in release 2.1, and
+the pair's four lane cycles put the first write at edge 19, two edges later
+than the word of release 2.1 (``P`` of 8 against 6). The whole path may
+therefore take one register slice at most. The single channel of the
+derivative holds the root and the lanes beside the banks, so there are no
+crossings between channels and a centre to slice.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A worst-case tile makes 64 iterations whose windows start in an odd row and are
+not word-aligned, five columns of nine pairs.
+
+============================================= ============ ============
+Step                                          Release 2.1  ``gse_b4``
+============================================= ============ ============
+load, one beat a cycle                        2,048        2,048
+search, 256 addresses                         256          256
+turnaround bound                              20           20
+window walk                                   160          180
+write-back of the last word or pair (``P``)   9            8
+one iteration                                 445          464
+64 iterations                                 28,480       29,696
+drain, one beat a cycle                       2,048        2,048
+worst-case tile                               32,576       33,792
+limit (1,024 tiles in 50 ms at 800 MHz)       39,062       39,062
+margin                                        6,486 (17%)  5,270 (13%)
+============================================= ============ ============
+
+Release 2.1's column is its plan budget, whose ``P`` was 9. The walk of
+``gse_b4`` takes five columns of nine four-cycle slots. With the slot growth of
+a late detection packet (69 cycles, see "Late detection packets, from release
+2.1") the worst-case slot is 33,861 cycles.
