@@ -10,7 +10,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco2-mutants eco2-spare-faults eco2-mask-faults eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci eco2-drc-draws eco2-drc-windows b4-benches eco2-mutants eco2-spare-faults eco2-mask-faults eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -445,3 +445,27 @@ eco2-spare-faults: $(ECO2)/final/gse.def $(ECO2)/patch/edits.txt $(ECO2)/src/app
 eco2-mask-faults: $(ECO2)/final/masks.txt $(ECO2)/src/applied
 	python3 $(ECO2)/src/tests/cases/eco2_mask_faults.py --base build/final/gse.gds --eco $(ECO2)/final/gse.gds \
 	  --out $(ECO2)/mask-faults
+
+# DRC draws over ECO 2's patch. The deck checks a sample of the die's windows in each draw, and these
+# seeds together check every window that holds a used spare or a wire of a changed net.
+ECO2_DRC_SEEDS := default 2 3 7 28
+ECO2_DRC_WINDOWS = $(PYTHON_EXE) eco/eco2/drc_windows.py --report $(ECO2)/final/eco_report.txt --def $(ECO2)/final/gse.def \
+	  --base-def build/final/gse.def --lef $(addprefix $(PLATFORM_LEF)/asap7sc7p5t_28_,$(addsuffix _1x_220121a.lef,L R SL)) \
+	  --draws $(foreach seed,$(ECO2_DRC_SEEDS),$(ECO2)/drc/$(seed)/drc)
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+eco2-drc-draws: eco2
+	@failed=""; \
+	for seed in $(ECO2_DRC_SEEDS); do \
+	  option=$$([ $$seed = default ] || echo "--seed $$seed"); \
+	  signoff run signoff/gse_eco2.toml --only drc -j 2 $$option --out $(ECO2)/drc/$$seed > $(ECO2)/drc-$$seed.log 2>&1 \
+	    || failed="$$failed $$seed"; \
+	  grep -E "^(PASS|FAIL) +drc|SIGNOFF" $(ECO2)/drc-$$seed.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2-drc-draws: failed:$$failed"; exit 1; fi
+	$(ECO2_DRC_WINDOWS)
+eco2-drc-windows:
+	$(ECO2_DRC_WINDOWS)
+
+# The derivative gse_b4: the released testbench with the RTL assertions on, and the walk measurement
+b4-benches: $(ECO2)/src/applied
+	python3 b4/tests/run_benches.py --out build/b4/benches

@@ -684,7 +684,8 @@ Release 3.0 adds the derivative ``gse_b4``, whose cube is four 256 by 256 SRAMs,
 of release 2.1, as the specification describes under "The derivative gse_b4, from release 3.0". A
 review of its plan, by a reviewer who saw the requirements, the plan and the released documents,
 found three serious and two moderate cases (aw to ba), and each fix was in the plan before the work
-began. The reviewer confirmed that the mapping puts every sample at the same bit of the 1,024-bit
+began. A second reviewer, who saw only the requirements, the plan and the specification, read and
+simulated the derivative's RTL and found two minor cases (bb and bc) and no fault at the ports. The reviewer confirmed that the mapping puts every sample at the same bit of the 1,024-bit
 search read as in release 2.0. Its cycle counts are arithmetic from the testbench and the
 specification, not measurements.
 
@@ -739,3 +740,18 @@ specification, not measurements.
      - The specification derives the worst case from its budget table, and the bench measures the
        workload tile. Both fit under 39,062.
      - the specification's cycle budget (33,792 cycles), the workload run on ``gse_b4``
+   * - bb
+     - The kit's model of fakeram7_256x256 clears the whole array on an unknown address or write
+       enable under an enable, and the project's model only reads or writes one word, so a change
+       that let a bank address go unknown would pass the four-state runs unseen.
+     - minor
+     - The project's model stops on an unknown address or write enable under an enable.
+     - ``make b4-benches`` (assertions on), the four-state runs of ``gse_b4``
+   * - bc
+     - The plan gives about 34,100 cycles for the worst-case tile and the specification 33,792. The
+       reviewer's tile of 64 windows that all start in an odd row and are not word-aligned took
+       32,975 cycles in the released testbench's workload test (cases made outside the repository).
+     - minor
+     - The specification keeps its derived bound of 33,792 cycles and gives the measured iteration
+       of 451 cycles for such a window, which gives 32,960 cycles for the loop and the two streams.
+     - the walk measurement of ``make b4-benches``, the workload run on ``gse_b4``

@@ -1484,3 +1484,10 @@ Release 2.1's column is its plan budget, whose ``P`` was 9. The walk of
 ``gse_b4`` takes five columns of nine four-cycle slots. With the slot growth of
 a late detection packet (69 cycles, see "Late detection packets, from release
 2.1") the worst-case slot is 33,861 cycles.
+
+The engine measures 399 cycles an iteration for a word-aligned window with an
+even first row, 415 with an odd one, and 431 and 451 for windows that are not
+word-aligned, against 399 and 431 in release 2.1. The first write is captured
+at edge 19 and ``P`` is 8 at ranges 0, 1, 3 and 127 (``make b4-benches``). The
+workload run of the released testbench gives a tile of 31,531 cycles, against
+30,959 in release 2.1 and the limit of 39,062.
