@@ -31,3 +31,7 @@ run_four_state_check = poppy sim -f $(1) --top gse_xcheck_tb --seed 1
 # run_scan_shift FILE_LIST: Poppy runs the scan shift testbench on a netlist, with the kit's cell
 # models and their specify blocks off
 run_scan_shift = poppy sim -f $(1) --top scan_shift_tb --seed 1 -nospecify --threads 4
+
+# run_cube_unit FILE_LIST, PLUSARGS: Poppy runs the cube unit bench in four states, seed fixed, on
+# two threads so that both runs of the bench fit in four
+run_cube_unit = poppy sim -f $(1) --top gse_cube_unit_tb --seed 1 --threads 2 --build-threads 2 $(2)
