@@ -1,6 +1,7 @@
 # gse: synthesis, floorplan, placement, clock tree, routing and GDS
 
 include tools/flow.mk
+include b4/tests/unit.mk
 
 export NUM_THREADS := 8
 RTL_FILES := $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
