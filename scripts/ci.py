@@ -25,6 +25,11 @@ steps = [
     ("ECO 2 replay on planted differences (each must fail)", "make eco2-replay-faults"),
     ("ECO 2 function sign-off",
      "signoff run signoff/gse_eco2.toml --only lock,design,bench,coverage,mutants --out build/ci/eco2-function"),
+    ("derivative cube unit bench against release 2.0", "make b4-unit-bench"),
+    ("derivative cube unit bench on planted faults (each must fail)", "make b4-unit-bench-fault"),
+    ("derivative testbench with the RTL assertions, and the walk measurement", "make b4-benches"),
+    ("derivative function sign-off",
+     "signoff run signoff/gse_b4.toml --only lock,design,bench,coverage,mutants --out build/ci/b4-function"),
 ]
 
 passed = 0
