@@ -470,3 +470,6 @@ eco2-drc-windows:
 # The derivative gse_b4: the released testbench with the RTL assertions on, and the walk measurement
 b4-benches: $(ECO2)/src/applied
 	python3 b4/tests/run_benches.py --out build/b4/benches
+
+# The four-bank derivative gse_b4, built into build/b4
+include b4/b4.mk

@@ -17,6 +17,8 @@ UTILIZATION_TOLERANCE = 0.01
 MAX_SLVT_SHARE = 0.25
 ROUTING_LIMIT = 7
 BANK_MASTER = "fakeram_256x128"
+# Standard-cell regions west of each bank column, by the number of columns
+REGION_NAMES = {4: ("west", "channel_a", "centre", "channel_b"), 2: ("west", "channel")}
 KERNEL_PATTERN = "kernel"
 NOT_COUNTED = ("TAPCELL", "FILLER", "DECAP")
 UNTURNED = {"N", "S", "FN", "FS"}
@@ -32,12 +34,15 @@ SETTINGS = ("utilization", "aspect_ratio", "min_core_height", "keepout_size", "c
             "signal_layers", "clock_layers", "first_stage_pattern", "grade1_signal_layers", "grade1_supply_layers", "tech_lef",
             "cell_lefs", "macro_lefs", "macro_halo", "hold_strip_width", "min_strip_height", "trunk_buffer",
             "spare_prefix", "spare_cells", "spare_tie", "spare_share_range", "spare_trunk_clearance")
+# Settings that a derivative may add, with the value that the release takes without them
+OPTIONAL_SETTINGS = {"bank_master_name": BANK_MASTER}
 
 
 def read_settings(path):
     """Evaluate the Tcl settings file and return the values that the checks need."""
     script = f"source {{{path}}}\n" + "".join(
-        f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+        f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS) + "".join(
+        f'if {{[info exists {name}]}} {{puts "{name}\\t${name}"}}\n' for name in OPTIONAL_SETTINGS)
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     values = dict(line.split("\t", 1) for line in output.splitlines() if "\t" in line)
     for name in ("utilization", "aspect_ratio", "min_core_height", "keepout_size", "macro_halo", "hold_strip_width",
@@ -48,6 +53,8 @@ def read_settings(path):
     for name in ("cell_lefs", "macro_lefs", "grade1_signal_layers", "grade1_supply_layers", "spare_cells"):
         values[name] = values[name].split()
     values["spare_share_range"] = [float(value) for value in values["spare_share_range"].split()]
+    for name, default in OPTIONAL_SETTINGS.items():
+        values.setdefault(name, default)
     return values
 
 
@@ -287,10 +294,10 @@ def expected_side(name):
     return None
 
 
-def banks_of(design):
+def banks_of(design, bank_master):
     banks = {}
     for name, component in design["components"].items():
-        if component["master"] != BANK_MASTER:
+        if component["master"] != bank_master:
             continue
         digits = [number for number in re.findall(r"\d+", name) if re.fullmatch(r"[0-7]", number)]
         banks[int(digits[0]) if len(digits) == 1 else name] = (name, component)
@@ -315,26 +322,32 @@ def check_pins(report, design, settings, masters):
     report.check("pins beside the keep-out", not in_keepout,
                  f"{len(in_keepout)} pins in the keep-out's span" + (f", such as {in_keepout[0]}" if in_keepout else ""))
 
-    banks = banks_of(design)
-    if all(index in banks for index in (1, 4)) and "core_clk" in design["pins"]:
-        west = footprint(banks[1][1], masters[BANK_MASTER])[2]
-        east = footprint(banks[4][1], masters[BANK_MASTER])[0]
+    # The clock pin stands between the two middle bank columns: the centre, or the one channel.
+    bank_master = settings["bank_master_name"]
+    banks = banks_of(design, bank_master)
+    edges = sorted({(box[0], box[2]) for box in (footprint(component, masters[bank_master])
+                                                   for name, component in banks.values())})
+    if len(edges) >= 2 and "core_clk" in design["pins"]:
+        west = edges[len(edges) // 2 - 1][1]
+        east = edges[len(edges) // 2][0]
         x = sum((shape[1] + shape[3]) / 2 for shape in design["pins"]["core_clk"]["shapes"]) / len(design["pins"]["core_clk"]["shapes"])
         report.check("clock pin", west <= x <= east, f"core_clk at x {x:.2f} um, centre from {west:.2f} to {east:.2f} um")
 
 
-def check_macros(report, design, masters):
+def check_macros(report, design, settings, masters):
     macros = {name: component for name, component in design["components"].items()
               if masters.get(component["master"], {}).get("class") == "BLOCK"}
     turned = [name for name, component in macros.items() if component["orient"] not in UNTURNED]
     report.check("macro turns", not turned, f"{len(turned)} of {len(macros)} macros turned by 90 degrees"
                  + (f", such as {turned[0]}" if turned else ""))
 
-    banks = banks_of(design)
-    if sorted(key for key in banks if isinstance(key, int)) != list(range(8)):
-        report.check("banks", False, f"no bank index 0 to 7 in {sorted(map(str, banks))}")
+    bank_master = settings["bank_master_name"]
+    banks = banks_of(design, bank_master)
+    count = len(banks)
+    if count < 2 or count % 2 or sorted(key for key in banks if isinstance(key, int)) != list(range(count)):
+        report.check("banks", False, f"no bank index 0 to {max(count, 2) - 1} in {sorted(map(str, banks))}")
         return
-    master = masters[BANK_MASTER]
+    master = masters[bank_master]
     middle = (design["die"][1] + design["die"][3]) / 2
     faults = []
     for index, (name, component) in sorted(banks.items()):
@@ -347,11 +360,14 @@ def check_macros(report, design, masters):
         clock_y = pin_point(component, master, "clk")[1]
         if (clock_y < (box[1] + box[3]) / 2) != top:
             faults.append(f"bank {index} has its clock pin away from the gap")
-    for low in (0, 2, 4, 6):
+    # A pair faces one channel: level, and in neighbouring columns with nothing but the channel between.
+    columns = sorted({footprint(component, master)[0] for name, component in banks.values()})
+    for low in range(0, count, 2):
         west = footprint(banks[low][1], master)
         east = footprint(banks[low + 1][1], master)
         channel = east[0] - west[2]
-        if not 0 < channel < 60 or abs(west[1] - east[1]) > 1e-3:
+        if (not 0 < channel or abs(west[1] - east[1]) > 1e-3
+                or columns.index(east[0]) != columns.index(west[0]) + 1):
             faults.append(f"banks {low} and {low + 1} do not face one channel")
     report.check("bank orientation", not faults, "; ".join(faults) if faults else
                  "bottom row N/FN, top row FS/S, clock pins at the gap, pairs facing their channel")
@@ -527,15 +543,16 @@ def spare_layout(design, settings, masters):
     core = [min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
     halo = settings["macro_halo"]
+    bank_master = settings["bank_master_name"]
     columns, bottom, top = {}, [], []
     for component in components.values():
-        if component["master"] != BANK_MASTER:
+        if component["master"] != bank_master:
             continue
-        box = footprint(component, masters[BANK_MASTER])
+        box = footprint(component, masters[bank_master])
         columns[box[0]] = (box[0], box[2])
         (bottom if component["orient"] in ("N", "FN") else top).append(box)
     columns = [columns[key] for key in sorted(columns)]
-    if len(columns) != 4 or not bottom or not top:
+    if len(columns) not in REGION_NAMES or not bottom or not top:
         raise ValueError(f"{len(columns)} bank columns, {len(bottom)} banks below the gap and {len(top)} above it")
     bank_y0, gap_y0 = min(box[1] for box in bottom), max(box[3] for box in bottom)
     gap_y1, bank_y1 = min(box[1] for box in top), max(box[3] for box in top)
@@ -546,7 +563,7 @@ def spare_layout(design, settings, masters):
     y0 = bank_y0 if south_strip else core[1]
     y1 = bank_y1 if north_strip else core[3]
     regions, x0 = {}, core[0]
-    for name, column in zip(("west", "channel_a", "centre", "channel_b"), columns):
+    for name, column in zip(REGION_NAMES[len(columns)], columns):
         regions[name] = [x0, y0, column[0], y1]
         x0 = column[1]
     regions["east"] = [x0, y0, core[2], gap_y]
@@ -560,6 +577,7 @@ def spare_layout(design, settings, masters):
     size = settings["keepout_size"]
     zones = [("keep-out", [die[2] - size, die[3] - size, die[2], die[3]])]
     zones += [("row gap", [column[0] - halo, gap_y0, column[1] + halo, gap_y1]) for column in columns]
+    # The trunk ends above the kernel memory where that stands at the gap, and else at the gap.
     trunk_y0 = None
     for name, component in components.items():
         master = masters.get(component["master"])
@@ -571,7 +589,7 @@ def spare_layout(design, settings, masters):
         else:
             zones.append(("hold strip", [box[0] - halo - settings["hold_strip_width"], box[1], box[0] - halo, box[3]]))
         if KERNEL_PATTERN in name:
-            trunk_y0 = box[3] + halo + 1.0
+            trunk_y0 = box[3] + halo + 1.0 if box[1] < gap_y < box[3] else gap_y
     shapes = design["pins"].get("core_clk", {}).get("shapes")
     if trunk_y0 is None or not shapes:
         raise ValueError("no kernel memory or no core_clk pin, so the trunk's path is unknown")
@@ -846,7 +864,7 @@ def main():
     check_outline(report, design, settings, masters)
     check_keepout(report, design, settings, masters)
     check_pins(report, design, settings, masters)
-    check_macros(report, design, masters)
+    check_macros(report, design, settings, masters)
     scan = check_scan(report, design, settings, masters, used or frozenset())
     check_spares(report, design, settings, masters, scan, used)
     check_layers(report, design, settings)

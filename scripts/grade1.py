@@ -83,7 +83,7 @@ def tcl_list(words):
     return "{" + " ".join(str(word) for word in words) + "}"
 
 
-def derive(flow_home):
+def derive(flow_home, macro_names=MACROS):
     platform = flow_home / "platforms" / "asap7"
     lib_folder = platform / "lib" / "NLDM"
     settings = platform_settings(platform)
@@ -107,7 +107,7 @@ def derive(flow_home):
 
     # Macro libraries
     macros = {}
-    for name in MACROS:
+    for name in macro_names:
         files, has_corners = macro_libraries(lib_folder, name)
         if not files:
             raise FileNotFoundError(f"{lib_folder}/{name}.lib")
@@ -196,10 +196,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--out", default="build/grade1/grade1.tcl")
+    parser.add_argument("--macros", nargs="+", default=list(MACROS), metavar="NAME",
+                        help="the kit's SRAM macros of the design, each with its LEF and Liberty view")
     args = parser.parse_args()
 
     try:
-        setup = derive(Path(args.flow_home))
+        setup = derive(Path(args.flow_home), args.macros)
     except (Looser, FileNotFoundError, KeyError) as error:
         print(f"grade1: refused: {error}", file=sys.stderr)
         return 1
