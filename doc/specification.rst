@@ -1491,3 +1491,61 @@ word-aligned, against 399 and 431 in release 2.1. The first write is captured
 at edge 19 and ``P`` is 8 at ranges 0, 1, 3 and 127 (``make b4-benches``). The
 workload run of the released testbench gives a tile of 31,531 cycles, against
 30,959 in release 2.1 and the limit of 39,062.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of release 1.0 from the derivative's own first
+synthesis. It counted 60,099 cells and 14,354 registers, against 54,338 and
+12,283 for release 2.0, and the floorplan's scan-inserted cell area is
+10,206.0 um2. The seven macros take 12,596.5 um2 (four wide banks of 2,793.0,
+two of 361.2 and one of 702.2).
+
+==================================== ==========================================
+Item                                 ``gse_b4``
+==================================== ==========================================
+core area at 52%                     ``(10,206.0 + 12,596.5) / 0.52 = 43,851``
+                                     um2
+core                                 229.932 by 190.890 um (707 rows), above
+                                     the 175 um that two bank rows need
+die, with 2.16 um a side             234.252 by 195.210 um, 45,728.3 um2
+ratio of width to height             1.2000 (die)
+starting utilization                 52.0% of the core
+==================================== ==========================================
+
+The die area is a goal of the configuration ``gse_b4`` (at most 45,729 um2).
+
+The four wide banks stand in two columns of two and face one channel, the west
+column with its pins east and the east column with its pins west. Each bottom
+bank is R0 or MY and each top bank MX or R180, so every clock pin lies at the
+gap between the rows. The channel holds the bank registers, the magnitudes,
+the comparator tree and its root, the running best, the sequencer and the
+lanes, with the kernel memory at its south end on the channel's middle line.
+The tile stream slices and the loader stand west of the west column. The
+checker, the detection store and the target list stand near the south edge of
+the east region, and the ring node near its north edge, west of the keep-out.
+
+================ ============ ======================================================
+Region           Width, um    Contents
+================ ============ ======================================================
+west             12.4         tile stream slices, loader, hold buffers of the inputs
+bank column 0    33.25        wide banks 0 (bottom, MY) and 2 (top, R180), pins east
+channel          103.0        bank registers, search, sequencer, lanes, kernel memory
+bank column 1    33.25        wide banks 1 (bottom, R0) and 3 (top, MX), pins west
+east             47.95        checker, detection store, target list, ring node
+================ ============ ======================================================
+
+The channel faces 2,092 signal pins of the banks on 336 um of pin edge, twice
+the pin density of a release 2.0 channel, so its width was taken from trial
+global routes of the placed design at a fixed outline. At 80 um, 286 gcell
+edges were over capacity and logic spilled over the east column. At 90 um none
+were, with the tightest gcell at 102% of its capacity. At 112 um the east
+region kept only 38.9 um, barely room for the detection store and the target
+list. We take 103 um, which keeps about 13 um for the clock tree, the hold
+buffers and repair. A wide bank has 266 inputs on its pin edge against 138 on a
+release 2.0 bank, so its strip for hold buffers is 6 um wide.
+
+The clock enters from the north above the channel. An M7 trunk runs down the
+channel to the gap between the bank rows, and M6 branches run west and east
+along the gap to the taps of the west strip, the two halves of the channel and
+the east region.

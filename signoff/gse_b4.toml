@@ -86,3 +86,9 @@ value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.025
+
+# outline of the derivative's own trial synthesis: a rectangle 1.2 times as wide as tall, sized for
+# 52% starting utilization (die 234.252 x 195.210 um)
+[[goal]]
+figure = "die_area_um2"
+max = 45729
