@@ -115,6 +115,10 @@ r40   bfc5891 whole sign-off of gse_eco2 with  +46.8     0         +3.8         
 r40c  bfc5891 gse_eco2 --only slack at 1250 ps +230.2               +3.8                  800 MHz grade
 r41   e0742fb release 2.1: make signoff        +46.8     0         +3.8            0     layouts of r38 and r40
               --release, SIGNOFF PASS for both                                           bit for bit
+r42   e1ca735 DRC draws over ECO 2's patch                                         0     17 of 17 patch windows
+              (default, seeds 2, 3, 7, 28)                                               in five draws
+r43   3e730e3 gse_b4: released testbench,                                                12 of 12 runs, tile 31,531
+              mutants, cube unit bench                                                   cycles; mutants 30 of 30
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -183,3 +187,7 @@ Records:
   mutant draw and the 800 MHz timing run (r40a, r40b, r40m, r40, r40c)
 * ``r41-release.rst``: release 2.1, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``
   and ``gse_eco2``
+* ``r42-eco2-drc-draws.rst``: five DRC draws on ECO 2's layout until every window of the patch was
+  checked
+* ``r43-b4-function.rst``: the released testbench on the derivative ``gse_b4``, its mutant draw
+  and the cube unit bench that takes the two survivors in its units
