@@ -1,6 +1,11 @@
 # Flesherton-GSE, functional mode (times in ps, loads in fF)
 
-source build/grade1/grade1.tcl
+# A design built in a folder of its own names its Grade 1 setup in GRADE1_SETUP
+if {[info exists ::env(GRADE1_SETUP)]} {
+  source $::env(GRADE1_SETUP)
+} else {
+  source build/grade1/grade1.tcl
+}
 
 # Clocks
 # 937.5 MHz, the command clock of LPDDR5X at 7,500 MT/s. The database serves the 800 MHz grade too.

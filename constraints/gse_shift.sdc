@@ -1,6 +1,11 @@
 # Flesherton-GSE, scan shift at 100 MHz (times in ps, loads in fF)
 
-source build/grade1/grade1.tcl
+# A design built in a folder of its own names its Grade 1 setup in GRADE1_SETUP
+if {[info exists ::env(GRADE1_SETUP)]} {
+  source $::env(GRADE1_SETUP)
+} else {
+  source build/grade1/grade1.tcl
+}
 
 # Clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]

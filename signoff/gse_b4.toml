@@ -12,11 +12,13 @@ gds = "build/b4/final/gse.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/gse_func.sdc"]
+vars = { GRADE1_SETUP = "build/b4/grade1/grade1.tcl" }
 
 # scan shift at 100 MHz
 [[mode]]
 name = "shift"
 sdc = ["constraints/gse_shift.sdc"]
+vars = { GRADE1_SETUP = "build/b4/grade1/grade1.tcl" }
 
 # SRAM macros, with the project's own behavioural models
 [[macro]]
