@@ -403,7 +403,7 @@ ECO2_MAKE = $(MAKE) -C $(ECO2_ROOT) -o build/final/gse.def -o build/final/gse.gd
   -o build/synth/gse.v USED_SPARES=$(ECO2_USED)
 eco2-root: $(ECO2)/final/gse.def $(ECO2)/src/applied
 	@rm -rf $(ECO2_ROOT) && mkdir -p $(ECO2_ROOT)/build
-	@for item in Makefile flow scripts constraints tools eco signoff design.json designs; do \
+	@for item in Makefile flow scripts constraints tools eco signoff design.json designs b4; do \
 	  ln -s $(CURDIR)/$$item $(ECO2_ROOT)/$$item; done
 	@for item in rtl tb model sim tests; do ln -s $(CURDIR)/$(ECO2)/src/$$item $(ECO2_ROOT)/$$item; done
 	@for item in final synth; do ln -s $(CURDIR)/$(ECO2)/$$item $(ECO2_ROOT)/build/$$item; done
@@ -473,3 +473,6 @@ b4-benches: $(ECO2)/src/applied
 
 # The four-bank derivative gse_b4, built into build/b4
 include b4/b4.mk
+
+# Own checks of the release on gse_b4
+include b4/checks.mk
