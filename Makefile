@@ -259,6 +259,9 @@ signoff: final
 	$(MAKE) eco2-base-check eco2-replay eco2 || failed="$$failed eco2"; \
 	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
 	signoff run signoff/gse_eco2.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) b4-gds || failed="$$failed b4-gds"; \
+	$(MAKE) b4-checks || failed="$$failed b4-checks"; \
+	signoff run signoff/gse_b4.toml $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$$failed" ]; then echo "make signoff: own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
 
