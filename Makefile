@@ -11,7 +11,7 @@ GRADE1 := build/grade1/grade1.tcl
 LAYOUT_SETTINGS := flow/settings.tcl $(GRADE1) $(CONSTRAINTS)
 
 # Phony targets
-.PHONY: all ci eco2-drc-draws eco2-drc-windows b4-benches eco2-mutants eco2-spare-faults eco2-mask-faults eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
+.PHONY: all ci b4-final-picture eco2-drc-draws eco2-drc-windows b4-benches eco2-mutants eco2-spare-faults eco2-mask-faults eco2-root eco2-timing eco2-checks eco2-signoff-800 eco2-sources eco2-replay eco2-replay-faults eco2-model-tests eco2-base-check eco2-base-check-fault eco2-synth eco2 signoff signoff-800 bench-four-state four-state-check four-state-check-fault scan-shift scan-shift-fault grade1 synth synth-by-unit floorplan place cts route final gds trunk-report ir-bumps check-trunk-report-faults checks check-flow check-floorplan check-floorplan-faults equivalence picture signoff-early views check-views check-views-faults hold-cells clean
 
 all: place checks
 
@@ -59,7 +59,7 @@ build/synth-by-unit/cells_by_module.txt: $(SIGNATURES)/synth.sig
 
 # Floorplan, power grid, pins and scan swap
 floorplan: build/floorplan/gse.def
-INPUTS_floorplan := build/synth/gse.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS)
+INPUTS_floorplan := build/synth/gse.v flow/floorplan.tcl flow/pdn.tcl flow/strap_pairs.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS)
 build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 	@mkdir -p build/floorplan
 	$(call run_layout,flow/floorplan.tcl) > build/floorplan/floorplan.log 2>&1 || (tail -30 build/floorplan/floorplan.log; exit 1)
@@ -75,7 +75,7 @@ build/place/gse.def: $(SIGNATURES)/place.sig
 
 # Clock tree, scan_en tree, scan chains along the tree and repair behind the tree
 cts: build/cts/gse.def
-INPUTS_cts := build/place/gse.def flow/cts.tcl tools/layout_hooks.tcl flow/scan_tree.tcl flow/scan_common.tcl flow/scan_restitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_cts := build/place/gse.def flow/cts.tcl flow/clock_taps.tcl tools/layout_hooks.tcl flow/scan_tree.tcl flow/scan_common.tcl flow/scan_restitch.tcl $(LAYOUT_SETTINGS)
 build/cts/gse.def: $(SIGNATURES)/cts.sig
 	@mkdir -p build/cts
 	$(call run_layout,flow/cts.tcl) > build/cts/cts.log 2>&1 || (tail -30 build/cts/cts.log; exit 1)
@@ -479,3 +479,13 @@ include b4/b4.mk
 
 # Own checks of the release on gse_b4
 include b4/checks.mk
+
+# Routed picture of gse_b4, committed with the documents
+b4-final-picture: $(B4)/final/gse_small.png
+$(B4)/final/gse_small.png: $(B4)/final/gse.def | b4-root
+	(cd $(B4_ROOT) && PICTURE_STAGE=final $(call run_picture,flow/picture.tcl)) > $(B4)/final/picture.log 2>&1 \
+	  || (tail -20 $(B4)/final/picture.log; exit 1)
+	convert $(B4)/final/gse.png -resize 40% $@
+doc/images/routed_b4.png: $(B4)/final/gse_small.png
+	@mkdir -p doc/images
+	cp $< $@

@@ -84,7 +84,7 @@ $(B4)/synth-by-unit/cells_by_module.txt: $(B4_SIGNATURES)/synth.sig | b4-root
 
 # Floorplan, power grid, pins and scan swap
 b4-floorplan: $(B4)/floorplan/gse.def
-B4_INPUTS_floorplan := $(B4)/synth/gse.v $(foreach script,floorplan.tcl pdn.tcl scan_swap.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
+B4_INPUTS_floorplan := $(B4)/synth/gse.v $(foreach script,floorplan.tcl pdn.tcl strap_pairs.tcl scan_swap.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
 $(B4_SIGNATURES)/floorplan.sig: $(B4)/synth/gse.v $(B4_GRADE1)
 $(B4)/floorplan/gse.def: $(B4_SIGNATURES)/floorplan.sig | b4-root
 	@mkdir -p $(B4)/floorplan
@@ -113,7 +113,7 @@ $(B4)/place/congestion.txt: $(B4_SIGNATURES)/congestion.sig | b4-root
 # Clock tree, scan_en tree, scan chains along the tree and repair behind the tree
 b4-cts: $(B4)/cts/gse.def
 B4_INPUTS_cts := $(B4)/place/gse.def tools/layout_hooks.tcl \
-  $(foreach script,cts.tcl scan_tree.tcl scan_common.tcl scan_restitch.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
+  $(foreach script,cts.tcl clock_taps.tcl scan_tree.tcl scan_common.tcl scan_restitch.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
 $(B4_SIGNATURES)/cts.sig: $(B4)/place/gse.def $(B4_GRADE1)
 $(B4)/cts/gse.def: $(B4_SIGNATURES)/cts.sig | b4-root
 	@mkdir -p $(B4)/cts

@@ -1,4 +1,4 @@
-# Clock tree of gse
+# Clock tree
 
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -97,7 +97,7 @@ proc mean_arrival {terms} {
 # Columns are numbered west to east. The gap is the strip between the bottom and top bank rows.
 set columns {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  if {[[$inst getMaster] getName] ne $bank_master_name} continue
   set box [$inst getBBox]
   dict set columns [$box xMin] [list [um [$box xMin]] [um [$box xMax]]]
   if {[$inst getOrient] in {R0 MY}} {
@@ -113,28 +113,26 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set gap_y [expr {($gap_y0 + $gap_y1) / 2.0}]
 set middles [lmap column $columns {expr {([lindex $column 0] + [lindex $column 1]) / 2.0}}]
-lassign $columns column_0 column_1 column_2 column_3
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match *kernel* [$inst getName]]} {
     set kernel [$inst getBBox]
   }
 }
+# The scan_en tree sets pin_x for its own port, so the clock pin's place has a name of its own.
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found clock_x
+set clock_x [um $clock_x]
 
-# Tap of each region, with the east bound of the sinks that it takes
-# The centre tap stands west of the kernel memory, which fills the middle of the centre at the gap.
-set taps [dict create \
-  west [list [expr {($core_x0 + [lindex $column_0 0] - $macro_halo) / 2}] [lindex $middles 0]] \
-  channel_a [list [expr {([lindex $column_0 1] + [lindex $column_1 0]) / 2}] [lindex $middles 1]] \
-  centre [list [expr {([lindex $column_1 1] + [um [$kernel xMin]] - $macro_halo) / 2}] [lindex $middles 2]] \
-  channel_b [list [expr {([lindex $column_2 1] + [lindex $column_3 0]) / 2}] [lindex $middles 3]] \
-  east [list [expr {([lindex $column_3 1] + $core_x1) / 2}] $core_x1]]
+# Tap of each region
+# The design's own file gives each tap's place, the east bound of the sinks that it takes and its
+# branch, and the tap at which each branch buffer stands.
+source flow/clock_taps.tcl
 proc region_of {x} {
   dict for {region tap} $::taps {
     if {$x < [lindex $tap 1]} {
       return $region
     }
   }
-  return east
+  return $region
 }
 
 # SRAM clock pins off the tree
@@ -259,25 +257,25 @@ source flow/scan_tree.tcl
 
 # core_clk trunk
 # The port feeds a root buffer under it at the north edge. An M7 trunk runs south through a
-# repeater to a buffer north of the kernel memory, from which M6 branches run along the gap to
-# three branch buffers and on to the five taps. Every tap lies five buffers from the port before
-# the taps are evened out.
-lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
-set pin_x [um $pin_x]
-set trunk_y0 [expr {[um [$kernel yMax]] + $macro_halo + 1.0}]
+# repeater to a buffer at the gap, or north of the kernel memory where that stands at the gap, and
+# M6 branches run from there along the gap to the branch buffers and on to the taps. Every tap lies
+# five buffers from the port before the taps are evened out.
+if {[um [$kernel yMin]] < $gap_y && $gap_y < [um [$kernel yMax]]} {
+  set trunk_y0 [expr {[um [$kernel yMax]] + $macro_halo + 1.0}]
+} else {
+  set trunk_y0 $gap_y
+}
 set trunk_y1 [expr {$core_y1 - 1.0}]
 set trunk [dict create \
-  root [list $pin_x $trunk_y1 {}] \
-  repeater [list $pin_x [expr {($trunk_y0 + $trunk_y1) / 2}] root] \
-  gap [list $pin_x $trunk_y0 repeater] \
-  branch_west [list [lindex [dict get $taps channel_a] 0] $gap_y gap] \
-  branch_centre [list [lindex [dict get $taps centre] 0] $gap_y gap] \
-  branch_east [list [lindex [dict get $taps channel_b] 0] $gap_y gap] \
-  tap_west [list [lindex [dict get $taps west] 0] $gap_y branch_west] \
-  tap_channel_a [list [lindex [dict get $taps channel_a] 0] $gap_y branch_west] \
-  tap_centre [list [lindex [dict get $taps centre] 0] $gap_y branch_centre] \
-  tap_channel_b [list [lindex [dict get $taps channel_b] 0] $gap_y branch_east] \
-  tap_east [list [lindex [dict get $taps east] 0] $gap_y branch_east]]
+  root [list $clock_x $trunk_y1 {}] \
+  repeater [list $clock_x [expr {($trunk_y0 + $trunk_y1) / 2}] root] \
+  gap [list $clock_x $trunk_y0 repeater]]
+dict for {branch region} $branches {
+  dict set trunk branch_$branch [list [lindex [dict get $taps $region] 0] $gap_y gap]
+}
+dict for {region tap} $taps {
+  dict set trunk tap_$region [list [lindex $tap 0] $gap_y branch_[lindex $tap 2]]
+}
 set sinks [lmap term [$core_clock getITerms] {set term}]
 foreach term $sinks {
   $term disconnect
@@ -424,7 +422,7 @@ for {set round 1} {$round <= $tap_delay_rounds} {incr round} {
 set leaf_nets {}
 foreach root [concat $tap_nets $gated_nets] {
   set name [$root getName]
-  set clock [expr {[string match core_clk_tap_* $name] ? "core_clk" : [regsub {_(west|channel_a|centre|channel_b|east)$} $name {}]}]
+  set clock [expr {[string match core_clk_tap_* $name] ? "core_clk" : [regsub "_([join [dict keys $taps] |])\$" $name {}]}]
   foreach term [registers_below $root 0] {
     dict set leaf_nets $clock [$term getNet] 1
   }

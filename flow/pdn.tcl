@@ -1,4 +1,4 @@
-# Power grid of gse
+# Power grid
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -8,32 +8,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M7 is kept sparse so that the clock trunks have tracks. The block's supply pins are its M9 straps.
+# A design that places all its M7 pairs one by one gives strap_m7 no offset.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+  if {![dict exists $strap offset]} continue
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# M7 pairs at the east edge and over the kernel memory
-# Counted from the west edge, the pairs leave the last 40 um of this core without M7, so one pair
-# stands as far inside the east edge as the first is inside the west edge. The kernel memory draws
-# its whole current on its middle column, right under the trunk, and the next pairs are 7 and 36 um
-# away, so one more pair stands kernel_pair_clearance west of that column.
+# M7 pairs placed one by one
+# The design's own file gives each pair's offset from the core's west edge (pair_offsets).
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]
 set grid_x0 [expr {double([$core xMin]) / $units}]
 set grid_x1 [expr {double([$core xMax]) / $units}]
 set pair_step [expr {[dict get $strap_m7 width] + [dict get $strap_m7 spacing]}]
-set pair_offsets [list [expr {$grid_x1 - $grid_x0 - [dict get $strap_m7 offset] - $pair_step}]]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match *kernel* [$inst getName]]} {
-    set box [$inst getBBox]
-    set kernel_middle [expr {([$box xMin] + [$box xMax]) / (2.0 * $units)}]
-    lappend pair_offsets [expr {$kernel_middle - $kernel_pair_clearance - [dict get $strap_m7 width] / 2.0 - $pair_step - $grid_x0}]
-  }
-}
+source flow/strap_pairs.tcl
 foreach offset $pair_offsets {
   add_pdn_stripe -grid core -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
     -pitch [dict get $strap_m7 pitch] -offset $offset -number_of_straps 1

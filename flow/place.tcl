@@ -63,7 +63,7 @@ check_placement -verbose
 # Setup repair on placed wires
 # Electrical repair above buffers for slew alone, so long nets of the walk and search still miss.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$place_repair_options
 detailed_placement
 optimize_mirroring
 

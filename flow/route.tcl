@@ -71,6 +71,9 @@ puts "route: [llength $trunk_nets] clock nets above the last buffer level, [llen
 set_routing_layers -signal $signal_layers -clock [join $grade1_clock_trunk_layers -]
 layout_hook clock_layers $trunk_nets [join $grade1_clock_trunk_layers -] $leaf_nets $clock_leaf_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+# The router writes a congestion report only where some gcell edge is over capacity, so a report of an
+# earlier run is removed before each route that writes one, and no report means none.
+file delete build/route/congestion.rpt
 global_route -congestion_report_file build/route/congestion.rpt -verbose
 
 # Timing on global routes
@@ -88,6 +91,7 @@ repair_design -slew_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+file delete build/route/congestion_repaired.rpt
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
 # Second round on the new routes
@@ -100,9 +104,15 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_design -slew_margin 10
 detailed_placement
+file delete build/route/congestion_repaired.rpt
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
-set spots [regexp -all -line {^violation type:} [read [open build/route/congestion_repaired.rpt]]]
+set spots 0
+if {[file exists build/route/congestion_repaired.rpt]} {
+  set report [open build/route/congestion_repaired.rpt]
+  set spots [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
 puts "route: global route leaves $spots gcell edges over the adjusted capacity"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -35,6 +35,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set freed {HB*xp67_ASAP7* SDFH* ICG*}
 
 # Floorplan
+set bank_master_name fakeram_256x128
 set utilization 0.52
 set aspect_ratio 1.2
 set min_core_height 175.0
@@ -103,6 +104,9 @@ set tap_delay_step 21.0
 set scan_tree_splits {0 1 1 1 1 1 1 4}
 set scan_tree_buffers [lmap drive {16f 16f 16f 12f 12f 12f 12f 4f} {string cat BUFx $drive _ASAP7_75t_L}]
 set scan_tree_held_levels {0 1 2 3 4 5 6}
+
+# Setup repair on placed wires
+set place_repair_options {}
 
 # Repair behind the tree and on global routes
 # The estimates now follow extraction closely, so the margin is what the block leaves the chip:

@@ -20,7 +20,7 @@ proc grown {box margin} {
 # Bank columns and rows
 set columns {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  if {[[$inst getMaster] getName] ne $bank_master_name} continue
   set box [$inst getBBox]
   dict set columns [$box xMin] [list [um [$box xMin]] [um [$box xMax]]]
   if {[$inst getOrient] in {R0 MY}} {
@@ -43,14 +43,15 @@ set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 # Standard-cell regions
 # The east region is cut at the gap's middle, so that the ring node along the north edge has spares of
 # its own apart from the ghost checker's. A strip of rows above or below the banks, where the floorplan
-# made one, is a region across the whole width.
+# made one, is a region across the whole width. The regions west of the columns are those that the
+# floorplan sized.
 set north_strip [expr {$core_y1 - $bank_y1 >= $min_strip_height}]
 set south_strip [expr {$bank_y0 - $core_y0 >= $min_strip_height}]
 set region_y0 [expr {$south_strip ? $bank_y0 : $core_y0}]
 set region_y1 [expr {$north_strip ? $bank_y1 : $core_y1}]
 set regions [dict create]
 set x0 $core_x0
-foreach region {west channel_a centre channel_b} column $columns {
+foreach region [dict keys $reference_widths] column $columns {
   dict set regions $region [list $x0 $region_y0 [lindex $column 0] $region_y1]
   set x0 [lindex $column 1]
 }
@@ -75,8 +76,9 @@ proc region_of {x y} {
 
 # Places without spares
 # The keep-out, the row gap of each column and the hold strips beside the macro pins, as the floorplan
-# made them. The clock trunk runs down from the pin to above the kernel memory, and its branch and tap
-# buffers stand on the gap's middle line, so a spare keeps spare_trunk_clearance from both.
+# made them. The clock trunk runs down from the pin to the gap, or to above the kernel memory where that
+# stands at the gap, and its branch and tap buffers stand on the gap's middle line, so a spare keeps
+# spare_trunk_clearance from both.
 set zones {}
 lappend zones [list [expr {$die_x1 - $keepout_size}] [expr {$die_y1 - $keepout_size}] $die_x1 $die_y1]
 foreach column $columns {
@@ -93,7 +95,11 @@ foreach inst [$block getInsts] {
     lappend zones [list [expr {$x0 - $macro_halo - $hold_strip_width}] [um [$box yMin]] [expr {$x0 - $macro_halo}] [um [$box yMax]]]
   }
   if {[string match *kernel* [$inst getName]]} {
-    set trunk_y0 [expr {[um [$box yMax]] + $macro_halo + 1.0}]
+    if {[um [$box yMin]] < $gap_y && $gap_y < [um [$box yMax]]} {
+      set trunk_y0 [expr {[um [$box yMax]] + $macro_halo + 1.0}]
+    } else {
+      set trunk_y0 $gap_y
+    }
   }
 }
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
