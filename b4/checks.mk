@@ -20,7 +20,7 @@ B4_SIGNOFF_CORES ?= 8
 .PHONY: b4-checks-root b4-checks $(addprefix b4-,$(B4_OWN_CHECKS)) b4-check-floorplan-faults b4-scan-shift-fault \
   b4-four-state-check-fault b4-check-trunk-report-faults b4-check-views-faults b4-signoff-800 b4-early
 
-b4-checks-root: $(B4)/final/gse.gds $(B4)/src/files.txt b4-root
+b4-checks-root: $(B4)/place/gse.def $(B4)/src/files.txt b4-root
 	@mkdir -p $(B4_CHECKS)/build
 	@for item in Makefile b4 constraints designs design.json scripts signoff sim tests tools; do \
 	  ln -sfn $(CURDIR)/$$item $(B4_CHECKS)/$$item; done
@@ -37,12 +37,12 @@ $(filter-out b4-check-floorplan-final,$(addprefix b4-,$(B4_OWN_CHECKS))): b4-%: 
 
 # The floorplan check on the routed layout, as the derivative's final stage runs it
 B4_FLOORPLAN_FINAL = (cd $(B4_CHECKS) && python3 scripts/check_floorplan.py --def build/final/gse.def --settings flow/settings.tcl)
-b4-check-floorplan-final: b4-checks-root
+b4-check-floorplan-final: b4-checks-root $(B4)/final/gse.def
 	$(B4_FLOORPLAN_FINAL)
 
 # Every one of them. A failing check does not keep the others from running; the call fails
 # afterwards and names it.
-b4-checks: b4-checks-root
+b4-checks: b4-checks-root $(B4)/final/gse.gds
 	@failed=""; \
 	for check in $(B4_OWN_CHECKS); do \
 	  echo "== b4-checks: $$check"; \

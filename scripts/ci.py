@@ -28,6 +28,12 @@ steps = [
     ("derivative cube unit bench against release 2.0", "make b4-unit-bench"),
     ("derivative cube unit bench on planted faults (each must fail)", "make b4-unit-bench-fault"),
     ("derivative testbench with the RTL assertions, and the walk measurement", "make b4-benches"),
+    ("derivative flow through placement", "make b4-place"),
+    ("derivative flow checks", "make b4-check-flow"),
+    ("derivative floorplan and scan check", "make b4-check-floorplan"),
+    ("derivative floorplan check on faulted copies", "make b4-check-floorplan-faults"),
+    ("derivative equivalence of the placed netlist", "make b4-equivalence"),
+    ("derivative early sign-off on the placed layout", "make b4-early"),
     ("derivative function sign-off",
      "signoff run signoff/gse_b4.toml --only lock,design,bench,coverage,mutants --out build/ci/b4-function"),
 ]
