@@ -11,17 +11,15 @@ module fakeram7_256x256 (
 
   logic [255:0] memory [256];
 
-  // The kit's model clears the whole array on an unknown address or write
-  // enable, so we stop on one rather than read or write a single word.
+  // An unknown address or write enable under an enable makes every word
+  // unknown, as in the kit's model, so that the fault shows at the ports.
   always_ff @(posedge clk) begin
-    if (ce_in === 1'b1) begin
-      assert (!$isunknown({we_in, addr_in}))
-        else $error("fakeram7_256x256: unknown address or write enable under an enable");
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
+    if (ce_in === 1'b1 && $isunknown({we_in, addr_in})) begin
+      for (int word = 0; word < 256; word++) begin
+        memory[word] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in) begin
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
