@@ -745,8 +745,11 @@ specification, not measurements.
        enable under an enable, and the project's model only reads or writes one word, so a change
        that let a bank address go unknown would pass the four-state runs unseen.
      - minor
-     - The project's model stops on an unknown address or write enable under an enable.
-     - ``make b4-benches`` (assertions on), the four-state runs of ``gse_b4``
+     - The project's model makes every word unknown on an unknown address or write enable under
+       an enable, as the kit's model does, so the fault reaches the ports as unknown words. A model
+       that stopped the simulation instead also stopped the scan shift of the netlist, which shifts
+       unknown states through the bank registers.
+     - the four-state runs of ``gse_b4``, the scan shift of its netlist (17 of 17 chains)
    * - bc
      - The plan gives about 34,100 cycles for the worst-case tile and the specification 33,792. The
        reviewer's tile of 64 windows that all start in an odd row and are not word-aligned took
