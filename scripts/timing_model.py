@@ -169,6 +169,13 @@ def compare(args):
         print("model check: FAIL, no timing figures in %s" % args.sta)
         return 1
     pins = {name: (start, end) for name, direction, start, end in model.pins()}
+    # A timing tool loads an output pin with the pin's own capacitance besides the net's, which
+    # stands for the wire inside the block between the port's driver and the pin.
+    own_load = {}
+    for name, direction, start, end in model.pins():
+        head = model.text[start:end].split("timing", 1)[0]
+        match = re.search(r"\n\s*capacitance\s*:\s*([0-9.]+)", head)
+        own_load[name] = float(match.group(1)) if direction == "output" and match else 0.0
     failed = 0
     print("%-18s %-10s %-14s %10s %10s %8s" % ("port", "clock", "arc", "timing", "model", "diff"))
     for port, clock, arc, load, expected in measured:
@@ -188,7 +195,7 @@ def compare(args):
                 continue
             for table, span, indices, values in tables:
                 if table in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
-                    candidates.append(lookup(indices, values, load))
+                    candidates.append(lookup(indices, values, load + own_load[port]))
         if not candidates:
             print("model check: FAIL, %s has no %s arc to %s" % (port, arc, clock))
             failed += 1
