@@ -2,7 +2,8 @@ Flesherton-GSE integration notes
 ================================
 
 The block ``gse`` is delivered as one flat hard macro in ASAP7 with its eleven
-SRAMs inside, built for the Grade 1 setup. From release 2.0 one database
+SRAMs inside, built for the Grade 1 setup, and from release 3.0 also as the
+derivative ``gse_b4`` with seven. From release 2.0 one database
 serves both grades, 937.5 MHz and 800 MHz. Its ports and registers
 are given in the interface document, and its floorplan and timing in the
 specification. These notes add what the chip needs around it.
@@ -120,6 +121,29 @@ NAND2 and an inverter of group 92 in the ring node's read multiplexer. The
 flag's flop stands in chain 12 between ``error_header`` and ``settled``, which
 share its clock leaf, and that chain now holds 745 flops. The 39 changed nets
 carry 335.0 um of wire, all on M1 to M4 (run r40b).
+
+The derivative gse_b4, release 3.0
+----------------------------------
+
+Release 3.0 delivers ``gse_b4`` for the next chip, whose memory set has no
+256 by 128 SRAM, beside ``gse`` 2.1, which it rebuilds as released. Its top
+cell is also named ``gse``, with the same ports, streams, registers, resets and
+timing budgets as release 2.1, and ``ID`` reads 0x47534503 in both, so software
+tells the chips apart by the chip's own identity. Only the tile time differs
+(the specification's section "The derivative gse_b4, from release 3.0").
+
+For the chip, ``gse_b4`` is a different hard macro. Its die is 234.252 by
+195.210 um (45,728 um2) with seven SRAMs inside: four fakeram7_256x256 cube
+banks, each to be fed 6 mW, and the kernel memory, target list and detection
+store as before. Its grid has nine M7 pairs placed by its own rule, and its
+static drop is 1.01% on VDD and 0.92% on VSS at the block's M9 pins (run r45).
+The pins keep their sides: tile streams west, detection and result streams
+south under the east bank column and the east region, ring, resets and scan north,
+and ``core_clk`` north above the channel. The scan ports and the 17 chains (16
+core chains of 873 or 874 flops and the ring chain of 378) follow its own
+stitched netlist. Its 102 spare groups are listed in its own spare table. Its
+views are built and checked by ``make b4-checks`` as those of ``gse`` are, and
+its hold at FF is +6.9 ps against +3.8 ps for release 2.1.
 
 Hand-off views
 --------------

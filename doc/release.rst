@@ -3,10 +3,77 @@ Flesherton-GSE releases
 
 The block ``gse`` is the range-Doppler ghost suppressor, closed flat in ASAP7
 on the Grade 1 setup, with two subtract lanes and eleven SRAM macros. Release
-2.1, release 2.0 with ECO 2 in metal only, is the current hand-off. Release
-2.0, closed at 937.5 MHz, and releases 1.2, 1.1 and 1.0, closed at 800 MHz,
-stay as they were released, and the last section says how they are still
-rebuilt.
+3.0 is the current hand-off: ``gse`` 2.1, rebuilt as released, and the
+derivative ``gse_b4`` on four 256 by 256 cube banks. Release 2.1, release 2.0
+with ECO 2 in metal only, release 2.0, closed at 937.5 MHz, and releases 1.2,
+1.1 and 1.0, closed at 800 MHz, stay as they were released, and the last
+section says how they are still rebuilt.
+
+Release 3.0
+-----------
+
+Release 3.0 is the commit that names it in this document, and its release run
+is a ``make signoff`` from a clean clone of that commit, which builds and signs
+off ``gse`` (release 2.0 bit for bit), ``gse_eco2`` (the ECO 2 layout bit for
+bit) and ``gse_b4``, with the project's own checks on each. Its run record says
+how it ended.
+
+``gse_b4`` has the function of release 2.1 at its ports, word for word, with a
+cube of four fakeram7_256x256 banks in place of eight fakeram_256x128, so it
+has seven macros. Its changed units (``b4/rtl/``) map two rows of 2.0's banks
+into one wide word, feed the odd rows' writes from a 16-beat row buffer, and
+walk the subtract window by pairs of rows. The released testbench runs on it
+unchanged. The tile time grows, to 31,531 cycles in the workload run and
+33,792 in the specification's budget, both within 39,062. Its layout is a new
+database at 937.5 MHz on the Grade 1 setup, with an outline derived from its
+own synthesis.
+
+What changed, by run record:
+
+* ``r42``: DRC draws over ECO 2's patch until all 17 of its windows were
+  checked, all passing, so release 2.1 needed no fix.
+* ``r43``: the released testbench, the mutant draw and the cube unit bench on
+  ``gse_b4``.
+* ``r44``: the first layouts of ``gse_b4``, the channel width from trial global
+  routes, and the first whole sign-off, which failed on the clock's root and
+  west branch slews, the constraints' Grade 1 setup and the placed count.
+* ``r45``: the whole sign-off of ``gse_b4`` with the figures recorded, SIGNOFF
+  PASS.
+
+======================================= ============================== ================= =================
+Target                                  Specification or goal          gse 2.1 (r40)     gse_b4 (r45)
+======================================= ============================== ================= =================
+SRAM macros                                                            11                7
+Die                                     goal of gse_b4: 45,729 um2     43,851 um2        45,728 um2
+Placed cells                            goal: at most 90,000           79,665            79,972
+Hold cells                              goal: at most 3,000            1,304             1,391
+Setup at SS                             goal: at least +25 ps          +46.8 ps          +54.0 ps
+Hold at SS and FF                       positive in both modes         +12.6, +3.8 ps    +16.5, +6.9 ps
+Setup at SS at 1250 ps                                                 +230.2 ps (r40c)  +237.4 ps (r45c)
+Static IR drop, VDD and VSS             goal: at most 2.0%             1.47%, 1.46%      1.01%, 0.92%
+Standard-cell power, TT                 recorded, no bound             15.87 mW          14.40 mW
+SLVT share                              at most 25%                    9.5%              10.7%
+Clock transition, SS and FF             at most 40 ps                  36.8, 26.8 ps     37.5, 25.1 ps
+Scan shift, 17 chains                   17 of 17                       17 of 17          17 of 17
+Worst-case tile, specification's budget at most 39,062 cycles          32,576            33,792
+Workload tile, testbench                at most 39,062 cycles          30,959            31,531
+Sign-off                                SIGNOFF PASS                   SIGNOFF PASS      SIGNOFF PASS
+======================================= ============================== ================= =================
+
+The clock transitions, the hold-cell count, the scan shift and the SLVT share
+of ``gse_b4`` are the project's own checks on its layout (``make b4-checks``),
+whose views passed their check with all 34 model arcs within 2 ps at SS and FF
+once the check read the output pins' own capacitance, as a timing tool does
+(``runs/r45-b4-record.rst``).
+
+Caveats of 3.0
+~~~~~~~~~~~~~~
+
+Those of release 2.1 hold for both designs. The mutant draw of ``gse_b4``
+leaves one survivor in a unit of release 2.1 (the checker's store write
+enable), which was not analysed, and the two in its own units are caught by
+its cube unit bench, not by the released testbench. Its worst-case tile is the
+specification's budget, and no committed case measures it.
 
 Release 2.1
 -----------
@@ -405,7 +472,8 @@ there, and also by every later ``make signoff``, which builds it as the base of
 ECO 2 and fails if its DEF, netlist or GDS differ from r38's. Release 2.1 is
 rebuilt by ``make signoff`` at its commit ``e0742fb`` (run r41), which
 rebuilds 2.0, signs it off as ``gse``, applies ECO 2 and signs that off as
-``gse_eco2``.
+``gse_eco2``. Every later ``make signoff`` does the same, and from release 3.0
+it then builds ``gse_b4`` and signs it off too.
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.
@@ -425,5 +493,7 @@ this and runs the whole sign-off. The views of release 1.2 are those of the
 ECO's layout, which ``make eco1-checks`` at ``dd245c3`` writes into
 ``build/eco1/root/build/views`` and checks the same way. Those of release 2.1
 are written by ``make eco2-checks`` into ``build/eco2/root/build/views``, with
-the spare table of the unused spares and the mask list. The integration notes
+the spare table of the unused spares and the mask list. Those of ``gse_b4`` are
+written by ``make b4-checks`` into ``build/b4-checks/build/views``, with its
+own spare table. The integration notes
 describe each view and what the chip must give the block.

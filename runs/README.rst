@@ -102,7 +102,7 @@ r37   d81e1af whole sign-off with --record:    +46.8     0         +3.8         
 r37b  d81e1af --only slack at 1250 ps          +230.2              +3.8                  800 MHz grade
 r38   d733ce4 release 2.0: make signoff        +46.8     0         +3.8            0     same layout as r37
               --release, SIGNOFF PASS
-r39   08bc0f3 ECO 2 stage, first mapping      +33.9               +3.1            0     13 spares, 34 nets, 480.6
+r39   08bc0f3 ECO 2 stage, first mapping       +33.9               +3.1            0     13 spares, 34 nets, 480.6
               (flow's extraction)                                                        um on M1 to M4
 r40a  a5b1e99 whole sign-off of gse_eco2 on    +46.8     0         +3.8            0     electrical failed: 28 pins
               r39 with --record: SIGNOFF FAIL                                            over 75 ps at SS
@@ -119,6 +119,14 @@ r42   e1ca735 DRC draws over ECO 2's patch                                      
               (default, seeds 2, 3, 7, 28)                                               in five draws
 r43   3e730e3 gse_b4: released testbench,                                                12 of 12 runs, tile 31,531
               mutants, cube unit bench                                                   cycles; mutants 30 of 30
+r44   70e49a9 gse_b4 routed, whole sign-off:   +53.0     0         +7.8   1        0     91,097 cells, 45,728 um2
+              SIGNOFF FAIL (electrical, sdc,                                             die
+              placed cells)
+r45   abe2fb7 gse_b4 routed, whole sign-off    +54.0     0         +6.9   0        0     79,972 cells, drop 1.01%
+              with --record: SIGNOFF PASS
+r45c  abe2fb7 --only slack at 1250 ps on r45   +237.4              +6.9                  800 MHz grade of gse_b4
+r46   -       gse_b4 routed, result pins off   +50.7     0         +6.9                  not kept; views check
+              the macros (trial)                                                         2.15 ps on tile_in_tready
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -191,3 +199,7 @@ Records:
   checked
 * ``r43-b4-function.rst``: the released testbench on the derivative ``gse_b4``, its mutant draw
   and the cube unit bench that takes the two survivors in its units
+* ``r44-b4-first-layout.rst``: the first layouts of ``gse_b4``, the channel width from trial global
+  routes, and its first whole sign-off
+* ``r45-b4-record.rst``: the whole sign-off of ``gse_b4`` with the figures recorded, the trunk, grid
+  and repair changes since r44, the views check and the pin trial (r46)

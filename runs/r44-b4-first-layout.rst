@@ -12,17 +12,17 @@ Channel width
 
 The channel between the two bank columns faces 2,092 signal pins. Trial global routes of the
 placed design at a fixed outline sized it (``make b4-congestion``, the congestion map and the
-placed picture read at each width):
+placed picture read at each width, in a working copy before commit ``70e49a9``):
 
-========= ============================= ======================= ===================================
-Channel   Gcell edges over capacity     Mean and 90th percentile Note
+========= ============================= ========================== ===================================
+Channel   Gcell edges over capacity     Mean and 90th percentile   Note
                                         of the channel's usage
-========= ============================= ======================= ===================================
-80 um     286                           65%, 83%                logic spilled over the east column
-90 um     0                             62%, 80%                tightest gcell at 102%
-103 um    0                             60%, 80%                tightest gcell at 101%, taken
-112 um    0                             61%, 78%                east region only 38.9 um wide
-========= ============================= ======================= ===================================
+========= ============================= ========================== ===================================
+80 um     286                           65%, 83%                   logic spilled over the east column
+90 um     0                             62%, 80%                   tightest gcell at 102%
+103 um    0                             60%, 80%                   tightest gcell at 101%, taken
+112 um    0                             61%, 78%                   east region only 38.9 um wide
+========= ============================= ========================== ===================================
 
 The hottest strip is the gap of the west column (91% mean), which carries the tile streams into
 the channel.
