@@ -125,8 +125,9 @@ carry 335.0 um of wire, all on M1 to M4 (run r40b).
 The derivative gse_b4, release 3.0
 ----------------------------------
 
-Release 3.0 delivers ``gse_b4`` for the next chip, whose memory set has no
-256 by 128 SRAM, beside ``gse`` 2.1, which it rebuilds as released. Its top
+Release 3.0 is commit ``cd947cb``, signed off by run r47. It delivers
+``gse_b4`` for the next chip, whose memory set has no 256 by 128 SRAM, beside
+``gse`` 2.1, which it rebuilds as released. Its top
 cell is also named ``gse``, with the same ports, streams, registers, resets and
 timing budgets as release 2.1, and ``ID`` reads 0x47534503 in both, so software
 tells the chips apart by the chip's own identity. Only the tile time differs

@@ -12,11 +12,11 @@ section says how they are still rebuilt.
 Release 3.0
 -----------
 
-Release 3.0 is the commit that names it in this document, and its release run
-is a ``make signoff`` from a clean clone of that commit, which builds and signs
-off ``gse`` (release 2.0 bit for bit), ``gse_eco2`` (the ECO 2 layout bit for
-bit) and ``gse_b4``, with the project's own checks on each. Its run record says
-how it ended.
+Release 3.0 is commit ``cd947cb``, signed off by run r47 (``make signoff``
+from a clean clone, SIGNOFF PASS with the release bars for ``gse``,
+``gse_eco2`` and ``gse_b4``). The run rebuilt release 2.0 and the ECO 2 layout
+bit for bit, built ``gse_b4`` as the layout of r45 bit for bit, and ran the
+project's own checks on each.
 
 ``gse_b4`` has the function of release 2.1 at its ports, word for word, with a
 cube of four fakeram7_256x256 banks in place of eight fakeram_256x128, so it
@@ -38,7 +38,9 @@ What changed, by run record:
   routes, and the first whole sign-off, which failed on the clock's root and
   west branch slews, the constraints' Grade 1 setup and the placed count.
 * ``r45``: the whole sign-off of ``gse_b4`` with the figures recorded, SIGNOFF
-  PASS.
+  PASS, and its 800 MHz timing run (r45c).
+* ``r47``: the release run, which rebuilt 2.0, the ECO layout and ``gse_b4``
+  bit for bit.
 
 ======================================= ============================== ================= =================
 Target                                  Specification or goal          gse 2.1 (r40)     gse_b4 (r45)
@@ -71,7 +73,8 @@ Caveats of 3.0
 
 Those of release 2.1 hold for both designs. The mutant draw of ``gse_b4``
 leaves one survivor in a unit of release 2.1 (the checker's store write
-enable), which was not analysed, and the two in its own units are caught by
+enable), which an argument from the RTL, not a proof, finds invisible at the
+ports, and the two in its own units are caught by
 its cube unit bench, not by the released testbench. Its worst-case tile is the
 specification's budget, and no committed case measures it.
 
@@ -473,7 +476,8 @@ ECO 2 and fails if its DEF, netlist or GDS differ from r38's. Release 2.1 is
 rebuilt by ``make signoff`` at its commit ``e0742fb`` (run r41), which
 rebuilds 2.0, signs it off as ``gse``, applies ECO 2 and signs that off as
 ``gse_eco2``. Every later ``make signoff`` does the same, and from release 3.0
-it then builds ``gse_b4`` and signs it off too.
+it then builds ``gse_b4`` and signs it off too. Release 3.0 is rebuilt by
+``make signoff`` at its commit ``cd947cb`` (run r47).
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.

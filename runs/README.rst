@@ -127,6 +127,9 @@ r45   abe2fb7 gse_b4 routed, whole sign-off    +54.0     0         +6.9   0     
 r45c  abe2fb7 --only slack at 1250 ps on r45   +237.4              +6.9                  800 MHz grade of gse_b4
 r46   -       gse_b4 routed, result pins off   +50.7     0         +6.9                  not kept; views check
               the macros (trial)                                                         2.15 ps on tile_in_tready
+r47   cd947cb release 3.0: make signoff        +46.8     0         +3.8            0     gse, gse_eco2 and gse_b4
+              --release, SIGNOFF PASS for all                                            bit for bit
+              three
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -203,3 +206,5 @@ Records:
   routes, and its first whole sign-off
 * ``r45-b4-record.rst``: the whole sign-off of ``gse_b4`` with the figures recorded, the trunk, grid
   and repair changes since r44, the views check and the pin trial (r46)
+* ``r47-release.rst``: release 3.0, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``,
+  ``gse_eco2`` and ``gse_b4``

@@ -44,8 +44,15 @@ the bench fail::
     cube unit bench with fault walk-stages-held (the walk's stages stay active after the walk, and its clock gate stays open): FAIL as it must
 
 The third survivor, 111, lies in the ghost checker of release 2.1 (``store_beat`` stuck at 1 in
-the store's write enable). It is not a unit of the derivative, the locked testbench cannot take a
-new check, and it stays an open item of the released testbench. It was not analysed further.
+the store's write enable). It is not a unit of the derivative, and the locked testbench cannot take
+a new check. Reading the RTL, the store's enable is unchanged, so the mutant turns every read of
+the detection store into a write of whatever the write data register holds, at the address read.
+The store reads first, so each such read still returns the stored record. The ghost check writes
+every detection it reads back with its flags five cycles later, and the results sender issues the
+read of each record once, only when its buffer has room, after the check and before the next tile
+overwrites the store. No corrupted word is
+therefore read again, which is why no port shows the mutant. This is an argument from the RTL, not
+a proof, and it stays an open item of the released testbench.
 
 The cube unit bench (``make b4-unit-bench``) runs release 2.0's engine and the derivative's on the
 same seeded script: two kernel sets, 14 tiles, 9 loops with 318 targets, peaks at ranges 0 to 9 and
