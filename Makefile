@@ -59,7 +59,7 @@ build/synth-by-unit/cells_by_module.txt: $(SIGNATURES)/synth.sig
 
 # Floorplan, power grid, pins and scan swap
 floorplan: build/floorplan/gse.def
-INPUTS_floorplan := build/synth/gse.v flow/floorplan.tcl flow/pdn.tcl flow/strap_pairs.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS)
+INPUTS_floorplan := build/synth/gse.v flow/floorplan.tcl flow/floorplan_places.tcl flow/pdn.tcl flow/strap_pairs.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS)
 build/floorplan/gse.def: $(SIGNATURES)/floorplan.sig
 	@mkdir -p build/floorplan
 	$(call run_layout,flow/floorplan.tcl) > build/floorplan/floorplan.log 2>&1 || (tail -30 build/floorplan/floorplan.log; exit 1)

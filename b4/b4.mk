@@ -84,7 +84,7 @@ $(B4)/synth-by-unit/cells_by_module.txt: $(B4_SIGNATURES)/synth.sig | b4-root
 
 # Floorplan, power grid, pins and scan swap
 b4-floorplan: $(B4)/floorplan/gse.def
-B4_INPUTS_floorplan := $(B4)/synth/gse.v $(foreach script,floorplan.tcl pdn.tcl strap_pairs.tcl scan_swap.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
+B4_INPUTS_floorplan := $(B4)/synth/gse.v $(foreach script,floorplan.tcl floorplan_places.tcl pdn.tcl strap_pairs.tcl scan_swap.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
 $(B4_SIGNATURES)/floorplan.sig: $(B4)/synth/gse.v $(B4_GRADE1)
 $(B4)/floorplan/gse.def: $(B4_SIGNATURES)/floorplan.sig | b4-root
 	@mkdir -p $(B4)/floorplan

@@ -1,4 +1,4 @@
-# Floorplan of gse
+# Floorplan
 
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -80,14 +80,15 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, d
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Columns, west to east
-# The reference widths are for a 216 um core. They are scaled to this one, and the east region takes
-# what is left, while the bank columns stay at the bank width.
-set bank_master [$db findMaster fakeram_256x128]
+# The reference widths are for a core of reference_core_width. They are scaled to this one, the
+# bank columns keep the bank width, and the east region takes what is left.
+set bank_master [$db findMaster $bank_master_name]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set scale [expr {($core_width - 4 * $bank_width) / ($reference_core_width - 4 * $bank_width)}]
+set bank_columns [lsearch -all -inline $floorplan_regions column_*]
+set scale [expr {($core_width - [llength $bank_columns] * $bank_width) / ($reference_core_width - [llength $bank_columns] * $bank_width)}]
 set x $core_x0
-foreach region {west column_0 channel_a column_1 centre column_2 channel_b column_3 east} {
+foreach region $floorplan_regions {
   set left($region) [snap_up $x $site_width]
   if {[string match column_* $region]} {
     set right($region) [expr {$left($region) + $bank_width}]
@@ -97,25 +98,31 @@ foreach region {west column_0 channel_a column_1 centre column_2 channel_b colum
     set right($region) [expr {$left($region) + [dict get $reference_widths $region] * $scale}]
   }
   set x $right($region)
-  puts [format "floorplan: %-9s x %8.3f to %8.3f" $region $left($region) $right($region)]
+  puts [format "floorplan: %-9s x %8.3f to %8.3f, %7.3f um" $region $left($region) $right($region) \
+    [expr {$right($region) - $left($region)}]]
 }
 
 # Cube banks
-# The bank index is the one digit in the instance name. Banks 0 to 3 face channel A and
-# banks 4 to 7 channel B, so each compare pair of the search shares a channel. Bottom banks
-# have their clock pin at the top and top banks at the bottom, so all clock pins meet at
-# the gap between the rows.
+# The bank index is the one digit in the instance name, and every column holds two banks. Each
+# pair of columns faces one channel, and banks 4k to 4k + 3 share the channel of pair k, so each
+# compare pair of the search shares a channel. Bottom banks have their clock pin at the top and
+# top banks at the bottom, so all clock pins meet at the gap between the rows.
+set bank_count [expr {2 * [llength $bank_columns]}]
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  set digits [lsearch -all -inline -regexp [regexp -all -inline {\d+} [$inst getName]] {^[0-7]$}]
+  if {[[$inst getMaster] getName] ne $bank_master_name} continue
+  set digits [lsearch -all -inline -regexp [regexp -all -inline {\d+} [$inst getName]] "^\[0-[expr {$bank_count - 1}]\]\$"]
   if {[llength $digits] != 1 || [dict exists $banks [lindex $digits 0]]} {
     error "floorplan: no bank index in [$inst getName]"
   }
   dict set banks [lindex $digits 0] $inst
 }
-if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
-  error "floorplan: expected cube banks 0 to 7, found [dict keys $banks]"
+set indices {}
+for {set index 0} {$index < $bank_count} {incr index} {
+  lappend indices $index
+}
+if {[lsort -integer [dict keys $banks]] ne $indices} {
+  error "floorplan: expected cube banks 0 to [expr {$bank_count - 1}], found [dict keys $banks]"
 }
 
 # The rows sit a bank_row_gap apart. What the core has beyond that goes to a strip of rows
@@ -127,6 +134,8 @@ if {$core_height - 2 * $bank_height - $bank_row_gap >= $min_strip_height} {
   # On a row, or placement rounds the bank up past the core's north edge
   set gap_y1 [snap_down [expr {$core_y1 - $bank_height}] $row_height]
 }
+# Places of the kernel memory and the pins in this design's own file
+source flow/floorplan_places.tcl
 dict for {index inst} $banks {
   set column [expr {2 * ($index / 4) + $index % 2}]
   set top [expr {($index % 4) / 2}]
@@ -144,8 +153,9 @@ foreach inst [$block getInsts] {
   set height [um [$master getHeight]]
   switch -glob -- "[$master getName] [$inst getName]" {
     "fakeram7_128x64 *kernel*" {
-      set x [expr {($left(centre) + $right(centre) - $width) / 2.0}]
-      set y [expr {($gap_y0 + $gap_y1 - $height) / 2.0}]
+      lassign $kernel_span kernel_x0 kernel_x1
+      set x [expr {($kernel_x0 + $kernel_x1 - $width) / 2.0}]
+      set y [expr {$kernel_south ? $core_y0 : ($gap_y0 + $gap_y1 - $height) / 2.0}]
       set orientation R0
     }
     "fakeram7_128x64 *" {
@@ -175,7 +185,7 @@ foreach inst [$block getInsts] {
 # The gap between the bank rows of each column gets no rows and no cells.
 set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
 set row_cuts [list $keepout]
-foreach column {column_0 column_1 column_2 column_3} {
+foreach column $bank_columns {
   set gap [list [expr {$left($column) - $macro_halo}] $gap_y0 [expr {$right($column) + $macro_halo}] $gap_y1]
   lappend row_cuts $gap
   create_blockage -region $gap
@@ -252,10 +262,9 @@ source flow/pdn.tcl
 
 # Pins
 # Sides follow the port prefixes: tile streams west beside the banks, detection and result
-# streams south under channel B and the east region, ring ports north over the ring node,
-# scan ports and resets north over the west half, and core_clk above the centre.
+# streams south from result_x0, ring ports north over the ring node, scan ports and resets
+# north west of control_x1, and core_clk at clock_x, all from this design's own file.
 set keepout_x0 [expr {$die_width - $keepout_size}]
-set clock_x [expr {($left(centre) + $right(centre)) / 2.0}]
 set tile_pins {}
 set result_pins {}
 set ring_pins {}
@@ -274,9 +283,9 @@ foreach term [$block getBTerms] {
 }
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.5} -force_to_die_boundary
 set_io_pin_constraint -pin_names $tile_pins -region left:$core_y0-$core_y1
-set_io_pin_constraint -pin_names $result_pins -region bottom:$left(channel_b)-$core_x1
+set_io_pin_constraint -pin_names $result_pins -region bottom:$result_x0-$core_x1
 set_io_pin_constraint -pin_names $ring_pins -region top:$left(east)-[expr {$keepout_x0 - 1.0}]
-set_io_pin_constraint -pin_names $control_pins -region top:$core_x0-[expr {$left(centre) - 1.0}]
+set_io_pin_constraint -pin_names $control_pins -region top:$core_x0-$control_x1
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
   -exclude top:$keepout_x0-$die_width -exclude right:[expr {$die_height - $keepout_size}]-$die_height
 

@@ -40,6 +40,7 @@ set utilization 0.52
 set aspect_ratio 1.2
 set min_core_height 175.0
 set die_margin 2.16
+set floorplan_regions {west column_0 channel_a column_1 centre column_2 channel_b column_3 east}
 set reference_core_width 216.0
 set reference_widths {west 10 channel_a 24 centre 40 channel_b 24}
 set bank_row_gap 4.32

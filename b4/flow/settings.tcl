@@ -6,6 +6,7 @@ source base/flow/settings.tcl
 # Two bank rows of 84 um take the same minimum core height as in release 2.0. The widths are those
 # of the first synthesis's outline, and the floorplan scales them with the core.
 set bank_master_name fakeram7_256x256
+set floorplan_regions {west column_0 channel column_1 east}
 set reference_core_width 229.932
 # The channel faces 2,092 bank pins. In trial global routes of the placed design a channel of 80 um
 # left 286 gcell edges over capacity and one of 90 um none, so 103 um keeps some 13 um for the clock
