@@ -40,3 +40,9 @@ placement with its checks, the equivalence, the early sign-off and the function 
 The verdict lines are in ``excerpts/signoff-release-r47.txt``. Not run here: the 800 MHz timing
 runs, which rest on r40c for 2.1 and r45c for ``gse_b4``, the fault targets of the own checks,
 which CI runs for the placed layouts, and the DRC draws over ECO 2's patch, which r42 made.
+
+After the release, commit ``6a057b6`` made ``flow/floorplan.tcl`` serve both designs, with the
+places of the kernel memory and the pins in a file of each design's own. ``make final gds eco2
+b4-gds`` in a clean folder then gave the three layouts of this run bit for bit, so a ``make
+signoff`` at later commits builds the same ``gse``, ``gse_eco2`` and ``gse_b4``. That rebuild ran
+no sign-off.
