@@ -89,7 +89,7 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# worst-case tile (64 iterations) from the workload run, against 1,024 tiles in a 50 ms frame at 800 MHz
+# tile time of the workload run (tiles of 64 iterations), against 1,024 tiles in a 50 ms frame at 800 MHz
 [[goal]]
 figure = "bench_tile_cycles"
 max = 39062
