@@ -19,8 +19,8 @@ run_equivalence = tools/equivalence.sh $(1)
 # run_picture SCRIPT: the open OpenROAD build draws, since laypnr draws no picture
 run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit $(1)
 
-# run_four_state PLUSARGS: Poppy runs the testbench in four states, seed fixed
-run_four_state = poppy sim -f tb/bench.f --top gse_tb --seed 1 $(1) +period_ns=1.25
+# run_four_state FILE_LIST, PLUSARGS: Poppy runs the testbench in four states, seed fixed
+run_four_state = poppy sim -f $(1) --top gse_tb --seed 1 $(2) +period_ns=1.25
 
 # run_gds DEF, GDS: KLayout merges the routed DEF with the cells' layouts
 run_gds = $(GDS_TOOL) -zz -r scripts/gds_merge.py -rd def=$(1) -rd out=$(2)
