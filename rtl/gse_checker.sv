@@ -4,7 +4,12 @@
 // detection store, and any other detection beat is dropped. A header that
 // cannot be matched yet is held with det_in_tready low. The deadline runs from
 // the start of the drain and settles the tile as missing if tlast has not come
-// by then.
+// by then. A packet whose tlast comes after the first 1,024 cycles of the
+// deadline is stored as usual and marked late, unless its tile is malformed.
+// The number of the last tile that reached its deadline with none of its
+// packet taken is kept, and the next header that names it is dropped as stale
+// wherever it comes, so a late packet is never held for or matched to a later
+// tile.
 module gse_checker (
   input  logic        clk,
   input  logic        reset,
@@ -20,10 +25,11 @@ module gse_checker (
   input  logic        tile_begin,
   input  logic        drain_start,
   input  logic [15:0] tile_number,
+  input  logic        tile_malformed,
 
   output logic        settled,
   output logic [8:0]  detection_count,
-  output logic [2:0]  detection_errors,
+  output logic [3:0]  detection_errors,
   output logic        stale_event,
   output logic        dropped_event,
   output logic        missing_event,
@@ -46,7 +52,10 @@ module gse_checker (
   // The deadline fires when the counter reaches this value, one cycle after
   // the last cycle in which tlast is on time, because beats are handled one
   // cycle after they are accepted
-  localparam logic [10:0] DEADLINE = 11'd1024;
+  localparam logic [10:0] DEADLINE = 11'd1280;
+
+  // Release 2.0's deadline. A tlast handled from this count on is late.
+  localparam logic [10:0] LATE = 11'd1024;
 
   logic        gated_clk;
   logic        ready;
@@ -65,12 +74,17 @@ module gse_checker (
   logic [15:0] held_number;
   logic        held_last;
 
+  // Tile that missed its deadline with no beat of its packet taken
+  logic        missed_valid;
+  logic [15:0] missed_number;
+
   // Tile state
   logic [8:0]  stored;
   logic        missing;
   logic        error_missing;
   logic        error_overflow;
   logic        error_header;
+  logic        error_late;
   logic        armed;
   logic [10:0] deadline_count;
 
@@ -82,6 +96,9 @@ module gse_checker (
   logic        ended_by_header;
   logic        candidate;
   logic        candidate_last;
+  logic [15:0] candidate_number;
+  logic        missed_deadline;
+  logic        missed_header;
   logic        compare;
   logic        match;
   logic        earlier;
@@ -90,6 +107,7 @@ module gse_checker (
   logic        store_beat;
   logic        drop_beat;
   logic        complete;
+  logic        late_tlast;
   logic        hold_waiting;
 
   // Store port
@@ -98,7 +116,10 @@ module gse_checker (
   logic [7:0]  store_address;
   logic [63:0] store_write_data;
 
-  assign hold_waiting = (mode == HOLD) && tile_active && !settled;
+  // A held header may name the missed tile while no tile is in flight. The
+  // record is taken from its flop, not from the compare, to keep the compare
+  // off the clock gate's enable.
+  assign hold_waiting = (mode == HOLD) && ((tile_active && !settled) || missed_valid);
 
   gse_clock_gate u_gate (
     .clk         (clk),
@@ -147,14 +168,20 @@ module gse_checker (
   assign storing         = (mode == STORE) && !deadline_fire;
   assign ended_by_header = header_now && storing;
 
-  assign candidate      = header_now || (mode == HOLD);
-  assign candidate_last = header_now ? beat_last : held_last;
+  assign candidate        = header_now || (mode == HOLD);
+  assign candidate_last   = header_now ? beat_last : held_last;
+  assign candidate_number = header_now ? beat_data[15:0] : held_number;
+
+  // The late header is judged in the cycle after the deadline at the earliest,
+  // once the record holds the tile that has just missed it
+  assign missed_deadline = deadline_fire && (mode != STORE);
+  assign missed_header   = candidate && missed_valid && (candidate_number == missed_number) &&
+                           !tile_begin && !deadline_fire && !ended_by_header;
 
   assign compare = candidate && tile_active && !settled && !tile_begin && !deadline_fire &&
-                   !ended_by_header;
-  assign match   = header_now ? (beat_data[15:0] == tile_number) : (held_number == tile_number);
-  assign earlier = header_now ? is_earlier(beat_data[15:0], tile_number) :
-                                is_earlier(held_number, tile_number);
+                   !ended_by_header && !missed_header;
+  assign match   = candidate_number == tile_number;
+  assign earlier = is_earlier(candidate_number, tile_number);
   assign later   = !match && !earlier;
 
   // Detections
@@ -164,7 +191,12 @@ module gse_checker (
   assign complete   = (detection_now && storing && beat_last) || ended_by_header ||
                       (compare && match && candidate_last);
 
-  assign stale_event   = (compare && earlier) || (deadline_fire && (mode == STORE));
+  // The count is cleared only at the next drain start, so a late tlast must be
+  // qualified by armed, or a stale count would mark the next tile's packet.
+  assign late_tlast = detection_now && storing && beat_last && armed && (deadline_count >= LATE) &&
+                      !tile_malformed;
+
+  assign stale_event   = (compare && earlier) || (deadline_fire && (mode == STORE)) || missed_header;
   assign dropped_event = drop_beat;
   assign missing_event = deadline_fire || (compare && later);
 
@@ -175,6 +207,9 @@ module gse_checker (
     end
     if (header_now) begin
       mode_next = HOLD;
+    end
+    if (missed_header) begin
+      mode_next = IDLE;
     end
     if (compare) begin
       if (later) begin
@@ -202,6 +237,22 @@ module gse_checker (
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      missed_valid <= 1'b0;
+    end else if (missed_deadline) begin
+      missed_valid <= 1'b1;
+    end else if (missed_header) begin
+      missed_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (missed_deadline) begin
+      missed_number <= tile_number;
+    end
+  end
+
   // Tile state
   always_ff @(posedge gated_clk) begin
     if (reset || tile_begin) begin
@@ -211,6 +262,7 @@ module gse_checker (
       error_missing  <= 1'b0;
       error_overflow <= 1'b0;
       error_header   <= 1'b0;
+      error_late     <= 1'b0;
     end else begin
       if (store_beat) begin
         stored <= stored + 1'b1;
@@ -228,11 +280,14 @@ module gse_checker (
       if (ended_by_header) begin
         error_header <= 1'b1;
       end
+      if (late_tlast) begin
+        error_late <= 1'b1;
+      end
     end
   end
 
   assign detection_count  = missing ? 9'd0 : stored;
-  assign detection_errors = {error_header, error_overflow, error_missing};
+  assign detection_errors = {error_late, error_header, error_overflow, error_missing};
 
   // Deadline
   always_ff @(posedge gated_clk) begin

@@ -46,7 +46,7 @@ module gse_ring_node #(
   localparam logic [7:0]  ADDRESS_ITERATIONS    = 8'h09;
   localparam logic [7:0]  ADDRESS_FLAGGED       = 8'h0A;
   localparam logic [7:0]  ADDRESS_ERRORS        = 8'h0B;
-  localparam logic [31:0] IDENTITY              = 32'h4753_4502;
+  localparam logic [31:0] IDENTITY              = 32'h4753_4503;
 
   // Core reset, seen from the ring
   logic core_reset_synced;

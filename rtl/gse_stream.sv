@@ -99,7 +99,7 @@ module gse_stream (
   // Checker and store
   logic        settled;
   logic [8:0]  detection_count;
-  logic [2:0]  detection_errors;
+  logic [3:0]  detection_errors;
   logic        stale_event;
   logic        dropped_event;
   logic        missing_event;
@@ -225,6 +225,7 @@ module gse_stream (
     .tile_begin        (tile_begin),
     .drain_start       (drain_start),
     .tile_number       (tile_number),
+    .tile_malformed    (tile_short || tile_long),
     .settled           (settled),
     .detection_count   (detection_count),
     .detection_errors  (detection_errors),
@@ -288,7 +289,7 @@ module gse_stream (
     .read_data             (target_read_data)
   );
 
-  assign error_bits = {3'd0, detection_errors, tile_long, tile_short};
+  assign error_bits = {2'd0, detection_errors, tile_long, tile_short};
 
   gse_results u_results (
     .clk                 (clk),
