@@ -62,32 +62,32 @@
   "bench": {
     "top": "gse_tb",
     "files": [
-      "tb/gse_tb_stream_check.sv",
-      "tb/gse_tb.sv"
+      "build/src/tb/gse_tb_stream_check.sv",
+      "build/src/tb/gse_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=case +case=edges +stall=30 +seed=2 +then=tdm_images",
-      "+test=case +case=ties +stall=30 +seed=3",
-      "+test=case +case=matching +stall=20 +seed=4",
-      "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values",
-      "+test=case +case=kernel +stall=30 +seed=6",
-      "+test=core_reset +stall=25 +seed=7 +then=core_reset:tdm_reset",
-      "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset",
-      "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000",
-      "+test=reset_sweep +seed=10",
-      "+test=random_start +case=matching +seed=11",
-      "+test=case +case=ranking +stall=30 +seed=12 +then=flagged +budget=1200000"
+      "+test=workload +cases=build/src/tests/cases",
+      "+test=case +case=edges +stall=30 +seed=2 +then=tdm_images +cases=build/src/tests/cases",
+      "+test=case +case=ties +stall=30 +seed=3 +then=deadline:edges +cases=build/src/tests/cases",
+      "+test=case +case=matching +stall=20 +seed=4 +cases=build/src/tests/cases",
+      "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values +cases=build/src/tests/cases",
+      "+test=case +case=kernel +stall=30 +seed=6 +then=kernel_status:kernel +cases=build/src/tests/cases",
+      "+test=core_reset +stall=25 +seed=7 +then=core_reset:tdm_reset +cases=build/src/tests/cases",
+      "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset,missed,missed_edges,missed_reset:edges +budget=400000 +cases=build/src/tests/cases",
+      "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000 +cases=build/src/tests/cases",
+      "+test=reset_sweep +seed=10 +cases=build/src/tests/cases",
+      "+test=random_start +case=matching +seed=11 +then=slot:workload +cases=build/src/tests/cases",
+      "+test=case +case=ranking +stall=30 +seed=12 +then=flagged +budget=1200000 +cases=build/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "model/gse_model.py",
+  "model": "build/src/model/gse_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_128x64",

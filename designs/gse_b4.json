@@ -7,33 +7,33 @@
     "b4/rtl/gse_row_buffer.sv",
     "b4/rtl/gse_sram_256x256.sv",
     "b4/rtl/gse_subtract.sv",
-    "build/eco2/src/rtl/gse.sv",
-    "build/eco2/src/rtl/gse_bundle_receiver.sv",
-    "build/eco2/src/rtl/gse_bundle_sender.sv",
-    "build/eco2/src/rtl/gse_checker.sv",
-    "build/eco2/src/rtl/gse_clock_gate.sv",
-    "build/eco2/src/rtl/gse_compare.sv",
-    "build/eco2/src/rtl/gse_core_link.sv",
-    "build/eco2/src/rtl/gse_drain.sv",
-    "build/eco2/src/rtl/gse_ghost_check.sv",
-    "build/eco2/src/rtl/gse_kernel.sv",
-    "build/eco2/src/rtl/gse_lane.sv",
-    "build/eco2/src/rtl/gse_loader.sv",
-    "build/eco2/src/rtl/gse_magnitude.sv",
-    "build/eco2/src/rtl/gse_reset_sync.sv",
-    "build/eco2/src/rtl/gse_results.sv",
-    "build/eco2/src/rtl/gse_ring_node.sv",
-    "build/eco2/src/rtl/gse_search.sv",
-    "build/eco2/src/rtl/gse_search_channel.sv",
-    "build/eco2/src/rtl/gse_sequencer.sv",
-    "build/eco2/src/rtl/gse_sram_128x64.sv",
-    "build/eco2/src/rtl/gse_sram_256x64.sv",
-    "build/eco2/src/rtl/gse_status.sv",
-    "build/eco2/src/rtl/gse_stream.sv",
-    "build/eco2/src/rtl/gse_stream_buffer.sv",
-    "build/eco2/src/rtl/gse_sync.sv",
-    "build/eco2/src/rtl/gse_targets.sv",
-    "build/eco2/src/rtl/gse_tile_control.sv"
+    "rtl/gse.sv",
+    "rtl/gse_bundle_receiver.sv",
+    "rtl/gse_bundle_sender.sv",
+    "rtl/gse_checker.sv",
+    "rtl/gse_clock_gate.sv",
+    "rtl/gse_compare.sv",
+    "rtl/gse_core_link.sv",
+    "rtl/gse_drain.sv",
+    "rtl/gse_ghost_check.sv",
+    "rtl/gse_kernel.sv",
+    "rtl/gse_lane.sv",
+    "rtl/gse_loader.sv",
+    "rtl/gse_magnitude.sv",
+    "rtl/gse_reset_sync.sv",
+    "rtl/gse_results.sv",
+    "rtl/gse_ring_node.sv",
+    "rtl/gse_search.sv",
+    "rtl/gse_search_channel.sv",
+    "rtl/gse_sequencer.sv",
+    "rtl/gse_sram_128x64.sv",
+    "rtl/gse_sram_256x64.sv",
+    "rtl/gse_status.sv",
+    "rtl/gse_stream.sv",
+    "rtl/gse_stream_buffer.sv",
+    "rtl/gse_sync.sv",
+    "rtl/gse_targets.sv",
+    "rtl/gse_tile_control.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,32 +63,32 @@
   "bench": {
     "top": "gse_tb",
     "files": [
-      "build/eco2/src/tb/gse_tb_stream_check.sv",
-      "build/eco2/src/tb/gse_tb.sv"
+      "build/src/tb/gse_tb_stream_check.sv",
+      "build/src/tb/gse_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco2/src/tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco2/src/tests/cases",
-      "+test=case +case=edges +stall=30 +seed=2 +then=tdm_images +cases=build/eco2/src/tests/cases",
-      "+test=case +case=ties +stall=30 +seed=3 +then=deadline:edges +cases=build/eco2/src/tests/cases",
-      "+test=case +case=matching +stall=20 +seed=4 +cases=build/eco2/src/tests/cases",
-      "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values +cases=build/eco2/src/tests/cases",
-      "+test=case +case=kernel +stall=30 +seed=6 +then=kernel_status:kernel +cases=build/eco2/src/tests/cases",
-      "+test=core_reset +stall=25 +seed=7 +then=core_reset:tdm_reset +cases=build/eco2/src/tests/cases",
-      "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset +cases=build/eco2/src/tests/cases",
-      "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000 +cases=build/eco2/src/tests/cases",
-      "+test=reset_sweep +seed=10 +cases=build/eco2/src/tests/cases",
-      "+test=random_start +case=matching +seed=11 +then=slot:workload +cases=build/eco2/src/tests/cases",
-      "+test=case +case=ranking +stall=30 +seed=12 +then=flagged +budget=1200000 +cases=build/eco2/src/tests/cases"
+      "+test=workload +cases=build/src/tests/cases",
+      "+test=case +case=edges +stall=30 +seed=2 +then=tdm_images +cases=build/src/tests/cases",
+      "+test=case +case=ties +stall=30 +seed=3 +then=deadline:edges +cases=build/src/tests/cases",
+      "+test=case +case=matching +stall=20 +seed=4 +cases=build/src/tests/cases",
+      "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values +cases=build/src/tests/cases",
+      "+test=case +case=kernel +stall=30 +seed=6 +then=kernel_status:kernel +cases=build/src/tests/cases",
+      "+test=core_reset +stall=25 +seed=7 +then=core_reset:tdm_reset +cases=build/src/tests/cases",
+      "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset,missed,missed_edges,missed_reset:edges +budget=400000 +cases=build/src/tests/cases",
+      "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000 +cases=build/src/tests/cases",
+      "+test=reset_sweep +seed=10 +cases=build/src/tests/cases",
+      "+test=random_start +case=matching +seed=11 +then=slot:workload +cases=build/src/tests/cases",
+      "+test=case +case=ranking +stall=30 +seed=12 +then=flagged +budget=1200000 +cases=build/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco2/src/model/gse_model.py",
+  "model": "build/src/model/gse_model.py",
   "macros": [
     "fakeram7_256x256",
     "fakeram7_128x64",
