@@ -12,13 +12,13 @@ B4_SCRIPTS := $(sort $(notdir $(wildcard flow/*.tcl b4/flow/*.tcl)))
 B4_SETTINGS := $(call b4_script,settings.tcl) flow/settings.tcl $(B4_GRADE1) $(CONSTRAINTS)
 
 # Sources
-# The changed modules of the derivative come first, and the 2.1 file of each is left out.
+# The changed modules of the derivative come first, and the release's file of each is left out.
 B4_RTL_OWN := $(sort $(wildcard b4/rtl/*.sv))
 B4_RTL_BASE := $(filter-out $(notdir $(B4_RTL_OWN)),$(notdir $(RTL_FILES)))
 B4_RTL_FILES := $(notdir $(B4_RTL_OWN)) $(B4_RTL_BASE)
 
 .PHONY: b4-root b4-grade1 b4-sources b4-synth b4-synth-by-unit b4-floorplan b4-place b4-congestion b4-cts \
-  b4-route b4-final b4-gds b4-picture b4-clean
+  b4-route b4-eco b4-final b4-gds b4-picture b4-clean
 
 $(B4_SIGNATURES)/%.sig: FORCE
 	@mkdir -p $(B4_SIGNATURES)
@@ -51,18 +51,17 @@ B4_INPUTS_grade1 := scripts/grade1.py
 $(B4_GRADE1): $(B4_SIGNATURES)/grade1.sig
 	python3 scripts/grade1.py --out $@ --macros $(B4_MACROS)
 
-# Sources: the 2.1 copy that ECO 2 makes, with the derivative's modules ahead
+# Sources: the release's RTL, with the derivative's modules in place of the ones they replace
 b4-sources: $(B4)/src/files.txt
-B4_INPUTS_sources := $(ECO2)/src/applied $(B4_RTL_OWN) $(addprefix $(ECO2)/src/rtl/,$(B4_RTL_BASE))
-$(B4_SIGNATURES)/sources.sig: $(ECO2)/src/applied
+B4_INPUTS_sources := $(B4_RTL_OWN) $(addprefix rtl/,$(B4_RTL_BASE))
 $(B4)/src/files.txt: $(B4_SIGNATURES)/sources.sig
 	@if [ -z "$(B4_RTL_OWN)" ]; then echo "b4-sources: no sources of the derivative in b4/rtl"; exit 1; fi
 	@rm -rf $(B4)/src && mkdir -p $(B4)/src/rtl
-	cp $(B4_RTL_OWN) $(addprefix $(ECO2)/src/rtl/,$(B4_RTL_BASE)) $(B4)/src/rtl/
+	cp $(B4_RTL_OWN) $(addprefix rtl/,$(B4_RTL_BASE)) $(B4)/src/rtl/
 	@duplicates=$$(cat $(B4)/src/rtl/*.sv | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' | sort | uniq -d); \
 	  if [ -n "$$duplicates" ]; then echo "b4-sources: modules defined twice: $$duplicates"; exit 1; fi
 	@echo $(B4_RTL_FILES) | tr ' ' '\n' > $@
-	@echo "b4-sources: $(words $(B4_RTL_OWN)) files of the derivative, $(words $(B4_RTL_BASE)) of release 2.1"
+	@echo "b4-sources: $(words $(B4_RTL_OWN)) files of the derivative, $(words $(B4_RTL_BASE)) of the release"
 
 # Synthesis with the release's script, constraints and settings
 b4-synth: $(B4)/synth/gse.v
@@ -129,11 +128,20 @@ $(B4)/route/gse.def: $(B4_SIGNATURES)/route.sig | b4-root
 	$(call run_b4_layout,flow/route.tcl) > $(B4)/route/route.log 2>&1 || (tail -30 $(B4)/route/route.log; exit 1)
 	@grep -E "^route:" $(B4)/route/route.log
 
+# Clock slew repair on the routed database
+b4-eco: $(B4)/eco/gse.def
+B4_INPUTS_eco := $(B4)/route/gse.def tools/layout_hooks.tcl $(call b4_script,clock_slew.tcl) $(B4_SETTINGS)
+$(B4_SIGNATURES)/eco.sig: $(B4)/route/gse.def $(B4_GRADE1)
+$(B4)/eco/gse.def: $(B4_SIGNATURES)/eco.sig | b4-root
+	@mkdir -p $(B4)/eco
+	$(call run_b4_layout,flow/clock_slew.tcl) > $(B4)/eco/eco.log 2>&1 || (tail -30 $(B4)/eco/eco.log; exit 1)
+	@grep -E "^eco:" $(B4)/eco/eco.log
+
 # Final checks, timing after extraction at each corner and the floorplan check
 b4-final: $(B4)/final/gse.def
-B4_INPUTS_final := $(B4)/route/gse.def $(foreach script,final.tcl final_timing.tcl,$(call b4_script,$(script))) \
+B4_INPUTS_final := $(B4)/eco/gse.def $(foreach script,final.tcl final_timing.tcl,$(call b4_script,$(script))) \
   scripts/check_floorplan.py $(B4_SETTINGS)
-$(B4_SIGNATURES)/final.sig: $(B4)/route/gse.def $(B4_GRADE1)
+$(B4_SIGNATURES)/final.sig: $(B4)/eco/gse.def $(B4_GRADE1)
 $(B4)/final/gse.def: $(B4_SIGNATURES)/final.sig | b4-root
 	@mkdir -p $(B4)/final
 	$(call run_b4_layout,flow/final.tcl) > $(B4)/final/final.log 2>&1 || (tail -30 $(B4)/final/final.log; exit 1)

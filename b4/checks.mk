@@ -20,16 +20,16 @@ B4_SIGNOFF_CORES ?= 8
 .PHONY: b4-checks-root b4-checks $(addprefix b4-,$(B4_OWN_CHECKS)) b4-check-floorplan-faults b4-scan-shift-fault \
   b4-four-state-check-fault b4-check-trunk-report-faults b4-check-views-faults b4-signoff-800 b4-early
 
-b4-checks-root: $(B4)/place/gse.def $(B4)/src/files.txt b4-root
+b4-checks-root: $(B4)/place/gse.def $(B4)/src/files.txt $(SRC)/applied b4-root
 	@mkdir -p $(B4_CHECKS)/build
 	@for item in Makefile b4 constraints designs design.json scripts signoff sim tests tools; do \
 	  ln -sfn $(CURDIR)/$$item $(B4_CHECKS)/$$item; done
 	@ln -sfn $(CURDIR) $(B4_CHECKS)/base
 	@ln -sfn $(CURDIR)/$(B4_ROOT)/flow $(B4_CHECKS)/flow
 	@ln -sfn $(CURDIR)/$(B4)/src/rtl $(B4_CHECKS)/rtl
-	@for item in tb model; do ln -sfn $(CURDIR)/$(ECO2)/src/$$item $(B4_CHECKS)/$$item; done
+	@for item in tb model; do ln -sfn $(CURDIR)/$(SRC)/$$item $(B4_CHECKS)/$$item; done
 	@for stage in synth place final grade1; do ln -sfn $(CURDIR)/$(B4)/$$stage $(B4_CHECKS)/build/$$stage; done
-	@for item in b4 eco2; do ln -sfn $(CURDIR)/build/$$item $(B4_CHECKS)/build/$$item; done
+	@for item in b4 src; do ln -sfn $(CURDIR)/build/$$item $(B4_CHECKS)/build/$$item; done
 
 # Each check alone
 $(filter-out b4-check-floorplan-final,$(addprefix b4-,$(B4_OWN_CHECKS))): b4-%: b4-checks-root

@@ -7,7 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 OWN = Path("b4/rtl")
-RELEASE = Path("build/eco2/src/rtl")
+RELEASE = Path("rtl")
 # The narrow bank's wrapper is no longer instantiated, and its macro is not in the derivative.
 RETIRED = {"gse_sram_256x128.sv"}
 MODELS = [Path("sim/ICGx1_ASAP7_75t_R.sv"), Path("sim/fakeram7_256x256.sv"),
@@ -21,7 +21,7 @@ args = parser.parse_args()
 own = sorted((ROOT / OWN).glob("*.sv"))
 release = sorted((ROOT / RELEASE).glob("*.sv"))
 if not own or not release:
-    sys.exit(f"files.py: no sources in {OWN} or {RELEASE} (run make eco2-sources first)")
+    sys.exit(f"files.py: no sources in {OWN} or {RELEASE}")
 
 replaced = {path.name for path in own} | RETIRED
 files = [OWN / path.name for path in own]

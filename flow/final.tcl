@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db build/route/gse.odb
+read_db build/eco/gse.odb
 set block [ord::get_db_block]
 
 # Placement, supplies and wires
@@ -32,7 +32,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-set markers [regexp -all -line {^violation type:} [read [open build/route/drc.rpt]]]
+set markers [regexp -all -line {^violation type:} [read [open build/eco/drc.rpt]]]
 set fillers 0
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {

@@ -10,7 +10,13 @@ from pathlib import Path
 command = sys.argv[1]
 out = Path(sys.argv[2])
 out.mkdir(parents=True, exist_ok=True)
-runs = json.loads(Path("design.json").read_text())["bench"]["plusargs"]
+design = json.loads(Path("design.json").read_text())
+runs = design["bench"]["plusargs"]
+
+# The RTL and the macro models by library search, the bench files as design.json lists them
+files = out / "bench.f"
+files.write_text("\n".join(["+libext+.sv", "-y rtl", "-y sim"] + design["bench"]["files"]) + "\n")
+command = command.replace("FILES", str(files))
 
 failed = 0
 for number, plusargs in enumerate(runs):

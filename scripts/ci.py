@@ -6,7 +6,8 @@ import sys
 import time
 
 steps = [
-    ("model tests", "python3 -m pytest -q model"),
+    ("test patches applied to a copy of the bench sources", "make sources"),
+    ("model tests", "make model-tests"),
     ("function sign-off", "signoff run signoff/gse.toml --only lock,design,bench,coverage,mutants --out build/ci/function"),
     ("four-state testbench", "make bench-four-state"),
     ("four-state check of the control outputs after reset", "make four-state-check"),
@@ -19,12 +20,6 @@ steps = [
     ("scan shift through every chain of the placed netlist", "make scan-shift"),
     ("scan shift check on faulted netlists", "make scan-shift-fault"),
     ("early sign-off on the placed layout", "signoff run signoff/gse.toml --early build/place/gse.def --out build/ci/early"),
-    ("ECO 2 patches applied to a copy of the sources", "make eco2-sources"),
-    ("ECO 2 patched model tests", "make eco2-model-tests"),
-    ("ECO 2 replay of the 2.0 cases", "make eco2-replay"),
-    ("ECO 2 replay on planted differences (each must fail)", "make eco2-replay-faults"),
-    ("ECO 2 function sign-off",
-     "signoff run signoff/gse_eco2.toml --only lock,design,bench,coverage,mutants --out build/ci/eco2-function"),
     ("derivative cube unit bench against release 2.0", "make b4-unit-bench"),
     ("derivative cube unit bench on planted faults (each must fail)", "make b4-unit-bench-fault"),
     ("derivative testbench with the RTL assertions, and the walk measurement", "make b4-benches"),

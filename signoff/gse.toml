@@ -66,7 +66,7 @@ scheme = "qualified"
 from = ["u_ring.u_config_sender.bundle", "u_ring.u_kernel_sender.bundle", "u_link.u_status_sender.bundle"]
 reason = "held bundles, captured only under an enable that follows from the synchronized request of the same handshake"
 
-# Goals of release 2.0, beside the specification's limits: the 937.5 MHz period, the cells and
+# Goals set at release 2.0 and kept since, beside the specification's limits: the 937.5 MHz period, the cells and
 # standard-cell power that the closure of release 1.0 spent (112,111 cells, 15.3 mW), setup margin
 # left for later fixes, and two thirds of the 3% static drop, so that the chip's feed keeps a third
 [[goal]]

@@ -27,11 +27,11 @@ model = ["sim/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/eco2/src/sim/fakeram7_128x64.sv"]
+model = ["sim/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco2/src/sim/fakeram_256x64.sv"]
+model = ["sim/fakeram_256x64.sv"]
 
 # scan chains are stitched in layout
 [[inserted]]

@@ -8,6 +8,11 @@ new gates and the new flop are spare cells of that layout, and only M1 to M4 and
 The specification's section on ECO 2 gives the function, and the interface's "Deadline" gives the
 boundaries from the ports.
 
+From release 3.1 the RTL change is part of ``rtl/`` and ``gse`` is laid out anew, so the stage
+below is no longer built. Its scripts run at commit ``cd947cb`` (release 3.0), whose Makefile held
+the targets that ``eco2.mk`` keeps here. ``test.patch`` is still applied to the bench sources of
+every build (``make sources``).
+
 Files
 -----
 
@@ -29,6 +34,7 @@ File                 Contents
 ``picture.tcl``      The layout picture with the used spares marked
 ``mask_list.py``     Layer-by-layer comparison of the 2.0 and 2.1 GDS files
 ``base.sha256``      The sums of release 2.0's routed DEF, netlist and GDS (run r38)
+``eco2.mk``          The make targets of the stage and of its checks, as run at ``cd947cb``
 ==================== ==========================================================================
 
 The frozen sources stay as they are. ``make eco2-sources`` copies ``rtl``, ``tb``, ``model``,
