@@ -37,6 +37,24 @@ $(SIGNATURES)/%.sig: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
+# Bench sources: the testbench, model, behavioural models and cases are copied to build/src, and
+# the test changes of release 2.1 and of the tile-matching repair are applied there as patches, since
+# the released testbench and cases stay as they are.
+SRC := build/src
+SRC_DIRS := tb model sim tests
+SRC_PATCHES := eco/eco2/test.patch tb/tile_matching.patch
+INPUTS_sources := $(shell find $(SRC_DIRS) -type f | sort) $(SRC_PATCHES)
+sources: $(SRC)/applied
+$(SRC)/applied: $(SIGNATURES)/sources.sig
+	@rm -rf $(SRC) && mkdir -p $(SRC)
+	cp -r $(SRC_DIRS) $(SRC)/
+	for patch in $(SRC_PATCHES); do (cd $(SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; done
+	@touch $@
+
+# The patched model's own tests
+model-tests: $(SRC)/applied
+	cd $(SRC) && python3 -m pytest -q model
+
 # Grade 1 setup
 grade1: $(GRADE1)
 $(GRADE1): $(SIGNATURES)/grade1.sig
@@ -282,24 +300,6 @@ doc/images/routed.png: build/final/gse.png
 
 clean:
 	rm -rf build/grade1 build/synth build/synth-by-unit build/floorplan build/place build/cts build/route build/eco build/final build/equivalence build/tests
-
-# Bench sources: the testbench, model, behavioural models and cases are copied to build/src, and
-# the test changes of release 2.1 and of the tile-matching repair are applied there as patches, since
-# the released testbench and cases stay as they are.
-SRC := build/src
-SRC_DIRS := tb model sim tests
-SRC_PATCHES := eco/eco2/test.patch tb/tile_matching.patch
-INPUTS_sources := $(shell find $(SRC_DIRS) -type f | sort) $(SRC_PATCHES)
-sources: $(SRC)/applied
-$(SRC)/applied: $(SIGNATURES)/sources.sig
-	@rm -rf $(SRC) && mkdir -p $(SRC)
-	cp -r $(SRC_DIRS) $(SRC)/
-	for patch in $(SRC_PATCHES); do (cd $(SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; done
-	@touch $@
-
-# The patched model's own tests
-model-tests: $(SRC)/applied
-	cd $(SRC) && python3 -m pytest -q model
 
 # The derivative gse_b4: the released testbench with the RTL assertions on, and the walk measurement
 b4-benches: $(SRC)/applied
