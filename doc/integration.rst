@@ -146,6 +146,26 @@ stitched netlist. Its 102 spare groups are listed in its own spare table. Its
 views are built and checked by ``make b4-checks`` as those of ``gse`` are, and
 its hold at FF is +6.9 ps against +3.8 ps for release 2.1.
 
+Release 3.1
+-----------
+
+Release 3.1 repairs the detection checker's tile matching in both designs (the
+interface's "Tile matching"). A detection packet that comes after its tile's
+deadline is now dropped as stale wherever it comes, where release 2.1 held it
+for the next tile. For the chip this matters only to a detection source that
+misses a deadline and then steps back or repeats a tile number. ``ID`` still
+reads 0x47534503, so software cannot tell release 3.1 from 2.1 by it.
+
+Both ``gse`` and ``gse_b4`` are new layouts, built by the release scripts from
+the repaired RTL, so every mask differs from release 3.0 and the chip takes the
+new LEF, GDS, timing models and netlists. Each design keeps its ports, their
+sides and order, its supply pins and its grid rule. The outline of ``gse``
+follows from its synthesis and grows to 230.040 by 191.700 um (44,099 um2,
+against 43,851 um2 in release 2.1), while ``gse_b4`` keeps its outline of
+release 3.0. The scan chains
+follow each design's own stitched netlist, and its spare table lists its own
+spare groups.
+
 Hand-off views
 --------------
 

@@ -9,8 +9,8 @@ document gives everything that is visible at the ports and registers. The
 algorithm that turns a tile into targets and a cleaned tile is given bit-exactly
 in the specification, under "Algorithm".
 
-From release 3.0 the derivative ``gse_b4``, built on a cube of four 256 by 256
-SRAMs, has the same ports, streams, registers and timing rules as release 2.1,
+The derivative ``gse_b4``, built on a cube of four 256 by 256 SRAMs, has the
+same ports, streams, registers and timing rules as ``gse`` of the same release,
 ``ID`` included, and everything in this document holds for it unchanged. Only
 the tile time, which no rule here bounds, is longer (see the specification's
 section on the derivative).
@@ -111,8 +111,9 @@ sent (its last ``res_out`` beat accepted), and once the core holds a
 configuration (see "Configuration transfer").
 
 The tile time is measured from the first accepted ``tile_in`` beat to the last
-accepted ``tile_out`` beat. For a worst-case tile (64 iterations) at full rate
-on both streams it must not exceed 39,062 cycles of ``core_clk``.
+accepted ``tile_out`` beat, both cycles included. For a worst-case tile (64
+iterations) at full rate on both streams it must not exceed 39,062 cycles of
+``core_clk``.
 
 Detection stream
 ----------------
@@ -136,9 +137,15 @@ detection        63:48    ignored
 ================ ======== =============================================
 
 A header beat always starts a new packet. If a packet is still open when a
-header arrives, the open packet ends there as if its last beat had carried
-``tlast``, and results header error bit 4 of the tile that holds it is set. A
-detection beat that arrives while no packet is open is dropped.
+header arrives, the open packet ends at the header, which the deadline takes as
+the packet's ``tlast``, and results header error bit 4 of the tile that holds
+it is set. A packet cut by the deadline is already closed, so a header after it
+sets no bit 4. A detection beat that arrives while no packet is open is
+dropped.
+
+``det_in_tready`` is low in the two cycles after each accepted header, and
+stays low while a header is held (see "Tile matching"). Otherwise it is high,
+so the detections of a packet are taken at one beat a cycle.
 
 Tile matching
 ~~~~~~~~~~~~~
@@ -154,12 +161,24 @@ two's-complement value. A header with ``diff < 0`` names an earlier tile, and
 one with ``diff > 0`` a later tile. Across a wrap, tile 0 is therefore later
 than tile 65,535.
 
+From release 3.1 the block also keeps the number of the last missed tile, the
+last tile whose deadline passed before a header of its packet was accepted and
+matched. A header accepted in cycle ``S + 1,280`` or later (see "Deadline")
+comes after the deadline. A later missed tile replaces the number, and a core reset clears it. A
+tile whose packet the deadline cuts open is not a missed tile.
+
+A header takes the outcome of the first row below that fits it.
+
 =========================== ===================================================================
 Situation                   Outcome
 =========================== ===================================================================
-no tile in flight, or the   the header is accepted and held; ``det_in_tready`` stays low until
-current tile's detections   a new tile is in flight whose detections are still open
-are settled
+header names the last       the whole packet is accepted and dropped and counted as a stale
+missed tile                 packet, and the number is cleared. This holds whenever the header
+                            comes, with or without a tile in flight and whatever that tile's
+                            number
+no tile in flight, or the   the header is accepted and held, and ``det_in_tready`` stays low
+current tile's detections   until a new tile is in flight whose detections are still open.
+are settled                 The header is then compared with that tile
 ``diff = 0``                the detections are stored, up to 256; later ones are accepted,
                             dropped and counted (error bit 3)
 ``diff < 0``                the whole packet is accepted and dropped, and counted as a stale
@@ -171,12 +190,23 @@ are settled
 after the first 1,024       release 2.1, see "Deadline")
 cycles of the deadline
 deadline passes with the    the current tile is reported with its detections missing (error
-packet open or not yet come bit 2) and no detections; the stored ones are discarded, and the
-                            rest of a matching packet is accepted and dropped as stale
+packet open or not yet come bit 2) and no detections, and the stored ones are discarded. An
+                            open packet is closed and counted as one stale packet at the
+                            deadline, its rest is accepted and dropped, and error bit 3 stays
+                            set if it was set. A packet not yet come makes the tile the last
+                            missed tile
 =========================== ===================================================================
 
 A tile's detections are settled when its packet has been stored up to
 ``tlast``, or when it has been reported missing.
+
+For example, tile 20 misses its deadline and its results are sent with bit 2.
+The source then steps back and sends tiles 15 to 19. The late packet of tile 20
+arrives while tile 15 is in flight. Its difference from 15 is positive, but it
+names the last missed tile, so it is dropped as stale, and tiles 15 to 19 each
+get their own packets. Only the last missed tile is kept. Had tile 21 missed
+its deadline too before that packet came, the packet of tile 20 would be
+compared with tile 15 and held, and tile 15 would be reported missing.
 
 Deadline
 ~~~~~~~~
@@ -202,10 +232,10 @@ at most 1,023     ``F + 1,016`` or       on time               on time, error bi
 
 A ``tlast`` accepted before the drain starts (``n`` below 0) is on time. Only
 a ``tlast`` on a detection beat sets bit 5, and never in a malformed tile
-(error bit 0 or 1), whose detections are stored with bit 5 clear whenever its
-``tlast`` comes. A packet of the header alone that comes in the added window is
-settled with no detections and bit 5 clear, and a packet ended by a header
-(error bit 4) leaves bit 5 clear as well.
+(error bit 0 or 1), whose detections are stored with bit 5 clear when its
+``tlast`` meets the deadline of 1,280 cycles. A packet of the header alone
+that comes in the added window is settled with no detections and bit 5 clear,
+and a packet ended by a header (error bit 4) leaves bit 5 clear as well.
 
 For example, if a tile's first ``tile_out`` beat is offered in cycle 40,000,
 its drain started in cycle 39,993. A ``tlast`` accepted in cycle 41,016 is on
@@ -283,7 +313,8 @@ its node address. A frame addressed to this node (``ring_in_node`` equal to
 * a read frame leaves with ``ring_out_data`` replaced by the register's value.
 
 Reads of unused addresses return zero, and writes to them or to read-only
-registers change nothing. The ring never stalls.
+registers change nothing. Bits outside the fields of an RW register are ignored
+on writes and read as zero. The ring never stalls.
 
 ======= ================== ====== ============ =====================================================
 Address Register           Access Reset value  Fields
@@ -303,8 +334,8 @@ Address Register           Access Reset value  Fields
 0x09    ``ITERATIONS``     RO     0            6:0 targets extracted in the last completed tile
 0x0A    ``FLAGGED``        RO     0            31:0 detections flagged, summed over tiles
 0x0B    ``ERRORS``         RO     0            7:0 malformed tiles, 15:8 stale detection packets,
-                                               23:16 detections dropped, 31:24 tiles with
-                                               detections missing
+                                               23:16 detections beyond 256 of a stored packet,
+                                               31:24 tiles with detections missing
 ======= ================== ====== ============ =====================================================
 
 From release 1.2, ``NTX = 3`` gives two TDM images of each of the 16 strongest
@@ -313,8 +344,11 @@ images as in release 1.1. The images are given in the specification, under
 "Ghost images and flags" and "ECO 1, from release 1.2".
 
 Counters wrap, except the 8-bit fields of ``ERRORS`` and ``KERNEL_STATUS``,
-which stop at 255. The status registers 0x08 to 0x0B show the core's counters
-as last copied across the crossing. They count from the last core reset, and
+which stop at 255. ``ERRORS`` 23:16 counts the detections beyond 256 that a
+packet brings while it is stored, those taken before a deadline cuts the packet
+included. Stray beats, stale packets and the rest of a cut packet are dropped
+too but not counted there. The status registers 0x08 to 0x0B show the core's
+counters as last copied across the crossing. They count from the last core reset, and
 they read zero after a ring reset until the next copy arrives.
 
 Kernel memory
@@ -329,16 +363,23 @@ value with 14 fraction bits (16,384 is 1.0).
 A kernel write is made by writing ``KERNEL_ADDR``, ``KERNEL_LOW`` and then
 ``KERNEL_HIGH``. The write to ``KERNEL_HIGH`` sets the pending bit and sends
 the word to the core. While the bit is set, a further write to ``KERNEL_HIGH``
-is dropped and counted in ``KERNEL_STATUS``, and the registers keep their
-values. The core makes the write only while no CLEAN loop is running (idle,
-load or drain), so every iteration of a tile uses the same kernels. A write
-made before a tile's CLEAN loop starts, which includes a write made during the
-tile's load, is used by that tile. A write that is still pending when a loop
+is dropped and counted in ``KERNEL_STATUS``, and ``KERNEL_HIGH`` keeps its
+value. Writes to ``KERNEL_ADDR`` and ``KERNEL_LOW`` are taken and read back as
+usual, but the write in flight keeps the address and data of its own
+``KERNEL_HIGH`` write, also when it is sent again after a core reset. The core
+makes the write only while no CLEAN loop is running (idle, load or drain), so
+every iteration of a tile uses the same kernels. A write made before a tile's
+CLEAN loop starts, which includes a write made during the tile's load, is used
+by that tile. A write that is still pending when a loop
 starts is made after that loop ends and is used from the next tile on. A write
 whose pending bit has cleared before a tile's first beat is accepted is
 therefore always used by that tile. The pending bit clears once the core has
-made the write and the crossing is idle again. ``KERNEL_LOW`` and ``KERNEL_HIGH`` read back the values last
-written, not the memory.
+made the write and the crossing is idle again. When no CLEAN loop runs, it
+clears within 8 ring cycles of the ``KERNEL_HIGH`` write, so a read of
+``KERNEL_STATUS`` that reaches the block 9 or more ring cycles after that write
+finds it clear. Software must read the bit as clear before each kernel write.
+``KERNEL_LOW`` and ``KERNEL_HIGH`` read back the values last written, not the
+memory.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -382,9 +423,10 @@ both           As both rows above.
 ============== ==============================================================================
 
 The first cycle after a reset ends is an ordinary cycle. After a core reset
-``tile_in_tready`` rises once a configuration copy has arrived, ``det_in_tready``
-is high from the first cycle after the reset, and a beat offered in that cycle
-is accepted. After a ring reset a frame offered in the first cycle after it is
+``tile_in_tready`` rises once a configuration copy has arrived, within 12 ring
+cycles of the rise of ``core_rst_n`` (or of ``ring_rst_n``, if a ring reset
+ends later). ``det_in_tready`` is high from the first cycle after the reset,
+and a beat offered in that cycle is accepted. After a ring reset a frame offered in the first cycle after it is
 forwarded and acted on.
 
 Where requests meet
@@ -395,8 +437,8 @@ Requests that meet                          Outcome
 =========================================== =====================================================
 ring write to a configuration register      The copy in flight carries either the old or the new
 while a copy is in flight                   value, never a mix; the next copy carries the new one.
-ring write to ``KERNEL_HIGH`` while a       Dropped and counted; the registers keep their values.
-kernel write is pending
+ring write to ``KERNEL_HIGH`` while a       Dropped and counted, and ``KERNEL_HIGH`` keeps its
+kernel write is pending                     value.
 kernel write while a CLEAN loop runs        Held until the loop ends; made before the next tile's
                                             loop starts.
 ring read and write of one register         Frames pass one at a time, so they are ordered on the
@@ -407,8 +449,14 @@ header while a detection packet is open     The open packet ends (error bit 4) a
                                             starts a new one.
 detection packet names an earlier tile      Dropped and counted.
 detection packet names a later tile         Held; the current tile's detections are missing.
-tile numbers that repeat or jump on         Only the signed difference counts; a repeated number
-``tile_in``                                 is the current tile only while it is in flight.
+tile numbers that repeat or jump on         A header that names the last missed tile is dropped
+``tile_in``                                 as its late packet, and any other header is judged by
+                                            the signed difference. If tile ``M`` misses its
+                                            deadline and the next tile is ``M`` again, the first
+                                            header ``M`` after the deadline is dropped and the
+                                            second is the repeat's. If the first tile's packet never comes,
+                                            the repeat loses its own packet and is reported
+                                            missing.
 ``tile_in`` beat and a core reset in the    The reset wins; the beat is lost with the tile.
 same cycle
 =========================================== =====================================================

@@ -250,7 +250,7 @@ Setup at SS                         1.25 ns, 5% OCV, 7% aging;     +223.8 ps    
 Setup at FF                                                        +399.8 ps         +373.9 ps         +373.6 ps
 Hold at SS and FF                   8 ps uncertainty               +14.3, +8.6 ps    +15.2, +8.6 ps    +15.2, +8.6 ps
 Scan shift at 100 MHz, setup        both corners                   +812.1 ps         +858.3 ps         +858.3 ps
-Worst-case tile                     at most 39,062 cycles          30,959 cycles     30,959 cycles     30,959 cycles
+Workload tile, testbench            at most 39,062 cycles          30,959 cycles     30,959 cycles     30,959 cycles
 Clock transition, SS and FF         at most 40 ps                  30.6, 24.7 ps     37.0, 31.9 ps     37.0, 31.9 ps
 Clock trunk                         no segment below M6 over 3 um  0 segments        0 segments        0 segments
 Placed cells                        goal: at most 90,000           112,111           77,671            78,355
@@ -336,7 +336,7 @@ Setup at SS                         1.25 ns, 5% OCV, 7% aging;     +223.8 ps    
 Setup at FF                                                        +399.8 ps         +373.9 ps
 Hold at SS and FF                   8 ps uncertainty               +14.3, +8.6 ps    +15.2, +8.6 ps
 Scan shift at 100 MHz, setup        both corners                   +812.1 ps         +858.3 ps
-Worst-case tile                     at most 39,062 cycles          30,959 cycles     30,959 cycles
+Workload tile, testbench            at most 39,062 cycles          30,959 cycles     30,959 cycles
 Clock transition, SS and FF         at most 40 ps                  30.6, 24.7 ps     37.0, 31.9 ps
 Clock trunk                         no segment below M6 over 3 um  0 segments        0 segments
 Placed cells                        goal of 1.1: at most 90,000    112,111           77,671
@@ -410,7 +410,7 @@ Core clock, setup                   1.25 ns at SS, 5% OCV, 7%      WNS +223.8 ps
                                     aging, 40 ps uncertainty
 Hold at SS and FF                   8 ps uncertainty               WNS +14.3 ps at SS, +8.6 ps at FF
 Scan shift at 100 MHz               both corners                   setup +812.1 ps, hold +8.6 ps
-Worst-case tile                     at most 39,062 cycles          30,959 cycles (bench workload run)
+Workload tile, testbench            at most 39,062 cycles          30,959 cycles
 Clock transition                    at most 40 ps                  30.6 ps at SS, 24.7 ps at FF
 Clock trunk                         no segment below M6 over 3 um  0 segments, 98.8% on M6 and M7
 Outline                             1.2 wide to tall, 52% start    die 45,602 um2 (goal 45,610), 60.6%

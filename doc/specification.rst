@@ -93,7 +93,7 @@ The window is rows ``r0 - 8`` to ``r0 + 7`` and Doppler bins ``d0 - 8`` to
 tap ``i`` of the range kernel for ``kr`` and ``Kd[j]`` tap ``j`` of the Doppler
 kernel for ``kd``, as stored in the kernel memory. Kernels are normalized so
 that ``Kr[8] * Kd[8]`` is 1, so the amplitude of the target is the peak sample
-``A`` itself.
+``A`` itself. Other taps are allowed and follow the same arithmetic below.
 
 Every window sample ``X`` with a row inside 0 to 127 is replaced, in two's
 complement arithmetic with ``>>`` an arithmetic shift::
@@ -408,12 +408,16 @@ Because the turnaround already holds one ``P``, the sum is high by about one
 between the phases. A tile whose windows are all word-aligned takes four
 columns, which gives 349 and 413 cycles an iteration, and 26,432 and 30,528
 cycles a tile.
-The workload run of the testbench measures the tile time of two back-to-back
-worst-case tiles from the first accepted ``tile_in`` beat to the last
-``tile_out`` beat. It gives 30,959 cycles at 2 lanes and 26,207 at 4 lanes,
-against the limit of 39,062. The engine measures 399 cycles an iteration at 2
-lanes for a word-aligned window and 431 otherwise (335 and 351 at 4 lanes).
-The table above is the plan's budget and stays as the bound we design to.
+The engine measures 399 cycles an iteration at 2 lanes for a word-aligned
+window and 431 otherwise (335 and 351 at 4 lanes). The workload run of the
+testbench sends two tiles back to back, each with 64 iterations whose windows
+mix word-aligned and other ones, and measures the tile time from the first
+accepted ``tile_in`` beat to the last ``tile_out`` beat. This workload tile
+takes 30,959 cycles at 2 lanes and 26,207 at 4 lanes. It is not the worst
+case, since 64 windows that are not word-aligned already take
+``64 * 431 + 2 * 2,048 = 31,680`` cycles at 2 lanes. The table above is the
+plan's budget and stays as the bound we design to, and both lie within the
+limit of 39,062.
 
 Late detection packets, from release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,8 +474,8 @@ limit (1,024 tiles in 50 ms at 800 MHz)       39,062       39,062
 margin                                        11,537 (30%) 6,417 (16%)
 ============================================= ============ ============
 
-With the same growth, the measured worst-case tile of 30,959 cycles at 2 lanes
-gives a slot of about 31,030 cycles. In the testbench's case of 256
+With the same growth, the workload tile of 30,959 cycles at 2 lanes gives a
+slot of ``30,959 + 69 = 31,028`` cycles. In the testbench's case of 256
 detections, 64 targets and ``tlast`` on the last cycle that meets 1,280, the
 last ``res_out`` beat comes 69 cycles after the last ``tile_out`` beat.
 
@@ -924,7 +928,8 @@ die                                                                  233.928 by 
 utilization at the start and after placement        52%              52.0%, 58.9%  51.9%, 56.0%
 utilization after routing                                            60.6%         57.4%
 scan chains, core and ring                          16 and 1         16 and 1      16 and 1
-worst-case tile                                     32,576 cycles    30,959 cycles 30,959 cycles
+worst-case tile, budget                             32,576 cycles
+workload tile, testbench                                             30,959 cycles 30,959 cycles
 =================================================== ================ ============= =============
 
 Release 1.0 is run r09 and r19, release 1.1 runs r23e and r25. The core
@@ -949,7 +954,8 @@ one change, as a patch that left ``rtl/`` as it was. From release 2.0 the base
 is ``d8de582`` with ECO 1 applied in ``rtl/``, and every later change is listed
 below with the report that called for it. Release 2.1 makes one change, again
 as a patch that leaves ``rtl/`` as it is. Release 3.0 adds the derivative's
-units in a folder of their own.
+units in a folder of their own. Release 3.1 lays both designs out anew, so ECO
+2 is applied in ``rtl/`` and the tile-matching repair is made there.
 
 .. list-table::
    :header-rows: 1
@@ -993,6 +999,16 @@ units in a folder of their own.
        second design, so ``rtl/`` and release 2.1 stay as they are, and its
        file list puts ``b4/rtl/`` ahead of the unchanged 2.1 units (see "The
        derivative gse_b4, from release 3.0").
+   * - 3.1
+     - ECO 2 applied in ``rtl/``, and a record of the last tile that missed
+       its deadline in the detection checker (``gse_checker``), against which
+       every header is compared first
+     - A late detection packet was held for the next tile and judged against
+       its number, so after a step back or a repeat in tile numbers it took
+       later tiles' detections away or was stored as another tile's. The
+       testbench's tile-matching case shows both (see "Tile-matching repair,
+       from release 3.1"). Both designs are laid out anew for it, and ECO 2
+       becomes part of the source as ECO 1 did in release 2.0.
 
 The outline follows from the synthesized area and the starting utilization of
 52%. Release 1.1 keeps the RTL and lets synthesis infer clock gates, which
@@ -1315,12 +1331,14 @@ The ECO keeps a list of the spare cells that it uses. The floorplan check, the
 scan check and shift, the hold-cell count and the hand-off's spare table read
 that list and treat those cells as design cells and the rest as spares.
 
-The frozen sources of release 2.0 stay as they are, so the build still makes
-release 2.0 bit for bit. The RTL change and the test change are patches that
-the build applies to a copy of the sources, and the ECO is signed off by its
-own configuration (``gse_eco2``), whose locked limits equal those of ``gse``.
-The ECO's notes beside its patches in ``eco/eco2/`` give the gate-level patch,
-the routing of the new nets and the runs.
+In release 2.1 the sources of release 2.0 stayed as they were, so the build
+still made release 2.0 bit for bit. The RTL change and the test change were
+patches that the build applied to a copy of the sources, and the ECO was signed
+off by its own configuration (``gse_eco2``), whose locked limits equal those of
+``gse``. From release 3.1 the RTL change is part of ``rtl/``, and the test
+change is still applied to the bench sources. The ECO's notes beside its
+patches in ``eco/eco2/`` give the gate-level patch, the routing of the new nets
+and the runs, and its scripts run at commit ``cd947cb``.
 
 Regression
 ~~~~~~~~~~
@@ -1489,8 +1507,8 @@ The engine measures 399 cycles an iteration for a word-aligned window with an
 even first row, 415 with an odd one, and 431 and 451 for windows that are not
 word-aligned, against 399 and 431 in release 2.1. The first write is captured
 at edge 19 and ``P`` is 8 at ranges 0, 1, 3 and 127 (``make b4-benches``). The
-workload run of the released testbench gives a tile of 31,531 cycles, against
-30,959 in release 2.1 and the limit of 39,062.
+workload run of the released testbench gives a workload tile of 31,531 cycles,
+against 30,959 in release 2.1 and the limit of 39,062.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1549,3 +1567,51 @@ The clock enters from the north above the channel. An M7 trunk runs down the
 channel to the gap between the bank rows, and M6 branches run west and east
 along the gap to the taps of the west strip, the two halves of the channel and
 the east region.
+
+Tile-matching repair, from release 3.1
+--------------------------------------
+
+Release 3.1 changes how the detection checker treats a packet that comes after
+its tile's deadline, in ``gse`` and in ``gse_b4``. The interface gives the
+rule under "Tile matching". In short, the checker remembers the last tile that
+missed its deadline with none of its packet taken, and the next header that
+names that tile is dropped as stale wherever it comes. Any other header is
+matched by the signed difference as before. Everything not named in this
+section is as in release 2.1 (``gse``) and release 3.0 (``gse_b4``), and
+``ID`` keeps 0x47534503.
+
+Tile numbers may repeat or step back, so a header that arrives while no tile
+can take it is either an early packet of a coming tile or a late packet of a
+past one, and only its number tells them apart. For example, tile 20 misses
+its deadline, the source steps back to tiles 15 to 19, and the late packet of
+tile 20 comes while tile 15 is loading. Matched by difference, it is later than
+15, so it would be held and tile 15 reported missing, then tile 16, and so on
+until 20 came round again. With the record, it is dropped at once and tiles 15
+to 19 take their own packets.
+
+We keep one record and not a list, since a packet normally comes in tile
+order and a source that misses two deadlines in a row and then steps back is
+far outside normal operation. The cost is that case and one other, which the
+interface states. When tile ``M`` misses its deadline and the next tile is
+``M`` again, the first header ``M`` is taken as the late one, so if the first
+tile's packet never comes the repeat loses its own.
+
+Checker
+~~~~~~~
+
+A 16-bit register and a valid flag beside the held header, on the checker's
+gated clock, hold the record. The deadline loads it with the current tile's
+number when it fires with no packet being stored, and a core reset clears the
+flag. A header, just handled or held, that equals the record is counted as a
+stale packet, returns the checker to the idle mode so that the rest of its
+packet is dropped, and clears the flag. This test comes ahead of the compare
+with the tile in flight, which it blocks for that header. It is not made in a
+cycle that begins a tile, fires the deadline or ends an open packet by the
+header, so a header handled as the deadline fires is held and judged in the
+next cycle against the record that the deadline has just written.
+
+The clock gate's enable also opens while a header is held and the record is
+valid, so that a held header that names the missed tile is dropped while no
+tile is in flight. The term is taken from the two flops rather than from the
+compare, which keeps the 16-bit compare off the enable's path. The change adds
+17 flops and the compare to the checker.
