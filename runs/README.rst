@@ -130,6 +130,15 @@ r46   -       gse_b4 routed, result pins off   +50.7     0         +6.9         
 r47   cd947cb release 3.0: make signoff        +46.8     0         +3.8            0     gse, gse_eco2 and gse_b4
               --release, SIGNOFF PASS for all                                            bit for bit
               three
+r48   69a48e3 tile-matching cases on the 2.1                                             fails 15 of 16 on 2.1, 16 of
+              checker and on the repair                                                  16 on the repair; mutants
+                                                                                         29 of 30, 17 of 20
+r49a  -       gse routed, first layout of 3.1  +51.6     0         +6.7   0        0     clock net at 51.3 ps: own
+                                                                                         report failed
+r49   36e9e0c gse routed with the clock slew   +63.2     0         +7.0   0        0     79,354 cells, 44,099 um2,
+              stage, whole sign-off with                                                 drop 1.48%
+              --record: SIGNOFF PASS
+r49c  36e9e0c --only slack at 1250 ps on r49   +246.5              +7.0                  800 MHz grade of gse
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -208,3 +217,7 @@ Records:
   and repair changes since r44, the views check and the pin trial (r46)
 * ``r47-release.rst``: release 3.0, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``,
   ``gse_eco2`` and ``gse_b4``
+* ``r48-tile-matching.rst``: the tile-matching repair's cases, failing on the release 2.1 checker
+  and passing on the repair, and the mutant draws in the checker
+* ``r49-gse-layout.rst``: the layout of ``gse`` in release 3.1, the clock net that routing took to
+  51.3 ps, the clock slew stage, and the whole sign-off with the figures recorded

@@ -1,20 +1,22 @@
 name,figure,value
 gse,bench_cycles,78027
+gse,bench_slot_growth,69
+gse,bench_slot_results_after_drain,69
 gse,bench_tile_cycles,30959
-gse,cell_area_um2,11900.6
-gse,core_area_um2,42052.5
-gse,die_area_um2,43850.6
+gse,cell_area_um2,11784.8
+gse,core_area_um2,42295.4
+gse,die_area_um2,44098.7
 gse,excepted_endpoints,872
 gse,exceptions,14
-gse,hold_slack_ns,0.003798
+gse,hold_slack_ns,0.006987
 gse,max_delays_ns,1.06667
 gse,period_ns,1.06667
-gse,power_mw,69.2333
-gse,setup_slack_ns,0.046839
-gse,standard_cell_power_mw,15.8705
-gse,synth_cells,54327
-gse,timed_endpoints,53432
-gse,wire_length_um,614463
+gse,power_mw,69.4794
+gse,setup_slack_ns,0.063197
+gse,standard_cell_power_mw,16.1427
+gse,synth_cells,55722
+gse,timed_endpoints,53518
+gse,wire_length_um,599203
 gse_b4,bench_cycles,79106
 gse_b4,bench_slot_growth,69
 gse_b4,bench_slot_results_after_drain,69
