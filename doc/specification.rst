@@ -806,7 +806,11 @@ gate's net, and its lead is smaller (13 and 30 ps).
 The trunk report, written from the routed
 database, shows the trunk wire by layer and must show no trunk segment below M6
 longer than 3 um outside pin access. Clock nets keep transitions under 40 ps at
-every corner.
+every corner. The tree is built on placement estimates, and a macro's buffer
+hung on a leaf net late can take that net over the limit once it is routed, so
+a stage after routing extracts every clock net at SS and moves the driver of a
+net over 40 ps to the mean place of its loads, legalizes it alone and routes
+its two nets again. A trunk net over the limit stops the stage.
 
 The block's supply pins are its M9 straps. The macros' supply pins are M4
 strips, which the M5 straps over them reach.
@@ -1615,3 +1619,24 @@ valid, so that a held header that names the missed tile is dropped while no
 tile is in flight. The term is taken from the two flops rather than from the
 compare, which keeps the 16-bit compare off the enable's path. The change adds
 17 flops and the compare to the checker.
+
+Test and build
+~~~~~~~~~~~~~~
+
+The released testbench and cases stay as they are, so the test is a patch that
+the build applies to a copy of the bench sources after ECO 2's test patch. The
+model keeps the same record. Two generated cases follow the rule from the
+ports. In ``missed``, tile 2 misses its deadline, its late header comes 1,300
+cycles after the drain start, and tiles 0xFFFD to 0x0001 then bring their own
+packets across the wrap of the tile number, followed by a repeated number
+whose late packet comes just ahead of the repeat's own. ``missed_edges`` puts
+headers at 1,279, 1,280 and 1,281 cycles after the drain start and in another
+tile's deadline cycle, with recorded numbers that set and clear every bit. A
+late header's one detection follows it by 16 cycles, so a checker that held
+``det_in`` would miss the expected timing. The directed test ``missed_reset``
+checks that a core reset clears the record. On the release 2.1 checker these
+runs fail, and no earlier case changes its expected output.
+
+ECO 2's change is part of ``rtl/`` from this release, and both designs are
+laid out anew by the release scripts, with the clock slew stage after routing
+(see "Clock tree and power").
