@@ -172,12 +172,13 @@ Hand-off views
 The views come from the flow's routed database. For release 1.2 they are those
 of the ECO's layout, which ``make eco1-checks`` at commit ``dd245c3`` builds
 into ``build/eco1/root/build/views/`` in the same way. For release 2.1 they are
-those of the ECO 2 layout, which ``make eco2-checks`` builds and checks into
+those of the ECO 2 layout, which ``make eco2-checks`` at commit ``cd947cb`` builds and checks into
 ``build/eco2/root/build/views/``, with the mask list ``gse_masks.txt`` beside
-them and in their ``SHA256SUMS``. ``make views`` builds the
-views of the base into ``build/views/``, with ``SHA256SUMS``, a list of their checksums, and
-``make check-views`` holds the timing models against timing on the routed
-database.
+them and in their ``SHA256SUMS``. From release 3.1 ``make views`` builds the
+views of ``gse`` into ``build/views/``, with ``SHA256SUMS``, a list of their
+checksums, and ``make check-views`` holds the timing models against timing on
+the routed database. ``make b4-checks`` does both for ``gse_b4`` in
+``build/b4-checks/build/views/``.
 
 =============================== ============ ================================ ===================================
 File                            Corner, mode What it holds                    Checked against, and by which run

@@ -3,11 +3,69 @@ Flesherton-GSE releases
 
 The block ``gse`` is the range-Doppler ghost suppressor, closed flat in ASAP7
 on the Grade 1 setup, with two subtract lanes and eleven SRAM macros. Release
-3.0 is the current hand-off: ``gse`` 2.1, rebuilt as released, and the
-derivative ``gse_b4`` on four 256 by 256 cube banks. Release 2.1, release 2.0
-with ECO 2 in metal only, release 2.0, closed at 937.5 MHz, and releases 1.2,
-1.1 and 1.0, closed at 800 MHz, stay as they were released, and the last
-section says how they are still rebuilt.
+3.1 is the current hand-off: ``gse`` and the derivative ``gse_b4`` on four 256
+by 256 cube banks, both with the tile-matching repair and both laid out anew.
+Release 3.0 (``gse`` 2.1 rebuilt as released, and ``gse_b4``), release 2.1,
+release 2.0 with ECO 2 in metal only, release 2.0, closed at 937.5 MHz, and
+releases 1.2, 1.1 and 1.0, closed at 800 MHz, stay as they were released, and
+the last section says how they are still rebuilt.
+
+Release 3.1
+-----------
+
+Release 3.1 is the commit that names it in the README. Its release run, a
+``make signoff`` from a clean clone with the release bars for ``gse`` and
+``gse_b4``, has its record in ``runs/``.
+
+It repairs the detection checker's tile matching in both designs. A detection
+packet that comes after its tile's deadline is dropped as stale wherever it
+comes, where release 2.1 held it for the next tile and judged it against that
+tile's number (the interface's "Tile matching" and the specification's section
+"Tile-matching repair, from release 3.1"). ECO 2's change is applied in the
+RTL, and both designs are laid out anew by the release scripts, with a stage
+after routing that moves the driver of any clock net over the 40 ps limit.
+Release 3.0 stays as released, and its ECO 2 stage runs at its own commit.
+
+What changed, by run record:
+
+* ``r48``: the repair's test, which fails on the release 2.1 checker and passes
+  on the repaired one, and the mutant draws in the checker.
+* ``r49``: the layout of ``gse``, whose first route left one clock net at
+  51.3 ps, the clock slew stage that brought it to 23.3 ps, and the whole
+  sign-off with the figures recorded, with its 800 MHz timing run (r49c).
+* ``r50``: the layout of ``gse_b4`` and its whole sign-off with the figures
+  recorded, with its 800 MHz timing run (r50c).
+
+=================================== ============================== ================= =================
+Target                              Specification or goal          gse 3.1 (r49)     gse_b4 3.1 (r50)
+=================================== ============================== ================= =================
+Die                                 goals: 45,610 and 45,729 um2   44,099 um2        45,728 um2
+Placed cells                        goal: at most 90,000           79,354            81,937
+Hold cells                          goal: at most 3,000            1,531             1,496
+Setup at SS                         goal: at least +25 ps          +63.2 ps          +55.6 ps
+Hold at SS and FF                   positive in both modes         +13.8, +7.0 ps    +19.3, +5.9 ps
+Setup at SS at 1250 ps                                             +246.5 ps (r49c)  +239.0 ps (r50c)
+Static IR drop, VDD and VSS         goal: at most 2.0%             1.48%, 1.48%      1.01%, 0.91%
+Standard-cell power, TT             recorded, no bound             16.14 mW          14.07 mW
+SLVT share                          at most 25%                    13.2%             10.8%
+Clock transition, SS and FF         at most 40 ps                  36.6, 28.5 ps     37.7, 25.9 ps
+Scan shift, 17 chains               17 of 17                       17 of 17          17 of 17
+Worst-case tile, specification's    at most 39,062 cycles          32,576            33,792
+budget
+Workload tile, testbench            at most 39,062 cycles          30,959            31,531
+Sign-off                            SIGNOFF PASS                   SIGNOFF PASS      SIGNOFF PASS
+=================================== ============================== ================= =================
+
+Caveats of 3.1
+~~~~~~~~~~~~~~
+
+Those of release 3.0 hold for both designs. The checker keeps only the last
+missed tile, so two missed deadlines in a row followed by a step back in tile
+numbers still cost tiles, and a repeated tile whose first packet never comes
+loses its own packet, as the interface states. ``ID`` is that of release 2.1.
+Sign-off's electrical check passed the first layout of ``gse`` with clock pins
+at 45 to 52 ps on its own parasitics, where the own clock report failed, so
+the clock limit rests on that report and the new stage.
 
 Release 3.0
 -----------
@@ -475,9 +533,11 @@ there, and also by every later ``make signoff``, which builds it as the base of
 ECO 2 and fails if its DEF, netlist or GDS differ from r38's. Release 2.1 is
 rebuilt by ``make signoff`` at its commit ``e0742fb`` (run r41), which
 rebuilds 2.0, signs it off as ``gse``, applies ECO 2 and signs that off as
-``gse_eco2``. Every later ``make signoff`` does the same, and from release 3.0
-it then builds ``gse_b4`` and signs it off too. Release 3.0 is rebuilt by
-``make signoff`` at its commit ``cd947cb`` (run r47).
+``gse_eco2``. Release 3.0 is rebuilt by ``make signoff`` at its commit
+``cd947cb`` (run r47), which does the same and then builds ``gse_b4`` and signs
+it off too. From release 3.1 the RTL holds ECO 2, so ``make signoff`` builds
+``gse`` and ``gse_b4`` from the current sources, signs off both and no longer
+rebuilds release 2.0 or the ECO 2 layout.
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.
@@ -496,7 +556,7 @@ models with timing on the routed database, and ``make signoff`` does all of
 this and runs the whole sign-off. The views of release 1.2 are those of the
 ECO's layout, which ``make eco1-checks`` at ``dd245c3`` writes into
 ``build/eco1/root/build/views`` and checks the same way. Those of release 2.1
-are written by ``make eco2-checks`` into ``build/eco2/root/build/views``, with
+are written by ``make eco2-checks`` at ``cd947cb`` into ``build/eco2/root/build/views``, with
 the spare table of the unused spares and the mask list. Those of ``gse_b4`` are
 written by ``make b4-checks`` into ``build/b4-checks/build/views``, with its
 own spare table. The integration notes

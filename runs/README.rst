@@ -139,6 +139,10 @@ r49   36e9e0c gse routed with the clock slew   +63.2     0         +7.0   0     
               stage, whole sign-off with                                                 drop 1.48%
               --record: SIGNOFF PASS
 r49c  36e9e0c --only slack at 1250 ps on r49   +246.5              +7.0                  800 MHz grade of gse
+r50   36e9e0c gse_b4 routed with the clock     +55.6     0         +5.9   0        0     81,937 cells, 45,728 um2,
+              slew stage, whole sign-off                                                 drop 1.01%
+              with --record: SIGNOFF PASS
+r50c  36e9e0c --only slack at 1250 ps on r50   +239.0              +5.9                  800 MHz grade of gse_b4
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -221,3 +225,5 @@ Records:
   and passing on the repair, and the mutant draws in the checker
 * ``r49-gse-layout.rst``: the layout of ``gse`` in release 3.1, the clock net that routing took to
   51.3 ps, the clock slew stage, and the whole sign-off with the figures recorded
+* ``r50-b4-layout.rst``: the layout of ``gse_b4`` in release 3.1 and its whole sign-off with the
+  figures recorded

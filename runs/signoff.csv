@@ -21,20 +21,20 @@ gse_b4,bench_cycles,79106
 gse_b4,bench_slot_growth,69
 gse_b4,bench_slot_results_after_drain,69
 gse_b4,bench_tile_cycles,31531
-gse_b4,cell_area_um2,12529.6
+gse_b4,cell_area_um2,12492.6
 gse_b4,core_area_um2,43891.7
 gse_b4,die_area_um2,45728.3
 gse_b4,excepted_endpoints,872
 gse_b4,exceptions,14
-gse_b4,hold_slack_ns,0.006852
+gse_b4,hold_slack_ns,0.005907
 gse_b4,max_delays_ns,1.06667
 gse_b4,period_ns,1.06667
-gse_b4,power_mw,57.319
-gse_b4,setup_slack_ns,0.054049
-gse_b4,standard_cell_power_mw,14.3959
-gse_b4,synth_cells,60092
-gse_b4,timed_endpoints,61890
-gse_b4,wire_length_um,595397
+gse_b4,power_mw,56.802
+gse_b4,setup_slack_ns,0.05564
+gse_b4,standard_cell_power_mw,14.0709
+gse_b4,synth_cells,59713
+gse_b4,timed_endpoints,61946
+gse_b4,wire_length_um,563484
 gse_eco1,bench_cycles,75648
 gse_eco1,bench_tile_cycles,30959
 gse_eco1,cell_area_um2,11522.2
