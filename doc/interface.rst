@@ -164,8 +164,9 @@ than tile 65,535.
 From release 3.1 the block also keeps the number of the last missed tile, the
 last tile whose deadline passed before a header of its packet was accepted and
 matched. A header accepted in cycle ``S + 1,280`` or later (see "Deadline")
-comes after the deadline. A later missed tile replaces the number, and a core reset clears it. A
-tile whose packet the deadline cuts open is not a missed tile.
+comes after the deadline. A later missed tile replaces the number, and a core
+reset clears it. A tile whose packet the deadline cuts open is not a missed
+tile.
 
 A header takes the outcome of the first row below that fits it.
 
@@ -426,8 +427,8 @@ The first cycle after a reset ends is an ordinary cycle. After a core reset
 ``tile_in_tready`` rises once a configuration copy has arrived, within 12 ring
 cycles of the rise of ``core_rst_n`` (or of ``ring_rst_n``, if a ring reset
 ends later). ``det_in_tready`` is high from the first cycle after the reset,
-and a beat offered in that cycle is accepted. After a ring reset a frame offered in the first cycle after it is
-forwarded and acted on.
+and a beat offered in that cycle is accepted. After a ring reset a frame
+offered in the first cycle after it is forwarded and acted on.
 
 Where requests meet
 -------------------

@@ -13,9 +13,10 @@ the last section says how they are still rebuilt.
 Release 3.1
 -----------
 
-Release 3.1 is the commit that names it in the README. Its release run, a
-``make signoff`` from a clean clone with the release bars for ``gse`` and
-``gse_b4``, has its record in ``runs/``.
+Release 3.1 is commit ``ffb5091``, signed off by run r51 (``make signoff``
+from a clean clone, SIGNOFF PASS with the release bars for ``gse`` and
+``gse_b4``). The run built both designs as the layouts of r49 and r50 bit for
+bit and ran the project's own checks on each.
 
 It repairs the detection checker's tile matching in both designs. A detection
 packet that comes after its tile's deadline is dropped as stale wherever it
@@ -35,6 +36,7 @@ What changed, by run record:
   sign-off with the figures recorded, with its 800 MHz timing run (r49c).
 * ``r50``: the layout of ``gse_b4`` and its whole sign-off with the figures
   recorded, with its 800 MHz timing run (r50c).
+* ``r51``: the release run.
 
 =================================== ============================== ================= =================
 Target                              Specification or goal          gse 3.1 (r49)     gse_b4 3.1 (r50)
@@ -537,7 +539,8 @@ rebuilds 2.0, signs it off as ``gse``, applies ECO 2 and signs that off as
 ``cd947cb`` (run r47), which does the same and then builds ``gse_b4`` and signs
 it off too. From release 3.1 the RTL holds ECO 2, so ``make signoff`` builds
 ``gse`` and ``gse_b4`` from the current sources, signs off both and no longer
-rebuilds release 2.0 or the ECO 2 layout.
+rebuilds release 2.0 or the ECO 2 layout. Release 3.1 is rebuilt by ``make signoff``
+at its commit ``ffb5091`` (run r51).
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.

@@ -143,6 +143,9 @@ r50   36e9e0c gse_b4 routed with the clock     +55.6     0         +5.9   0     
               slew stage, whole sign-off                                                 drop 1.01%
               with --record: SIGNOFF PASS
 r50c  36e9e0c --only slack at 1250 ps on r50   +239.0              +5.9                  800 MHz grade of gse_b4
+r51   ffb5091 release 3.1: make signoff        +63.2     0         +7.0   0        0     both layouts of r49 and r50
+              --release, SIGNOFF PASS for gse                                            bit for bit
+              and gse_b4
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -227,3 +230,5 @@ Records:
   51.3 ps, the clock slew stage, and the whole sign-off with the figures recorded
 * ``r50-b4-layout.rst``: the layout of ``gse_b4`` in release 3.1 and its whole sign-off with the
   figures recorded
+* ``r51-release.rst``: release 3.1, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``
+  and ``gse_b4``
