@@ -102,7 +102,7 @@ build/cts/gse.def: $(SIGNATURES)/cts.sig
 
 # Global and detailed routing, repair on global routes, fill
 route: build/route/gse.def
-INPUTS_route := build/cts/gse.def flow/route.tcl tools/layout_hooks.tcl $(LAYOUT_SETTINGS)
+INPUTS_route := build/cts/gse.def flow/route.tcl flow/clock_levels.tcl tools/layout_hooks.tcl $(LAYOUT_SETTINGS)
 build/route/gse.def: $(SIGNATURES)/route.sig
 	@mkdir -p build/route
 	$(call run_layout,flow/route.tcl) > build/route/route.log 2>&1 || (tail -30 build/route/route.log; exit 1)
@@ -110,7 +110,7 @@ build/route/gse.def: $(SIGNATURES)/route.sig
 
 # Clock slew repair on the routed database
 eco: build/eco/gse.def
-INPUTS_eco := build/route/gse.def flow/clock_slew.tcl tools/layout_hooks.tcl $(LAYOUT_SETTINGS)
+INPUTS_eco := build/route/gse.def flow/clock_slew.tcl flow/clock_levels.tcl tools/layout_hooks.tcl $(LAYOUT_SETTINGS)
 build/eco/gse.def: $(SIGNATURES)/eco.sig
 	@mkdir -p build/eco
 	$(call run_layout,flow/clock_slew.tcl) > build/eco/eco.log 2>&1 || (tail -30 build/eco/eco.log; exit 1)

@@ -121,7 +121,7 @@ $(B4)/cts/gse.def: $(B4_SIGNATURES)/cts.sig | b4-root
 
 # Global and detailed routing, repair on global routes, fill
 b4-route: $(B4)/route/gse.def
-B4_INPUTS_route := $(B4)/cts/gse.def tools/layout_hooks.tcl $(call b4_script,route.tcl) $(B4_SETTINGS)
+B4_INPUTS_route := $(B4)/cts/gse.def tools/layout_hooks.tcl $(foreach script,route.tcl clock_levels.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
 $(B4_SIGNATURES)/route.sig: $(B4)/cts/gse.def $(B4_GRADE1)
 $(B4)/route/gse.def: $(B4_SIGNATURES)/route.sig | b4-root
 	@mkdir -p $(B4)/route
@@ -130,7 +130,7 @@ $(B4)/route/gse.def: $(B4_SIGNATURES)/route.sig | b4-root
 
 # Clock slew repair on the routed database
 b4-eco: $(B4)/eco/gse.def
-B4_INPUTS_eco := $(B4)/route/gse.def tools/layout_hooks.tcl $(call b4_script,clock_slew.tcl) $(B4_SETTINGS)
+B4_INPUTS_eco := $(B4)/route/gse.def tools/layout_hooks.tcl $(foreach script,clock_slew.tcl clock_levels.tcl,$(call b4_script,$(script))) $(B4_SETTINGS)
 $(B4_SIGNATURES)/eco.sig: $(B4)/route/gse.def $(B4_GRADE1)
 $(B4)/eco/gse.def: $(B4_SIGNATURES)/eco.sig | b4-root
 	@mkdir -p $(B4)/eco

@@ -16,33 +16,7 @@ set ::clock_tree_built 1
 read_sdc constraints/gse_func.sdc
 set block [ord::get_db_block]
 
-# Clock nets from the ports down, each with its level
-# A net that reaches a clock pin of a register, gate or macro is a leaf net, the others belong to the
-# trunk, as the routing stage sorts them.
-proc clock_nets {block} {
-  set result {}
-  set nets [lmap port {core_clk ring_clk} {[$block findBTerm $port] getNet}]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set level trunk
-    foreach term [$net getITerms] {
-      if {[$term getIoType] ne "INPUT"} continue
-      set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-        continue
-      }
-      set level leaf
-      if {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      }
-    }
-    dict set result [$net getName] $level
-  }
-  return $result
-}
+source flow/clock_levels.tcl
 
 # Worst slew over a net's loads, after extraction at the slow corner
 proc extract {name} {
@@ -64,7 +38,7 @@ proc worst_load_slew {net} {
 # hung on it late, so every clock net is measured on its routed wires. Trunk buffers are placed by
 # the floorplan and stay, so a trunk net over the limit stops the stage.
 set limit $grade1_max_transition_clock
-set levels [clock_nets $block]
+set levels [clock_net_levels $block]
 extract before
 set over {}
 dict for {name level} $levels {

@@ -34,34 +34,12 @@ foreach cell [get_lib_cells $dont_use] {
 set_dont_use $barred
 
 # Clock nets by level
-# A net of a clock network that reaches no clock pin of a register, gate or macro lies above the last
-# buffer level and belongs to the trunk. The others are leaf nets.
+source flow/clock_levels.tcl
 set block [ord::get_db_block]
 set trunk_nets {}
 set leaf_nets {}
-set nets [lmap port {core_clk ring_clk} {[$block findBTerm $port] getNet}]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set sinks 0
-  foreach term [$net getITerms] {
-    if {[$term getIoType] ne "INPUT"} continue
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      lappend nets [[$inst findITerm Y] getNet]
-      continue
-    }
-    incr sinks
-    if {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
-      lappend nets [[$inst findITerm GCLK] getNet]
-    }
-  }
-  if {$sinks} {
-    lappend leaf_nets $net
-  } else {
-    lappend trunk_nets $net
-  }
+dict for {name level} [clock_net_levels $block] {
+  lappend ${level}_nets [$block findNet $name]
 }
 puts "route: [llength $trunk_nets] clock nets above the last buffer level, [llength $leaf_nets] leaf nets"
 
