@@ -32,3 +32,9 @@ shared the machine.
 The verdict lines are in ``excerpts/signoff-release-r51.txt``. Not run here: the 800 MHz timing
 runs, which rest on r49c and r50c, and the fault targets of the own checks, which CI runs for the
 placed layouts.
+
+After the release, commit ``d478302`` moved the walk of the clock nets by level, which the routing
+and clock slew stages each wrote out, into ``flow/clock_levels.tcl``. ``make final gds b4-gds`` then
+ran both designs again from routing and gave the layouts of this run bit for bit (DEF ``70f4b04e``
+and ``a8dc1130``, netlist ``6ff6a5ec`` and ``034fb93e``, GDS ``139e0d29`` and ``a62770a5``). That
+rebuild ran no sign-off.
