@@ -79,7 +79,7 @@
       "+test=case +case=malformed +stall=30 +seed=5 +then=tdm_values +cases=build/src/tests/cases",
       "+test=case +case=kernel +stall=30 +seed=6 +then=kernel_status:kernel +cases=build/src/tests/cases",
       "+test=core_reset +stall=25 +seed=7 +then=core_reset:tdm_reset +cases=build/src/tests/cases",
-      "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset,missed,missed_edges,missed_reset:edges +budget=400000 +cases=build/src/tests/cases",
+      "+test=ring_reset +case=malformed +seed=8 +then=ring_reset:tdm_reset,missed,missed_edges,missed_compared,missed_reset:edges +budget=500000 +cases=build/src/tests/cases",
       "+test=both_reset +case=ties +stall=25 +seed=9 +then=both_reset:tdm_reset +budget=400000 +cases=build/src/tests/cases",
       "+test=reset_sweep +seed=10 +cases=build/src/tests/cases",
       "+test=random_start +case=matching +seed=11 +then=slot:workload +cases=build/src/tests/cases",
