@@ -7,9 +7,10 @@
 // by then. A packet whose tlast comes after the first 1,024 cycles of the
 // deadline is stored as usual and marked late, unless its tile is malformed.
 // The number of the last tile that reached its deadline with none of its
-// packet taken is kept, and the next header that names it is dropped as stale
-// wherever it comes, so a late packet is never held for or matched to a later
-// tile.
+// packet taken is kept until a header names it, which is then dropped as
+// stale, or until another header is compared with the tile in flight. A late
+// packet that comes ahead of other headers is therefore not held for a later
+// tile, and a number that comes round again is matched like any other.
 module gse_checker (
   input  logic        clk,
   input  logic        reset,
@@ -242,7 +243,7 @@ module gse_checker (
       missed_valid <= 1'b0;
     end else if (missed_deadline) begin
       missed_valid <= 1'b1;
-    end else if (missed_header) begin
+    end else if (missed_header || compare) begin
       missed_valid <= 1'b0;
     end
   end
