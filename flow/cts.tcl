@@ -495,14 +495,56 @@ dict for {name buffer} $macro_buffers {
   puts [format "cts: %s %d levels up, on %s" [$macro getName] $levels [$parent getName]]
 }
 
-# The nets above take the macro buffers as extra loads, so their buffers get the largest size. A
-# gate at the root of a branch keeps its cell.
+# Macro feeds
+# Macros far apart can climb to one net near the root of a tap's tree, and a span from there to the
+# die's edge breaks the clock slew limit on any layer, so such a net is not stretched to them. The
+# macro buffers on a net driven by a buffer move to a net of their own, driven by a feed buffer at
+# their mean place. The feed takes its input from a second feed beside the buffer one level up,
+# which takes that buffer's input. The path to each macro keeps its number of buffer levels, and its
+# span is cut in two. Where the level above is not a buffer, the one feed hangs on the driver's
+# input. A gate at the root of a branch keeps its macros, which lie beside it.
+proc add_feed {name master x y input} {
+  set feed [add_cell $name $master $x $y]
+  set net [add_net [regsub ^clkbuf_ $name clknet_]]
+  [$feed findITerm A] connect $input
+  [$feed findITerm Y] connect $net
+  return $net
+}
+set feed_master [lindex $clock_buffers end]
+set feeds 0
 dict for {name net} $macro_parents {
   set driver [[$net getFirstOutput] getInst]
-  if {[string match BUF* [[$driver getMaster] getName]]} {
-    $driver swapMaster [$db findMaster [lindex $clock_buffers end]]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set fed {}
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {macro buffer} $macro_buffers {
+    if {[[[$buffer findITerm A] getNet] getName] ne $name} continue
+    lappend fed $buffer
+    lassign [term_location [$buffer findITerm A]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
+  set x [expr {$sum_x / [llength $fed]}]
+  set y [expr {$sum_y / [llength $fed]}]
+
+  set input [[$driver findITerm A] getNet]
+  set above [[$input getFirstOutput] getInst]
+  if {$above ne "NULL" && [string match BUF* [[$above getMaster] getName]]} {
+    lassign [term_location [$above findITerm Y]] above_x above_y
+    set input [add_feed "clkbuf_macro_feed_${feeds}_source" $feed_master $above_x $above_y \
+      [[$above findITerm A] getNet]]
+  }
+  set feed_net [add_feed "clkbuf_macro_feed_$feeds" $feed_master $x $y $input]
+  foreach buffer $fed {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed_net
+  }
+  puts [format "cts: %s feeds the macro buffers of %s (%d) from (%.1f, %.1f)" [$feed_net getName] \
+    $name [llength $fed] $x $y]
+  incr feeds
 }
+
 estimate_parasitics -placement
 dict for {name buffer} $macro_buffers {
   puts [format "cts: %s clocked %.1f ps ahead of its earliest register at the fast corner" \
