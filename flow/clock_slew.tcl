@@ -162,6 +162,10 @@ dict for {name level} $levels {
   }
 }
 puts [format "eco: worst clock load slew %.1f ps on %s" $worst $worst_net]
+# A move stretches the wire into its driver, so the net above can end over the limit instead
+if {$worst > $limit} {
+  error "eco: $worst_net is over the limit of $limit ps after the moves"
+}
 
 write_db build/eco/gse.odb
 write_def build/eco/gse.def
