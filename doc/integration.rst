@@ -150,11 +150,12 @@ Release 3.1
 -----------
 
 Release 3.1 repairs the detection checker's tile matching in both designs (the
-interface's "Tile matching"). A detection packet that comes after its tile's
-deadline is now dropped as stale wherever it comes, where release 2.1 held it
-for the next tile. For the chip this matters only to a detection source that
-misses a deadline and then steps back or repeats a tile number. ``ID`` still
-reads 0x47534503, so software cannot tell release 3.1 from 2.1 by it.
+interface's "Tile matching"). The packet of the last missed tile is dropped
+as stale wherever it comes, where release 2.1 held it for the next tile.
+Release 3.1 keeps that tile's number until its header comes, so when a plain
+count comes round to the number again, 65,536 tiles later, that tile loses its
+own packet. Release 3.2 mends this. ``ID`` still reads 0x47534503, so
+software cannot tell release 3.1 from 2.1 by it.
 
 Both ``gse`` and ``gse_b4`` are new layouts, built by the release scripts from
 the repaired RTL, so every mask differs from release 3.0 and the chip takes the

@@ -143,9 +143,12 @@ it is set. A packet cut by the deadline is already closed, so a header after it
 sets no bit 4. A detection beat that arrives while no packet is open is
 dropped.
 
-``det_in_tready`` is low in the two cycles after each accepted header, and
-stays low while a header is held (see "Tile matching"). Otherwise it is high,
-so the detections of a packet are taken at one beat a cycle.
+``det_in_tready`` is low in the two cycles after each accepted header, and in
+a third for a header accepted in the cycle of a tile's first ``tile_in`` beat
+or in cycle ``S + 1,280`` (see "Deadline"). A held header keeps it low until
+the fourth cycle after the first ``tile_in`` beat of the tile that it is then
+compared with (see "Tile matching"). Otherwise it is high, so the detections of
+a packet are taken at one beat a cycle.
 
 Tile matching
 ~~~~~~~~~~~~~
@@ -161,12 +164,15 @@ two's-complement value. A header with ``diff < 0`` names an earlier tile, and
 one with ``diff > 0`` a later tile. Across a wrap, tile 0 is therefore later
 than tile 65,535.
 
-From release 3.1 the block also keeps the number of the last missed tile, the
-last tile whose deadline passed before a header of its packet was accepted and
-matched. A header accepted in cycle ``S + 1,280`` or later (see "Deadline")
-comes after the deadline. A later missed tile replaces the number, and a core
-reset clears it. A tile whose packet the deadline cuts open is not a missed
-tile.
+The block also keeps the number of the last missed tile, the last tile whose
+deadline passed before a header of its packet was accepted and matched. A
+header accepted in cycle ``S + 1,280`` or later (see "Deadline") comes after
+the deadline. A tile whose packet the deadline cuts open is not a missed tile.
+A later missed tile replaces the number. The number is cleared by a header that
+names it, by the compare of any other header with a current tile, whatever its
+outcome, and by a core reset. So once a header of another tile has been
+compared, a header of the missed tile is judged by the difference like any
+other.
 
 A header takes the outcome of the first row below that fits it.
 
@@ -174,9 +180,8 @@ A header takes the outcome of the first row below that fits it.
 Situation                   Outcome
 =========================== ===================================================================
 header names the last       the whole packet is accepted and dropped and counted as a stale
-missed tile                 packet, and the number is cleared. This holds whenever the header
-                            comes, with or without a tile in flight and whatever that tile's
-                            number
+missed tile, whose number   packet, and the number is cleared. This holds with or without a
+is still kept               tile in flight and whatever that tile's number
 no tile in flight, or the   the header is accepted and held, and ``det_in_tready`` stays low
 current tile's detections   until a new tile is in flight whose detections are still open.
 are settled                 The header is then compared with that tile
@@ -203,11 +208,18 @@ A tile's detections are settled when its packet has been stored up to
 
 For example, tile 20 misses its deadline and its results are sent with bit 2.
 The source then steps back and sends tiles 15 to 19. The late packet of tile 20
-arrives while tile 15 is in flight. Its difference from 15 is positive, but it
-names the last missed tile, so it is dropped as stale, and tiles 15 to 19 each
-get their own packets. Only the last missed tile is kept. Had tile 21 missed
-its deadline too before that packet came, the packet of tile 20 would be
-compared with tile 15 and held, and tile 15 would be reported missing.
+arrives while tile 15 is in flight, ahead of the packet of tile 15. Its
+difference from 15 is positive, but it names the last missed tile, so it is
+dropped as stale, and tiles 15 to 19 each get their own packets. Only the last
+missed tile is kept. Had tile 21 missed its deadline too before that packet
+came, the packet of tile 20 would be compared with tile 15 and held, and tile
+15 would be reported missing. If the packet of tile 20 comes after that of
+tile 15, whose compare has cleared the number, it is held and compared with
+tile 16, and tiles 16 to 19 are reported missing.
+
+If the packet of tile 20 never comes, the number is cleared when the header of
+tile 21 is compared. When the count comes round to tile 20 again, 65,536 tiles
+later, that tile takes its own packet.
 
 Deadline
 ~~~~~~~~
@@ -450,14 +462,15 @@ header while a detection packet is open     The open packet ends (error bit 4) a
                                             starts a new one.
 detection packet names an earlier tile      Dropped and counted.
 detection packet names a later tile         Held; the current tile's detections are missing.
-tile numbers that repeat or jump on         A header that names the last missed tile is dropped
-``tile_in``                                 as its late packet, and any other header is judged by
-                                            the signed difference. If tile ``M`` misses its
-                                            deadline and the next tile is ``M`` again, the first
-                                            header ``M`` after the deadline is dropped and the
-                                            second is the repeat's. If the first tile's packet never comes,
-                                            the repeat loses its own packet and is reported
-                                            missing.
+tile numbers that repeat or jump on         A header that names the last missed tile before any
+``tile_in``                                 other header has been compared with a current tile is
+                                            dropped as its late packet, and every other header is
+                                            judged by the signed difference. If tile ``M`` misses
+                                            its deadline and the next tile is ``M`` again, the
+                                            first header ``M`` after the deadline is dropped and
+                                            the second is the repeat's. If the first tile's packet
+                                            never comes, the repeat loses its own packet and is
+                                            reported missing.
 ``tile_in`` beat and a core reset in the    The reset wins; the beat is lost with the tile.
 same cycle
 =========================================== =====================================================

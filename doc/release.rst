@@ -18,10 +18,9 @@ from a clean clone, SIGNOFF PASS with the release bars for ``gse`` and
 ``gse_b4``). The run built both designs as the layouts of r49 and r50 bit for
 bit and ran the project's own checks on each.
 
-It repairs the detection checker's tile matching in both designs. A detection
-packet that comes after its tile's deadline is dropped as stale wherever it
-comes, where release 2.1 held it for the next tile and judged it against that
-tile's number (the interface's "Tile matching" and the specification's section
+It repairs the detection checker's tile matching in both designs. The packet
+of the last missed tile is dropped as stale wherever it comes, where release
+2.1 held it for the next tile and judged it against that tile's number (the interface's "Tile matching" and the specification's section
 "Tile-matching repair, from release 3.1"). ECO 2's change is applied in the
 RTL, and both designs are laid out anew by the release scripts, with a stage
 after routing that moves the driver of any clock net over the 40 ps limit.

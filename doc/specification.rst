@@ -803,14 +803,25 @@ whose launching registers sit beside them, and adds to the slack out of them. A
 macro behind a unit gate (detection store, target list) stays behind that
 gate's net, and its lead is smaller (13 and 30 ps).
 
+Several macros can climb to one net near the root of a tap's tree, and from
+there to the banks at the die's edge is some 75 um, which no single clock net
+spans within 40 ps at SS, even on M6 and M7. The macro buffers on such a net
+are therefore moved to a net of their own. It is driven by a feed buffer at
+their mean place, which hangs on a second feed beside the buffer one level up.
+Each macro keeps its number of buffer levels, and its span is cut in two. For
+example, in ``gse`` banks 0, 2 and 3 and the kernel memory climb to one net
+whose driver sits at x = 105 um, while banks 0 and 2 sit at x = 32 um. Their
+feed stands at their mean place (50, 101 um), and its input comes from beside
+the buffer above.
+
 The trunk report, written from the routed
 database, shows the trunk wire by layer and must show no trunk segment below M6
 longer than 3 um outside pin access. Clock nets keep transitions under 40 ps at
-every corner. The tree is built on placement estimates, and a macro's buffer
-hung on a leaf net late can take that net over the limit once it is routed, so
-a stage after routing extracts every clock net at SS and moves the driver of a
-net over 40 ps to the mean place of its loads, legalizes it alone and routes
-its two nets again. A trunk net over the limit stops the stage.
+every corner. The tree is built on placement estimates, so a stage after
+routing extracts every clock net at SS and moves the driver of a net over 40 ps
+to the mean place of its loads, legalizes it alone and routes its two nets
+again. A net over the limit whose driver is one of the trunk buffers, which
+the floorplan places, stops the stage.
 
 The block's supply pins are its M9 straps. The macros' supply pins are M4
 strips, which the M5 straps over them reach.
@@ -959,7 +970,8 @@ is ``d8de582`` with ECO 1 applied in ``rtl/``, and every later change is listed
 below with the report that called for it. Release 2.1 makes one change, again
 as a patch that leaves ``rtl/`` as it is. Release 3.0 adds the derivative's
 units in a folder of their own. Release 3.1 lays both designs out anew, so ECO
-2 is applied in ``rtl/`` and the tile-matching repair is made there.
+2 is applied in ``rtl/`` and the tile-matching repair is made there. Release
+3.2 lays both out anew again for one more term in that repair.
 
 .. list-table::
    :header-rows: 1
@@ -1013,6 +1025,14 @@ units in a folder of their own. Release 3.1 lays both designs out anew, so ECO
        testbench's tile-matching case shows both (see "Tile-matching repair,
        from release 3.1"). Both designs are laid out anew for it, and ECO 2
        becomes part of the source as ECO 1 did in release 2.0.
+   * - 3.2
+     - The record of the last missed tile in ``gse_checker`` is also cleared
+       when a header is compared with the tile in flight
+     - The record outlived the point after which the missed tile's packet
+       could still come in tile order, so when a plain count came round to
+       that number again, 65,536 tiles later, the tile lost its own packet.
+       The testbench's case ``missed_compared`` shows it. Both designs are laid
+       out anew for it.
 
 The outline follows from the synthesized area and the starting utilization of
 52%. Release 1.1 keeps the RTL and lets synthesis infer clock gates, which
@@ -1576,10 +1596,12 @@ Tile-matching repair, from release 3.1
 --------------------------------------
 
 Release 3.1 changes how the detection checker treats a packet that comes after
-its tile's deadline, in ``gse`` and in ``gse_b4``. The interface gives the
-rule under "Tile matching". In short, the checker remembers the last tile that
-missed its deadline with none of its packet taken, and the next header that
-names that tile is dropped as stale wherever it comes. Any other header is
+its tile's deadline, in ``gse`` and in ``gse_b4``, and release 3.2 bounds how
+long it remembers the tile. The interface gives the rule under "Tile
+matching". In short, the checker remembers the last tile that missed its
+deadline with none of its packet taken, until a header names it or another
+header is compared with a tile in flight. A header that names the tile while
+it is remembered is dropped as stale wherever it comes. Every other header is
 matched by the signed difference as before. Everything not named in this
 section is as in release 2.1 (``gse``) and release 3.0 (``gse_b4``), and
 ``ID`` keeps 0x47534503.
@@ -1592,6 +1614,14 @@ tile 20 comes while tile 15 is loading. Matched by difference, it is later than
 15, so it would be held and tile 15 reported missing, then tile 16, and so on
 until 20 came round again. With the record, it is dropped at once and tiles 15
 to 19 take their own packets.
+
+Once the source has sent a packet of another tile, a packet of the missed
+tile can only come out of tile order, and then it is either a step back, which
+the difference handles as before, or a number that the count has brought round
+again. A plain count brings every number round after 65,536 tiles (3.2 s at
+1,024 tiles in 50 ms), so a record kept past that point would cost a tile its
+own packet in normal operation whenever the source had skipped one. The
+record is therefore cleared by the first compare of another header.
 
 We keep one record and not a list, since a packet normally comes in tile
 order and a source that misses two deadlines in a row and then steps back is
@@ -1608,7 +1638,9 @@ gated clock, hold the record. The deadline loads it with the current tile's
 number when it fires with no packet being stored, and a core reset clears the
 flag. A header, just handled or held, that equals the record is counted as a
 stale packet, returns the checker to the idle mode so that the rest of its
-packet is dropped, and clears the flag. This test comes ahead of the compare
+packet is dropped, and clears the flag. Every compare with the tile in flight
+clears the flag as well, so the flag is always clear while a packet is being
+stored. This test comes ahead of the compare
 with the tile in flight, which it blocks for that header. It is not made in a
 cycle that begins a tile, fires the deadline or ends an open packet by the
 header, so a header handled as the deadline fires is held and judged in the
@@ -1633,9 +1665,14 @@ whose late packet comes just ahead of the repeat's own. ``missed_edges`` puts
 headers at 1,279, 1,280 and 1,281 cycles after the drain start and in another
 tile's deadline cycle, with recorded numbers that set and clear every bit. A
 late header's one detection follows it by 16 cycles, so a checker that held
-``det_in`` would miss the expected timing. The directed test ``missed_reset``
-checks that a core reset clears the record. On the release 2.1 checker these
-runs fail, and no earlier case changes its expected output.
+``det_in`` would miss the expected timing. ``missed_compared`` follows each miss
+with one kind of compare before its number comes again: headers stored with
+their tiles (the number coming round after 0x9E38, 0xDE37, 0x1E37 and 0x5E37),
+a later header held past a tile, a stale header, and a header taken while its
+tile loads. The directed test ``missed_reset`` checks that a core reset clears
+the record. On the release 2.1 checker these runs fail, ``missed_edges`` and
+``missed_compared`` fail on the release 3.1 checker as well, and no earlier
+case changes its expected output.
 
 ECO 2's change is part of ``rtl/`` from this release, and both designs are
 laid out anew by the release scripts, with the clock slew stage after routing
