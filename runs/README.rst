@@ -146,6 +146,25 @@ r50c  36e9e0c --only slack at 1250 ps on r50   +239.0              +5.9         
 r51   ffb5091 release 3.1: make signoff        +63.2     0         +7.0   0        0     both layouts of r49 and r50
               --release, SIGNOFF PASS for gse                                            bit for bit
               and gse_b4
+r52   e31cb6e record clear: new case on the                                              fails on 3.1, 16 of 16 on
+              3.1 checker and on the repair                                              the repair; mutants 29 of
+                                                                                         30, 18 of 20
+r53a  -       gse routed, first layout of 3.2, -15.2     -26.4     +8.1   87       0     clock net at 73.6 ps, 49.7
+              slack at global route                                                      after the stage: failed
+r53b  -       gse routed, macro buffers        +49.8     0         +8.1   114      0     macro nets 41.6 to 68.1
+              halfway to their drivers                                                   ps: stage failed
+              (trial), slack at global route
+r53c  -       gse routed, one feed beside the  -14.8     -21.0     +8.1   143      0     feed net 53.9 ps, net above
+              driver (trial), slack at global                                            it 45.9 ps after the stage
+              route
+r53   7393f8b gse routed with the macro feeds, +49.4     0         +5.8   89       0     84,066 cells, 44,099 um2,
+              whole sign-off with --record:                                              drop 1.49%
+              SIGNOFF PASS
+r53d  7393f8b --only slack at 1250 ps on r53   +232.7              +5.8                  800 MHz grade of gse
+r54   7393f8b gse_b4 routed with the macro     +54.5     0         +9.1   0        0     83,121 cells, 45,602 um2,
+              feeds, whole sign-off with                                                 drop 1.02%
+              --record: SIGNOFF PASS
+r54c  7393f8b --only slack at 1250 ps on r54   +237.8              +9.1                  800 MHz grade of gse_b4
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -232,3 +251,10 @@ Records:
   figures recorded
 * ``r51-release.rst``: release 3.1, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``
   and ``gse_b4``
+* ``r52-record-clear.rst``: the record of the last missed tile cleared by a compare, the case
+  ``missed_compared``, failing on the release 3.1 checker, and the mutant draws
+* ``r53-gse-layout.rst``: the layout of ``gse`` in release 3.2, the clock net that routing took to
+  73.6 ps, the trials (r53a to r53c), the macro feeds of the clock tree, and the whole sign-off
+  with the figures recorded
+* ``r54-b4-layout.rst``: the layout of ``gse_b4`` in release 3.2 and its whole sign-off with the
+  figures recorded
