@@ -167,6 +167,28 @@ release 3.0. The scan chains
 follow each design's own stitched netlist, and its spare table lists its own
 spare groups.
 
+Release 3.2
+-----------
+
+Release 3.2 clears the checker's record of the last missed tile as soon as
+another header is compared with a tile in flight, in both designs (the
+interface's "Tile matching"). A tile whose packet never comes no longer costs
+the tile of the same number its packet when the count comes round again. For
+the chip the record now matters only to a detection source that misses a
+deadline and then steps back or repeats a tile number before it sends another
+tile's packet. ``ID`` still reads 0x47534503.
+
+Both designs are new layouts again, so the chip takes new LEF, GDS, timing
+models and netlists. Ports, their sides and order, supply pins and the grid
+rule are those of release 3.1. The outline of ``gse`` stays 230.040 by 191.700
+um. That of ``gse_b4`` follows its synthesis and shrinks to 233.928 by 194.940
+um (45,602 um2, from 45,728 um2), and its pins move with the scaled floorplan.
+Hold at FF is +5.8 ps for ``gse`` and +9.1 ps for ``gse_b4`` in their sign-off
+runs, and flat timing at the chip's top can read a block's hold 4 to 6 ps
+worse. The clock tree now feeds the SRAMs that climb to one net near a tap's
+root through buffers of their own, which the chip does not see at the clock
+pin.
+
 Hand-off views
 --------------
 

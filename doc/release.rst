@@ -3,12 +3,75 @@ Flesherton-GSE releases
 
 The block ``gse`` is the range-Doppler ghost suppressor, closed flat in ASAP7
 on the Grade 1 setup, with two subtract lanes and eleven SRAM macros. Release
-3.1 is the current hand-off: ``gse`` and the derivative ``gse_b4`` on four 256
-by 256 cube banks, both with the tile-matching repair and both laid out anew.
-Release 3.0 (``gse`` 2.1 rebuilt as released, and ``gse_b4``), release 2.1,
+3.2 is the current hand-off: ``gse`` and the derivative ``gse_b4`` on four 256
+by 256 cube banks, both with the tile-matching record as the interface now
+states it and both laid out anew. Release 3.1, release 3.0 (``gse`` 2.1
+rebuilt as released, and ``gse_b4``), release 2.1,
 release 2.0 with ECO 2 in metal only, release 2.0, closed at 937.5 MHz, and
 releases 1.2, 1.1 and 1.0, closed at 800 MHz, stay as they were released, and
 the last section says how they are still rebuilt.
+
+Release 3.2
+-----------
+
+Release 3.2 is signed off by run r55 (``make signoff`` from a clean clone, with
+the release bars for ``gse`` and ``gse_b4``), which the run record names with
+its commit.
+
+The detection checker's record of the last missed tile is now cleared when
+another header is compared with a tile in flight, in both designs. In release
+3.1 it lasted until a header named it, so a tile whose packet never came cost
+the tile of the same number its own packet when a plain count came round
+again, 65,536 tiles later (the interface's "Tile matching" and the
+specification's RTL freeze row 3.2). Both designs are laid out anew. The clock
+tree stage now gives the SRAM buffers that climb to one net a feed buffer at
+their mean place, because the first layout of ``gse`` routed that net to 73.6
+ps, and the clock slew stage fails when any clock net ends over the limit.
+
+What changed, by run record:
+
+* ``r52``: the case ``missed_compared`` and the reworked ``missed_edges``,
+  which fail on the release 3.1 checker and pass on the repaired one, and the
+  mutant draws in the checker.
+* ``r53``: the layout of ``gse``, the trials that led to the macro feeds, and
+  the whole sign-off with the figures recorded, with its 800 MHz timing run
+  (r53d).
+* ``r54``: the layout of ``gse_b4`` and its whole sign-off with the figures
+  recorded, with its 800 MHz timing run (r54c).
+* ``r55``: the release run.
+
+=================================== ============================== ================= =================
+Target                              Specification or goal          gse 3.2 (r53)     gse_b4 3.2 (r54)
+=================================== ============================== ================= =================
+Die                                 goals: 45,610 and 45,729 um2   44,099 um2        45,602 um2
+Placed cells                        goal: at most 90,000           84,066            83,121
+Hold cells                          goal: at most 3,000            1,314             1,604
+Setup at SS                         goal: at least +25 ps          +49.4 ps          +54.5 ps
+Hold at SS and FF                   positive in both modes         +15.2, +5.8 ps    +18.5, +9.1 ps
+Setup at SS at 1250 ps                                             +232.7 ps (r53d)  +237.8 ps (r54c)
+Static IR drop, VDD and VSS         goal: at most 2.0%             1.49%, 1.48%      1.02%, 0.91%
+Standard-cell power, TT             recorded, no bound             16.08 mW          15.02 mW
+SLVT share                          at most 25%                    13.4%             9.4%
+Clock transition, SS and FF         at most 40 ps                  36.5, 30.8 ps     37.4, 24.8 ps
+Scan shift, 17 chains               17 of 17                       17 of 17          17 of 17
+Worst-case tile, specification's    at most 39,062 cycles          32,576            33,792
+budget
+Workload tile, testbench            at most 39,062 cycles          30,959            31,531
+Sign-off                            SIGNOFF PASS                   SIGNOFF PASS      SIGNOFF PASS
+=================================== ============================== ================= =================
+
+Caveats of 3.2
+~~~~~~~~~~~~~~
+
+Those of release 3.1 hold, apart from the record that outlived its tile. The
+checker still keeps only the last missed tile, so two missed deadlines in a
+row followed by a step back still cost tiles, and a repeated tile whose first
+packet never comes still loses its own packet. A late packet that comes after
+another tile's header has been compared is judged by the difference, so after
+a step back it is held and the tiles before its number are reported missing.
+``ID`` is that of release 2.1. The placed cells of ``gse`` grew by 4,712 over
+release 3.1, from a larger repair at global routing whose cause was not
+separated (``runs/r53-gse-layout.rst``).
 
 Release 3.1
 -----------
@@ -539,7 +602,8 @@ rebuilds 2.0, signs it off as ``gse``, applies ECO 2 and signs that off as
 it off too. From release 3.1 the RTL holds ECO 2, so ``make signoff`` builds
 ``gse`` and ``gse_b4`` from the current sources, signs off both and no longer
 rebuilds release 2.0 or the ECO 2 layout. Release 3.1 is rebuilt by ``make signoff``
-at its commit ``ffb5091`` (run r51).
+at its commit ``ffb5091`` (run r51). Release 3.2 is rebuilt by ``make signoff`` at the
+commit of run r55.
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.
