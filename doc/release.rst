@@ -14,9 +14,10 @@ the last section says how they are still rebuilt.
 Release 3.2
 -----------
 
-Release 3.2 is signed off by run r55 (``make signoff`` from a clean clone, with
-the release bars for ``gse`` and ``gse_b4``), which the run record names with
-its commit.
+Release 3.2 is commit ``a87163d``, signed off by run r55 (``make signoff``
+from a clean clone, SIGNOFF PASS with the release bars for ``gse`` and
+``gse_b4``). The run built both designs as the layouts of r53 and r54 bit for
+bit and ran the project's own checks on each.
 
 The detection checker's record of the last missed tile is now cleared when
 another header is compared with a tile in flight, in both designs. In release
@@ -602,8 +603,8 @@ rebuilds 2.0, signs it off as ``gse``, applies ECO 2 and signs that off as
 it off too. From release 3.1 the RTL holds ECO 2, so ``make signoff`` builds
 ``gse`` and ``gse_b4`` from the current sources, signs off both and no longer
 rebuilds release 2.0 or the ECO 2 layout. Release 3.1 is rebuilt by ``make signoff``
-at its commit ``ffb5091`` (run r51). Release 3.2 is rebuilt by ``make signoff`` at the
-commit of run r55.
+at its commit ``ffb5091`` (run r51). Release 3.2 is rebuilt by ``make signoff`` at
+its commit ``a87163d`` (run r55).
 From the commit that put ECO 1 into the source, the lock holds release 1.2's
 testbench and cases, and an older release is rebuilt from its own commit
 alone, where that lock does not apply.

@@ -165,6 +165,9 @@ r54   7393f8b gse_b4 routed with the macro     +54.5     0         +9.1   0     
               feeds, whole sign-off with                                                 drop 1.02%
               --record: SIGNOFF PASS
 r54c  7393f8b --only slack at 1250 ps on r54   +237.8              +9.1                  800 MHz grade of gse_b4
+r55   a87163d release 3.2: make signoff        +49.4     0         +5.8   89       0     both layouts of r53 and r54
+              --release, SIGNOFF PASS for gse                                            bit for bit
+              and gse_b4
 ===== ======= ================================ ========= ========= ====== ======== ===== ==========================
 
 The synthesis slack of r01 is the synthesis tool's own estimate before layout; its TNS was not recorded.
@@ -258,3 +261,5 @@ Records:
   with the figures recorded
 * ``r54-b4-layout.rst``: the layout of ``gse_b4`` in release 3.2 and its whole sign-off with the
   figures recorded
+* ``r55-release.rst``: release 3.2, ``make signoff`` from a clean clone, SIGNOFF PASS for ``gse``
+  and ``gse_b4``
