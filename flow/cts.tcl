@@ -56,6 +56,15 @@ proc add_net {name} {
   return $net
 }
 
+# A buffer driving a net of its own, which takes the buffer's name
+proc add_buffer {name master x y input} {
+  set buffer [add_cell $name $master $x $y]
+  set net [add_net [regsub ^clkbuf_ $name clknet_]]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
 proc term_location {term} {
   lassign [$term getAvgXY] found x y
   if {!$found} {
@@ -446,11 +455,8 @@ dict for {name clock} $macro_clocks {
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [add_cell "clkbuf_macro_[dict size $macro_buffers]" $macro_clock_buffer $macro_x $macro_y]
-  set net [add_net "clknet_macro_[dict size $macro_buffers]"]
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $term connect $net
+  set buffer [add_buffer "clkbuf_macro_[dict size $macro_buffers]" $macro_clock_buffer $macro_x $macro_y $parent]
+  $term connect [[$buffer findITerm Y] getNet]
   dict set macro_buffers $name $buffer
   puts [format "cts: %s beside %s, whose registers lie %.1f um away" $name [$leaf_buffer getName] $nearest]
 }
@@ -503,13 +509,6 @@ dict for {name buffer} $macro_buffers {
 # which takes that buffer's input. The path to each macro keeps its number of buffer levels, and its
 # span is cut in two. Where the level above is not a buffer, the one feed hangs on the driver's
 # input. A gate at the root of a branch keeps its macros, which lie beside it.
-proc add_feed {name master x y input} {
-  set feed [add_cell $name $master $x $y]
-  set net [add_net [regsub ^clkbuf_ $name clknet_]]
-  [$feed findITerm A] connect $input
-  [$feed findITerm Y] connect $net
-  return $net
-}
 set feed_master [lindex $clock_buffers end]
 set feeds 0
 dict for {name net} $macro_parents {
@@ -532,10 +531,12 @@ dict for {name net} $macro_parents {
   set above [[$input getFirstOutput] getInst]
   if {$above ne "NULL" && [string match BUF* [[$above getMaster] getName]]} {
     lassign [term_location [$above findITerm Y]] above_x above_y
-    set input [add_feed "clkbuf_macro_feed_${feeds}_source" $feed_master $above_x $above_y \
+    set source [add_buffer "clkbuf_macro_feed_${feeds}_source" $feed_master $above_x $above_y \
       [[$above findITerm A] getNet]]
+    set input [[$source findITerm Y] getNet]
   }
-  set feed_net [add_feed "clkbuf_macro_feed_$feeds" $feed_master $x $y $input]
+  set feed [add_buffer "clkbuf_macro_feed_$feeds" $feed_master $x $y $input]
+  set feed_net [[$feed findITerm Y] getNet]
   foreach buffer $fed {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed_net
