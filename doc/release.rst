@@ -17,7 +17,9 @@ Release 3.2
 Release 3.2 is commit ``a87163d``, signed off by run r55 (``make signoff``
 from a clean clone, SIGNOFF PASS with the release bars for ``gse`` and
 ``gse_b4``). The run built both designs as the layouts of r53 and r54 bit for
-bit and ran the project's own checks on each.
+bit and ran the project's own checks on each. After it, commit ``6360b04``
+changed only how the clock tree stage writes its buffers, and both layouts
+rebuilt from that stage bit for bit.
 
 The detection checker's record of the last missed tile is now cleared when
 another header is compared with a tile in flight, in both designs. In release

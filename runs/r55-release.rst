@@ -31,3 +31,9 @@ fresh clone of the same commit with an empty HOME, in 24 minutes while r55 share
 The verdict lines are in ``excerpts/signoff-release-r55.txt``. Not run here: the 800 MHz timing
 runs, which rest on r53d and r54c, and the fault targets of the own checks, which CI runs for the
 placed layouts.
+
+After the release, commit ``6360b04`` made the SRAM clock buffers and their feeds with one
+procedure in ``flow/cts.tcl``, where each had written out the same steps. ``make final gds b4-gds``
+then ran both designs again from the clock tree stage and gave the layouts of this run bit for bit
+(DEF ``ef1b8f3a`` and ``e37f00d0``, netlist ``2f08c421`` and ``e617a6cc``, GDS ``a44f713d`` and
+``4740050a``). That rebuild ran no sign-off.
